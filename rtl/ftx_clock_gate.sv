@@ -1,0 +1,15 @@
+module ftx_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic clk_gated
+);
+
+  ICGx2_ASAP7_75t_R u_icg (
+    .CLK (clk),
+    .ENA (enable),
+    .SE  (test_en),
+    .GCLK(clk_gated)
+  );
+
+endmodule
