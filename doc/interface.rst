@@ -45,9 +45,9 @@ Reset of one domain alone:
    * - Reset
      - Effect
    * - rst_core_n
-     - Clears the packer, the buffer, the spray queue, the credits, the link enables and block enable, and every counter. Cells in flight are lost and link valids fall. After release the block clears CTX and MASK in a 256-cycle sweep, with dq_ready low. A register request waiting in the bridge is acknowledged after the sweep.
+     - Clears the packer, the buffer, the spray queue, the credits, the link enables and block enable, and every counter. Cells in flight are lost and link valids fall. After release the block clears CTX and MASK in a 256-cycle sweep, with dq_ready low. Credit pulses are ignored during the reset and the sweep. A register request waiting in the bridge is acknowledged after the sweep.
    * - rst_pp_n
-     - Clears the two descriptor valid bits. pp_out_valid is low from the first clk_pp edge at which the synchronizer asserts. The packet processor must keep pp_in_valid low until the fourth clk_pp edge after rst_pp_n rises, because the synchronizer can release one edge late when the rise meets its setup window. A descriptor presented at the fourth edge or later passes.
+     - Clears the two descriptor valid bits at the third clk_pp edge after rst_pp_n falls (the fourth when the fall meets the synchronizer's setup window), and a descriptor in the stages at that edge is lost. pp_out_data keeps its last value. The packet processor must keep pp_in_valid low until the fourth clk_pp edge after rst_pp_n rises, because the synchronizer can release one edge late when the rise meets its setup window. A descriptor presented at the fourth edge or later passes.
    * - rst_reg_n
      - Clears the bridge. reg_ack falls, and an access in progress is abandoned: a write that has already reached the core completes there, a read result is discarded. The core side is not reset.
 
@@ -144,7 +144,7 @@ The payload byte count is 32 times the number of beats written for an ordinary c
 Cell rules
 ==========
 
-The packer appends each burst's bytes to its context's remainder and writes every whole beat into the open cell. An open cell is closed when it holds 8 beats, when its burst ends, or 8 cycles after its first beat was written, whichever comes first. A burst ends at an EOP beat that is followed by a beat of another context or by an idle cycle. A closed cell that holds one beat is padded to 64 bytes. The remainder (0 to 31 bytes) is kept for the context's next burst or sent by the flush timer as a padded cell. The sequence number counts every cell of a context, flush cells included, and wraps at 65,536. A cell's destination is that of its first byte's packet. A packet whose destination differs from the destination of its context's pending remainder increments the destination error counter, and its bytes are packed as if its destination were the remainder's until the remainder is sent.
+The packer appends each burst's bytes to its context's remainder and writes every whole beat into the open cell. An open cell is closed when it holds 8 beats, when its burst ends, or 8 cycles after its first beat was written, whichever comes first. A burst ends at an EOP beat that is followed by a beat of another context or by a cycle without a handshake. A closed cell that holds one beat is padded to 64 bytes. The remainder (0 to 31 bytes) is kept for the context's next burst or sent by the flush timer as a padded cell. The sequence number counts every cell of a context, flush cells included, and wraps at 65,536. A cell's destination is that of its first byte's packet. A packet whose destination differs from the destination of its context's pending remainder increments the destination error counter, and its bytes are packed as if its destination were the remainder's until the remainder is sent.
 
 Flush. Every FLUSH_HALF cycles the block flushes each context that is both pending and aged, then loads aged from pending. A context is pending while it holds a remainder. When a burst reads its context's state, the context's pending and aged bits are cleared and a flush already chosen for it is cancelled. The write-back at the burst's end sets pending again if a remainder is left. A flush takes a two-cycle bubble on dq_ready.
 
@@ -201,7 +201,7 @@ Register port
      - out
      - read data
 
-All register port signals are synchronous to clk_reg. reg_req rises with reg_addr, reg_write and reg_wdata stable, and they stay stable until reg_ack rises. reg_req then falls and the block drops reg_ack. A new request may rise once reg_ack is low. No request is acknowledged while the bridge or the core is in reset, or during the init sweep.
+All register port signals are synchronous to clk_reg. reg_req rises with reg_addr, reg_write and reg_wdata stable, and they stay stable until reg_ack rises. reg_req then falls and the block drops reg_ack. A new request may rise once reg_ack is low. No request is acknowledged while the bridge or the core is in reset, or during the init sweep. reg_rdata has no meaning when a write is acknowledged.
 
 Registers
 ---------
@@ -301,9 +301,21 @@ Requests that meet
      - Both count: the counter moves by the return less the pick.
    * - Credit load in a pick cycle
      - The load wins, and the pick's decrement is lost.
+   * - Credit load against a credit return on the same link
+     - The load wins, and the return is lost.
    * - Flush against a burst of the same context
      - A burst that reads the context's state first cancels the flush, and its bytes follow the remainder in order. A flush that reads the state first sends the remainder, and the burst finds no remainder.
    * - Link disable against a read-ahead
      - Reads already granted complete, and the gearbox sends its current and slot cells.
    * - Register access during the init sweep
      - reg_ack waits for the sweep to end.
+   * - Register access across a reset of one domain
+     - An access that is in progress when the bridge or the core is reset can be performed twice: once before the reset and again after it, if reg_req is still high. Every register write is idempotent, so only the order of side effects can differ.
+   * - UNIT write against cells in flight
+     - A header formed after the write is accepted in the core carries the new unit number. A cell already picked when reg_ack rises can carry either value. Every cell picked after reg_ack rises carries the new one.
+   * - Link disable against a pick
+     - A pick decided in the cycle before the LINK_ENABLE write takes effect is still sent. No cell is picked for the link after reg_ack rises.
+   * - Drop against a second pick
+     - A drop takes the place of a second pick, so an entry is dropped only in a cycle with at most one pick. At most one entry is dropped a cycle.
+   * - Credit returns at 255 on several links at once
+     - Each raises the credit error counter by one, one count a cycle, so the counter can lag the returns by a few cycles.

@@ -1,0 +1,681 @@
+===========================
+PENISTONE-FTX specification
+===========================
+
+.. |reserve| replace:: (set by the pipeline depth of the RTL)
+
+PENISTONE-FTX packs the traffic manager's packet stream into fabric cells and sprays the cells over eight fabric
+links. The chip holds 16 of these blocks, and each serves 8 of the chip's 128 fabric links (53 Gb/s lanes). The block
+takes one 32-byte beat a cycle at 1.0 GHz (256 Gb/s), builds cells of 64 to 256 payload bytes behind an 8-byte
+header word, and sends them through eight 64-bit link gearboxes. A 544-bit descriptor bus of the packet processor
+passes through the outline in two clk_pp stages and has no other connection to the block.
+
+The block is one flat partition, ``penistone_ftx``, in ASAP7, with 12 SRAM macros and about 50,000 placed cells.
+Ports, registers, the header word and the rules seen at the ports are given in PENISTONE-FTX interface, and are not
+repeated here.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+     - Storage
+   * - dequeue
+     - ftx_dequeue
+     - clk_core
+     - input register, registered dq_ready
+     - flops
+   * - packer
+     - ftx_packer
+     - clk_core, packer region
+     - context state, byte alignment, cell assembly, header fields, sequence numbers, timeout flush
+     - CTX (256x64), REM0 and REM1 (256x128)
+   * - cell buffer
+     - ftx_cell_buffer
+     - write side in the packer region, read side ungated
+     - 32 cells of 256 bytes, free list
+     - CB0 to CB7 (two-port 128x64)
+   * - sprayer
+     - ftx_spray
+     - clk_core
+     - close stage, spray queue, two-cell pick, reachability, credits
+     - MASK (256x64), queue in flops
+   * - egress
+     - ftx_egress
+     - clk_core and eight link regions
+     - read scheduler, eight gearboxes
+     - flops
+   * - registers
+     - ftx_reg_bridge, ftx_reg_file
+     - clk_reg, clk_core
+     - request/acknowledge bridge, register file, init sweep
+     - flops
+   * - descriptor stages
+     - ftx_desc_stages
+     - clk_pp
+     - two pass-through stages of 544 data bits and a valid
+     - flops
+
+SRAMs, clock gates, clock multiplexers and synchronizers stand behind wrappers (ftx_sram_256x64, ftx_sram_256x128,
+ftx_regfile_128x64, ftx_clock_gate, ftx_region_gate, ftx_clock_mux, ftx_sync_2ff, ftx_reset_sync).
+
+Data flow
+=========
+
+A packet arrives as beats. Its first beat carries dq_sop and starts at byte lane 0, every beat but the last carries 32
+bytes, and the last carries dq_eop and 1 to 32 bytes. A run of consecutive packets of one context is a burst.
+
+The packer reads the context's state (sequence number, remainder byte count, remainder destination, flags) from CTX
+and its remainder of up to 31 bytes from REM0 and REM1 when a burst starts. It appends the burst's bytes to the
+remainder, writes every whole 32-byte beat into the open cell, and closes cells by the rules of Cell rules. After the
+burst's last beat the state and the new remainder are written back. CTX and the REM pair are single-port. A burst of
+two or more beats therefore fits in one read and one write. Write-backs wait in a queue, and a read that finds its
+context in the pipeline or in that queue takes the newest copy from there.
+
+The cell buffer holds 32 cells of 8 beats in two banks of four CB macros. The bank is beat bit 0, the row is
+{cell[4:0], beat[2:1]}, and a 256-bit beat spans the four 64-bit macros of its bank. One beat is written and one is read
+each cycle. Free cells are kept in a 32-bit vector, and the packer takes the lowest free cell.
+
+A closed cell's descriptor (cell, beats, byte count, destination, context, sequence number, first packet offset) reads
+its destination's 8-bit reachability mask from MASK (eight masks a word, row dest[10:3], lane dest[2:0]) and enters the
+spray queue with it. Every close is accepted, because the back-pressure reserve keeps a queue entry for it.
+
+Each cycle the sprayer looks at the four oldest queue entries and gives up to two of them to links, by the rules of
+PENISTONE-FTX interface, section Spraying. Among the eligible links of an entry, links whose gearbox holds no cell
+come first, in round-robin order. The credit decrement, the round-robin pointer and the removal of up to two entries
+happen in the pick cycle. An entry whose mask, ANDed with the link enables, is empty is dropped and its cell freed.
+
+Each gearbox has a next-cell slot on the ungated clock and, in its gated region, the current cell, a FIFO of three
+beats and the output register. The read scheduler grants one buffer read a cycle, round robin among gearboxes with
+room for a beat counting reads in flight. Once the current cell's reads are issued it reads ahead into the slot's cell,
+so the next header word follows the last payload word with no idle cycle. The read data is registered at the buffer
+and again before it fans out along the east column. Headers and the padding of one-beat cells are made in the
+gearboxes. A cell returns to the free list when its last beat read is issued.
+
+Pipeline and latency
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Work
+   * - input register
+     - 1
+     - dequeue register
+   * - state read
+     - 2
+     - CTX and REM read, state resolved against the pipeline and the write-back queue
+   * - align
+     - 2
+     - rotate and merge with the remainder, cell accounting and allocation
+   * - buffer write
+     - 1
+     - one 256-bit beat into its bank
+   * - close
+     - 2
+     - close, MASK read, spray queue entry
+   * - pick
+     - 1
+     - two-cell pick with credit and pointer update
+   * - egress
+     - 3
+     - slot to gearbox, header word, output register
+   * - total
+     - 12
+     -
+
+The 12 cycles run from the handshake of the input beat that completes a cell's last beat to the handshake of the
+cell's header word, at an idle, enabled link with credit and link<N>_ready high. A close decided later (at a burst end or
+by age) shifts the header word by the same delay.
+
+Latency bound. From the handshake of a packet's first beat to the handshake of the header word of the cell that holds
+the packet's first byte, the latency is at most 24 cycles with such a link and no input bubbles. The bound is met as
+follows:
+
+- A packet of 33 bytes or more has its first byte in a whole beat written in the packet's first input cycle, because
+  its own bytes complete that beat.
+- The worst full close has the first byte at the start of an 8-beat cell. The eighth beat arrives 7 cycles later:
+  7 + 12 = 19 cycles.
+- A burst-end close waits one cycle after the EOP beat for the next input cycle. An EOP beat whose bytes complete no
+  whole beat can come 7 cycles after the cell's first beat, with 7 beats in the cell: 7 + 1 + 12 = 20 cycles.
+- A cell in a slow burst is closed by age, 8 cycles after its first beat was written: 8 + 12 = 20 cycles. Without that
+  rule, back-to-back 33-byte packets of one context complete the eighth beat 14 cycles after the first (26 cycles).
+
+Every case is therefore within 20 cycles, 4 below the bound. A packet of 32 bytes or less, alone in its burst, can wait
+in the remainder for the flush, and its latency is given under Flush.
+
+Cell rules
+==========
+
+The close, padding, sequence and destination rules are those of PENISTONE-FTX interface, section Cell rules. An open
+cell closes at the first of:
+
+- 8 beats written (full close, at once),
+- the end of its burst, which is an EOP beat followed by a beat of another context or by a cycle without a handshake,
+- 8 cycles after its first beat was written (close by age).
+
+A closed cell of one beat is padded to 64 bytes, and the remainder (0 to 31 bytes) stays with the context. Close by
+age exists for the latency bound, since a slow burst of one context would otherwise hold its cell open.
+
+Flush
+=====
+
+The flush uses a 256-bit pending vector, a 256-bit aged vector and a timer that ticks every FLUSH_HALF cycles
+(FLUSH_HALF = 0 stops it). A context is pending while it holds a remainder. At each tick every context that is both
+pending and aged is chosen for a flush, and aged is then loaded from pending. Chosen contexts are flushed one at a time,
+lowest context first.
+
+A flush runs as a one-beat burst of its context behind a two-cycle input bubble (dq_ready low). The bubble gives it the
+CTX read and write-back, the buffer write, the MASK read and the queue entry without meeting an input beat. It sends the
+remainder as a padded one-beat cell, increments the sequence number, counts in FLUSHES, and costs two input cycles and
+72 link bytes. A flush starts only when the reserve of Back-pressure has room for its cell.
+
+Race rule. When a burst reads its context's state, the context's pending and aged bits are cleared and a flush already
+chosen for it is cancelled. The write-back at the burst's end sets pending again if a remainder is left. So a flush never
+meets a burst of its own context in the pipeline: whichever reads the state first owns it (PENISTONE-FTX interface,
+section Requests that meet).
+
+Timing. A remainder written back just after a tick becomes aged at the next tick and is chosen at the one after, so it
+is chosen between FLUSH_HALF and 2 x FLUSH_HALF cycles after its write-back. Its flush cell follows the flushes chosen
+ahead of it at two input cycles each, and then takes the latency of a one-beat cell. A context that returns within
+FLUSH_HALF cycles of its last write-back is never flushed.
+
+Back-pressure
+=============
+
+dq_ready is low during core reset, during the init sweep, while block enable is clear, during a flush bubble, and while
+free cells or free queue entries are at or below the reserve R.
+
+dq_ready is a register, and a beat's claim on the free list and on the spray queue shows in the counts (free_cells and
+queue_free) only some cycles after its handshake. R must cover every claim that can still be made after the counts
+lowered accept_allowed:
+
+- Let A be the number of cycles from a beat's handshake until free_cells shows its cell allocation, and C the number
+  until queue_free shows its close.
+- Beats accepted from the cycle whose count lowered accept_allowed up to the last edge at which the registered
+  dq_ready is still high number A + 1 for cells and C + 1 for entries. Each can open one cell and close one cell.
+- The cell open in the packer already holds its cell but still needs an entry.
+- One flush needs a cell and an entry. A flush takes the place of two input beats, so a later flush falls inside the
+  beat count.
+
+The reserve is R = max(A + 2, C + 3), the same figure for cells and entries. It is set by the pipeline depth of the RTL:
+R = |reserve|. The close stage never stalls.
+
+Queue depth
+===========
+
+QUEUE_DEPTH is the block's sizing parameter: 24 is planned and 16 to 32 are accepted after trial synthesis. An entry
+holds the 61-bit cell descriptor and the 8-bit mask, so 24 entries are 1,656 flops, the largest block of flops outside
+the gearboxes. Each step of eight entries moves about 550 scan flops and their selection logic.
+
+A cell is free, open, in the close stage, in the queue, in a gearbox slot or being sent. While every link is busy,
+eight links hold 16 cells and the packer one, so at most 15 cells can wait and 16 entries never limit traffic. With 24
+entries the queue still does not bind while four links hold two cells each (32 - 8 - 1 = 23). Above 31 entries the
+queue can never fill. The chosen depth is recorded with the first synthesis run in the run records.
+
+Throughput
+==========
+
+The block sustains one beat a cycle for packets of 33 bytes or more, of any lengths and in any context order, while
+six reachable links have credit and each takes a word in 53 of every 64 cycles, and every context that holds a
+remainder returns within FLUSH_HALF cycles.
+
+Six such links carry 6 x 8 x 53/64 = 39.75 bytes a cycle. A burst writes at most one whole beat per input cycle. A burst
+of n whole beats leaves as ceil(n/8) cells with an 8-byte header each, and a last cell of one beat is padded by 32 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Whole beats in the burst
+     - Cells
+     - Link bytes
+     - Link bytes a cycle
+   * - 2
+     - 1
+     - 72
+     - 36.0
+   * - 8
+     - 1
+     - 264
+     - 33.0
+   * - 9
+     - 2
+     - 336
+     - 37.3
+   * - 10
+     - 2
+     - 336
+     - 33.6
+   * - 17
+     - 3
+     - 600
+     - 35.3
+
+The worst is the 9-beat burst, 37.3 bytes a cycle against 39.75, a margin of 6%. A 33-byte packet alone in its burst
+gives one whole beat in two input cycles, 72 link bytes, or 36 a cycle. A close by age happens only when fewer than 8
+beats arrive in 8 cycles, so it adds at most one header and 32 bytes of padding every 8 cycles and never raises the
+load above the table's. A flush costs two input cycles and 72 link bytes. The buffer read port moves one real beat a
+cycle and is not a limit, because headers and padding are made in the gearboxes.
+
+Short packets. Packets of 32 bytes or less in alternating contexts make a burst of every beat. Each needs a CTX read and
+a write-back on the single-port SRAM and becomes a padded one-beat cell (72 link bytes). They run at half rate at most,
+which six links carry (36 bytes a cycle). The guarantee therefore covers packets of 33 bytes or more, which includes
+every Ethernet frame. The rate for short packets is measured and reported, not guaranteed.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Drives
+   * - clk_core
+     - chip PLL
+     - 1.000 ns
+     - 30 ps
+     - dequeue, packer, cell buffer, sprayer, gearboxes, register file
+   * - clk_pp
+     - packet processor PLL, asynchronous
+     - 0.90909 ns
+     - 27.27 ps
+     - the two descriptor stages only
+   * - clk_reg
+     - asynchronous
+     - 10 ns
+     - 300 ps
+     - register bridge
+   * - scan_clk
+     - tester
+     - 10 ns
+     - 300 ps
+     - every scan flop in shift mode
+
+Hold uncertainty is 10 ps for every clock. Each functional clock passes a test multiplexer near its pin, selected by
+scan_mode, so scan_clk drives every domain in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Timed clocks
+   * - func
+     - 0
+     - 0
+     - clk_core, clk_pp, clk_reg
+   * - shift
+     - 1
+     - 1
+     - scan_clk
+
+Each mode has its own constraints and case analysis. The only crossings are between clk_reg and clk_core in the register
+bridge. reg_req's copy (bus_req) and bus_ack each cross through a two-flop synchronizer, and the address, write data and
+read data are held stable while they cross. clk_pp has no crossing. Reset ports are asynchronous and enter their
+synchronizers under a maximum delay.
+
+Resets
+======
+
+Each domain has an active-low reset port (rst_core_n, rst_pp_n, rst_reg_n) and a two-flop synchronizer in that domain.
+Flops use synchronous reset, because the ASAP7 scan flops have none, so both the assertion and the release pass the
+synchronizer. The port must be held low for at least four cycles of its clock, and the clock must run. The synchronized
+reset asserts at the second rising edge after the port falls, and flops are cleared at the next edge. It releases at the
+second rising edge after the port rises, which is where the reset ends. When the port's edge meets the first stage's
+setup window, either event comes one edge later. Datapath registers that a valid bit qualifies have no reset.
+
+No port accepts a transfer while the logic behind it is in reset or initializing. dq_ready and every link valid stay
+low, credit pulses are ignored, and a register request is not acknowledged until the bridge is out of reset and the
+core has finished its init sweep.
+
+Init sweep. After the core reset ends, init_busy is high for 256 cycles while init_addr counts 0 to 255. The packer
+writes CTX[init_addr] = 0 and the sprayer writes MASK[init_addr] = 0. STATUS bit 0 (init done) is set after the sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - rst_core_n
+     - Every clk_core control register takes its reset value: the packer pipeline, the free list (all cells free), the spray
+       queue (empty), the gearboxes, the credits, the link enables, block enable and every counter. Cells in flight
+       are lost, and a link valid falls even in the middle of a cell. The nine region enable flops reset to one and
+       stay on through the reset and the sweep, so every gated flop sees the reset and the sweep reaches CTX. After
+       the sweep sequence numbers restart at 0, no context holds a remainder and every mask is 0. The bridge is not
+       reset, and a request waiting in it is acknowledged after the sweep. The descriptor stages are not affected.
+   * - rst_pp_n
+     - The two descriptor valid bits clear, and a descriptor in the stages at that edge is lost. pp_out_data keeps its
+       last value. The packet processor must hold pp_in_valid low until the fourth clk_pp edge after rst_pp_n rises,
+       because the synchronizer can release one edge late. The core and the bridge are not affected.
+   * - rst_reg_n
+     - The bridge clears and reg_ack falls. An access in progress is abandoned: a write that has reached the core
+       completes there, and a read result is discarded. The core sees the request withdrawn and returns to idle.
+       Traffic is not affected.
+
+Clock gating
+============
+
+clk_core feeds a trunk with nine regional gates: one for the packer region and one for each gearbox. The packer region
+holds the packer's pipeline, CTX, REM0, REM1 and the CB write ports. Gearbox n's region holds its current cell, FIFO
+and output register. The dequeue stage, the sprayer and its queue, MASK, the CB read ports, the read scheduler, the
+gearbox slots, the credit counters and the register file are ungated.
+
+Each gate (ftx_region_gate) has an enable flop that loads init_busy | work at every edge and resets to one. The region
+runs on the edge after work was seen. A unit that owns a region keeps work high whenever its gated flops must see the
+next edge. The packer's work covers the dequeue handshake, a valid in its pipeline and a pending flush. A gearbox's work
+covers a pick for its link, its slot, its current cell, its FIFO, its output valid and its reads in flight. Every signal
+that leaves a region toward ungated logic is idle whenever work is low, because gated flops hold their values while the
+clock is stopped. A region stops whenever its work is low, which is the case when its link is disabled or has no
+cell, or when the input is idle. The enable paths are timed with no exception.
+
+Clearing a link's enable stops new picks for it at once. The gearbox sends its current and slot cells and closes its
+gate only when it holds no data and no read is in flight. Synthesis adds leaf gates for every register bank with an
+enable, so that at idle the ungated flops are control state only.
+
+Floorplan
+=========
+
+Outline. The outline is a rectangle of 1.6:1, long side east-west, sized from 52% starting utilization. The trial
+outline is derived from an estimate of 7,500 um2 of standard cells and the SRAM area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - fakeram_256x64 (CTX, MASK)
+     - 16.72 x 42.0
+     - 2
+     - 1,404.5
+   * - fakeram_256x128 (REM0, REM1)
+     - 16.72 x 84.0
+     - 2
+     - 2,809.0
+   * - fakeregfile_128x64 (CB0 to CB7)
+     - 8.36 x 33.6
+     - 8
+     - 2,247.2
+   * - total
+     -
+     - 12
+     - 6,460.6
+
+The core area is (7,500 + 6,460.6) / 0.52 = 26,847 um2, which at 1.6:1 is 207.3 x 129.5 um. On the ASAP7 grid (rows of
+0.27 um, sites of 0.054 um) this becomes 207.36 x 129.6 um (3,840 sites, 480 rows), 26,874 um2, at 51.9%. Die and core
+coincide. Macros take 24.0% of the core. At RTL freeze the outline is set again from the measured cell area at 52%.
+
+Margins. The scan flop (SDFHx1, 0.365 um2) is 25% larger than the plain flop (DFFHQNx1, 0.292 um2), which adds about
+900 um2 for 12,000 flops. The clock trees, hold buffers and timing repair are allowed a further 15%. The cells then come
+to about 9,600 um2 and the utilization to 60%, which leaves 40% of the core for the 256-bit buses and the descriptor
+crossing. Pins use at most 21% of the edge tracks (Pins).
+
+Placement. Data flows west to east. The dequeue register sits along the west pins. The packer's macros stand in the
+west third in two columns with a channel between them, all three pin edges facing the channel, where the state read,
+the bypass and the byte rotator sit. The cell buffer stands in the middle third as two columns of back-to-back pairs,
+bank 0 to the west and bank 1 to the east, with the write and read registers in the channels that their pins face.
+MASK stands west of the sprayer in the east third. The eight gearboxes form a column along the east edge in link order,
+link 0 at the north, each beside its pins. The read data is registered again at the middle of that column before it
+fans out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+     - Pins face
+   * - REM0
+     - west third, west column, flush with the north edge
+     - MY
+     - east, to the channel
+   * - CTX
+     - west third, west column, flush with the south edge
+     - MY
+     - east, to the channel
+   * - REM1
+     - west third, east column, centred north-south
+     - R0
+     - west, to the channel
+   * - CB0 to CB3 (bank 0)
+     - middle third, west column, two back-to-back pairs, centred north-south
+     - R0 (west macro of a pair), MY (east macro)
+     - outward, to the channels each side
+   * - CB4 to CB7 (bank 1)
+     - middle third, east column, two back-to-back pairs, centred north-south
+     - R0 (west macro of a pair), MY (east macro)
+     - outward, to the channels each side
+   * - MASK
+     - east third, west of the sprayer, near mid-height
+     - MY
+     - east, to the sprayer
+
+Macros are placed at R0 or mirrored only. Their signal pins are on the master's west edge and their supply pins are
+M4 stripes across it, and a quarter turn would set both across the M4 routing direction. REM0 and CTX leave 3.6 um between them, which
+carries routing only under a placement blockage. The aligner output passes REM1 north and south of it and over it on M6.
+The space in front of each macro's pin edge leaves room for hold buffers, since the SRAM inputs need 50 ps of hold.
+
+Pins. Pins on the west and east edges are on M4 and pins on the north and south edges on M5, both at a pitch of
+0.048 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Span
+     - Pins
+     - Track use
+   * - west
+     - dq_*
+     - whole edge
+     - 285
+     - 11% of M4
+   * - east
+     - link<N>_* and link<N>_credit, link 0 at the north
+     - whole edge
+     - 552
+     - 20% of M4
+   * - north
+     - pp_in_valid, pp_in_data
+     - east two thirds
+     - 545
+     - 19% of M5
+   * - south
+     - pp_out_valid, pp_out_data
+     - east two thirds, with a gap just west of the centre
+     - 545
+     - 19% of M5
+   * - south
+     - clk_core, clk_pp
+     - the gap just west of the centre
+     - 2
+     -
+   * - south
+     - reg_*, clk_reg, scan_clk, rst_*_n, scan_mode, scan_en, scan_in, scan_out
+     - west third
+     - 138
+     - 10% of M5
+
+Descriptor strips. Stage 1 stands in a strip under the north pins and stage 2 in a strip above the south pins, both over
+the east two thirds. Each stage is 545 flops, about 200 um2, so each strip is a few rows high. The 544 wires between
+them run north-south on M5 and M7 over the cell path, which runs east-west on M4 and M6. They use about 11% of the M5 and
+M7 tracks over the east two thirds.
+
+Routing layers. Signals and clocks route on M1 to M7. M8 and M9 carry only the supply straps.
+
+Clock trunk
+===========
+
+clk_core enters at the gap in the south pins and passes its test multiplexer. A placed trunk follows: a stem north to
+mid-height on M7, and a spine west to east on M6 with taps for the packer, the ungated centre and a north-south branch
+on M7 beside the gearbox column. The packer gate stands at the packer tap and the eight gearbox gates along the branch,
+each beside its gearbox. The trunk uses a double-width, double-spacing rule and LVT or SLVT buffers. Leaf trees are
+built below each tap and gate and balanced together, and SRAM clock pins are leaves of the same trees as the flops
+beside them. The CB write clocks hang below the packer gate, and the CB read clocks and MASK on the ungated centre.
+
+Enable flops. Each gate's enable flop stands beside its gate and is clocked from a leaf of the ungated tree, so its
+clock arrives with the leaves that compute work. The path from work into the flop is then an ordinary path between
+leaves. The short path from the flop to the gate's enable pin loses only the difference between leaf and trunk arrival
+(about 180 ps) out of the 1 ns cycle.
+
+Insertion and skew. clk_core insertion is at most 350 ps and skew at most 80 ps over every flop and SRAM clock pin at SS.
+The insertion was estimated from the SS Liberty tables by timing a model of the longest path (the south pin to a
+gearbox leaf, about 215 um of trunk), with loads of 12 to 15 fF on trunk nets and 25 to 32 fF on the gate and leaf nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - LVT (ps)
+     - SLVT (ps)
+   * - port and test multiplexer
+     - 54
+     - 46
+   * - four trunk repeaters
+     - 110
+     - 88
+   * - regional gate
+     - 64
+     - 53
+   * - three leaf levels
+     - 117
+     - 92
+   * - total
+     - 345
+     - 279
+
+Wire resistance adds under 10 ps on the double-width trunk. LVT alone leaves no room once the 5% late derate is applied
+(362 ps), so the trunk and gates use SLVT and the leaves LVT, about 305 ps and 320 ps derated. Skew is split into 40 ps
+within the leaf tree of one tap or gate and 40 ps between taps, which covers the trunk's arrival mismatch and the gate
+delay against the balancing delay on the ungated taps. Both figures are measured at the first clock tree, and the trunk
+report gives insertion and skew for each region.
+
+clk_pp tree. clk_pp has its own tree from its south pin, with at most 350 ps of insertion to balance with the packet
+processor. One branch serves the stage 2 strip and one crosses the core to the stage 1 strip, balanced against each
+other. The two data stages are clock-gated by their valid bits. By the same tables, three repeaters, the valid gate and
+three leaf levels come to about 320 ps in LVT.
+
+Power grid
+==========
+
+The grid is designed for at most 3% static drop per rail, with each SRAM assumed to draw 1 mW. Rails are on M1 and M2. Straps on M5
+(north-south) and M6 (east-west) cover the core, and the M5 straps cross the macros' M4 supply pins, at least two of
+each net over every macro, the 8.36 um wide CB macros included. The block's supply pins are straps on M8 and M9 over the
+whole outline, joined to M6 by via stacks. The 3% is the block's share. In a hierarchy the drops of the levels add, so
+the chip's grid down to these pins must fit in what remains of the chip's limit.
+
+Scan
+====
+
+Every flop except the first stages of synchronizers is a scan flop, so that a first stage drives only its second stage.
+There are 24 chains, each within one clock domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+   * - scan_in[20:0], scan_out[20:0]
+     - clk_core (21 chains)
+   * - scan_in[21], scan_out[21]
+     - clk_reg
+   * - scan_in[23:22], scan_out[23:22]
+     - clk_pp
+
+Chains hold at most 1,000 flops, and their length is set from the flop count at RTL freeze. The clk_pp chains hold the
+1,090 descriptor flops and the second synchronizer stage. The 21 clk_core chains hold up to 21,000 flops against the
+11,000 to 13,000 expected. Chains are stitched by location after global placement. Every clock gate takes scan_en on its
+test enable, so every region shifts. The scan ports stand in the RTL with the outputs tied low until stitching.
+
+Budgets
+=======
+
+Timing is signed off at SS (0.63 V, 100 C) with on-chip variation, and hold at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Input delay
+     - Output delay
+   * - dequeue
+     - west
+     - 400 ps
+     - 400 ps
+   * - links
+     - east
+     - 550 ps
+     - 550 ps
+   * - credit
+     - east
+     - 500 ps
+     -
+   * - descriptor in and out
+     - north, south
+     - 410 ps
+     - 410 ps
+   * - register port
+     - south
+     - 4 ns
+     - 4 ns
+   * - scan, in shift
+     - south
+     - 40% of scan_clk
+     - 40% of scan_clk
+
+Budgets count from the mean clock arrival at the block's registers. Every input is driven by BUFx2_ASAP7_75t_R and every
+output loaded with 10 fF. The minimum delays are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - setup uncertainty
+     - 3% of the period (30 ps clk_core, 27.27 ps clk_pp, 300 ps clk_reg and scan_clk)
+   * - hold uncertainty
+     - 10 ps
+   * - on-chip variation
+     - 5% early and late on cells and nets, 10% on the SRAMs, which have only a typical view
+   * - clk_core tree
+     - insertion at most 350 ps, skew at most 80 ps over flops and SRAM clock pins
+   * - clk_pp tree
+     - insertion at most 350 ps
+   * - SLVT cells
+     - at most 35% of cells
+   * - idle standard-cell power
+     - at most 18% of full load, with the input and descriptor bus idle and the links enabled
+   * - static IR drop
+     - at most 3% per rail, 1 mW per SRAM
+   * - placed cells
+     - about 50,000
+
+Estimates. The SRAM views are typical only, so every figure that rests on them is an estimate: SRAM read stages, clock
+skew and insertion at the SRAM pins, timing slack through the macros, IR drop and power. The SRAM read data arrives
+218 ps after the clock in the typical view, 240 ps with the 10% derate, which leaves about 700 ps for logic in the cycle
+after a read.
+
+The idle ratio is measured by the idle testbench run, and the 24-cycle bound and the throughput by the latency and
+workload runs.
+
+Packer pipeline model
+=====================
+
+The packer's handling of context state, with its write-back queue, bypasses and the flush race, is model-checked at two
+contexts, cycle by cycle, with the stages and bypasses stated above and no other stalls (make model). The model checks
+that one copy of a context's state is current at any time, that bytes are neither lost nor duplicated, that cells of a
+context leave in sequence order, and that the pipeline cannot deadlock. The race rule of Flush is the one it checks.
