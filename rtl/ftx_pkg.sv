@@ -9,7 +9,7 @@ package ftx_pkg;
 
   // cell descriptor, from close to the gearbox header
   typedef struct packed {
-    logic [4:0]  cell;
+    logic [4:0]  cell_id;
     logic [3:0]  beats;
     logic [7:0]  bytes_m1;
     logic [10:0] dest;
