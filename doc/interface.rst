@@ -302,7 +302,7 @@ Requests that meet
    * - Credit load in a pick cycle
      - The load wins, and the pick's decrement is lost.
    * - Credit load against a credit return on the same link
-     - The load wins, and the return is lost.
+     - The load wins, and the return is lost. Software must therefore load CREDIT<N> only while link N is disabled and has no cell or credit return in flight, which is how the link is brought up after a reset.
    * - Flush against a burst of the same context
      - A burst that reads the context's state first cancels the flush, and its bytes follow the remainder in order. A flush that reads the state first sends the remainder, and the burst finds no remainder.
    * - Link disable against a read-ahead
