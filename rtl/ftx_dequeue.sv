@@ -1,0 +1,55 @@
+module ftx_dequeue
+  import ftx_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         dq_valid,
+  output logic         dq_ready,
+  input  logic [255:0] dq_data,
+  input  logic         dq_sop,
+  input  logic         dq_eop,
+  input  logic [5:0]   dq_bytes,
+  input  logic [7:0]   dq_context,
+  input  logic [10:0]  dq_dest,
+
+  input  logic         accept_allowed,
+
+  output logic         beat_valid,
+  output logic [255:0] beat_data,
+  output logic         beat_sop,
+  output logic         beat_eop,
+  output logic [5:0]   beat_bytes,
+  output logic [7:0]   beat_context,
+  output logic [10:0]  beat_dest
+);
+
+  logic handshake;
+
+  assign handshake = dq_valid & dq_ready;
+
+  // ready and valid
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dq_ready   <= 1'b0;
+      beat_valid <= 1'b0;
+    end else begin
+      dq_ready   <= accept_allowed;
+      beat_valid <= handshake;
+    end
+  end
+
+  // beat register
+  // dq_bytes counts only on an EOP beat, so every other beat is taken as a whole beat
+  always_ff @(posedge clk) begin
+    if (handshake) begin
+      beat_data    <= dq_data;
+      beat_sop     <= dq_sop;
+      beat_eop     <= dq_eop;
+      beat_bytes   <= dq_eop ? dq_bytes : 6'd32;
+      beat_context <= dq_context;
+      beat_dest    <= dq_dest;
+    end
+  end
+
+endmodule
