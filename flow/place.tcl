@@ -1,0 +1,44 @@
+source flow/libraries.tcl
+
+read_db $::env(RESULTS)/scan_swap/$::env(DESIGN_NAME).odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+# clock nets are estimated on M5, where the trunk will run, in place of the platform's mean of all layers
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc save_stage {stage} {
+  file mkdir $::env(RESULTS)/$stage
+  write_db $::env(RESULTS)/$stage/$::env(DESIGN_NAME).odb
+  write_def $::env(RESULTS)/$stage/$::env(DESIGN_NAME).def
+}
+
+# global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+save_stage global_place
+
+# scan chains
+file mkdir $::env(RESULTS)/scan_stitch
+source flow/scan_stitch.tcl
+save_stage scan_stitch
+source flow/checks.tcl
+
+# design rules
+estimate_parasitics -placement
+repair_design
+save_stage repair_design
+
+# legal placement
+detailed_placement
+improve_placement
+check_placement -verbose
+save_stage detailed_place
+
+# both supplies reach every placed cell through one grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+write_verilog $::env(RESULTS)/detailed_place/$::env(DESIGN_NAME).v
+
+# reports at the slow corner, functional mode, from placement parasitics
+source flow/reports.tcl

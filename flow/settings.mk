@@ -1,0 +1,34 @@
+export DESIGN_NAME = penistone_ftx
+export PLATFORM = asap7
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 1.08
+export PLACE_SITE = asap7sc7p5t
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export MACRO_CHANNEL = 9.72
+export DESCRIPTOR_STRIP_UTILIZATION = 50
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAPCELL_DISTANCE = 25
+
+# pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# power grid
+export PDN_TCL = flow/pdn.tcl
+
+# scan
+export SCAN_CHAINS = clk_core:21 clk_reg:1 clk_pp:2
+export SCAN_MAX_LENGTH = 1000
+
+# placement
+export PLACE_DENSITY = 0.62
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
