@@ -1,7 +1,7 @@
 module penistone_ftx
   import ftx_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 24
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  logic         clk_core,
   input  logic         clk_pp,

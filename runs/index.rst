@@ -1,0 +1,42 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack figures are at the SS corner in functional mode with 5% OCV, 10% on the SRAMs and the locked uncertainty. Before the clock tree they use ideal clocks and placement parasitics. Hold is reported only after the tree. Area is the standard-cell and macro area over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Queue depth
+     - clk_core WNS (ps)
+     - clk_core TNS (ps)
+     - clk_pp WNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - synthesis, placement
+     - 24
+     - +66.3
+     - 0
+     - +210.2
+     - not run
+     - not run
+     - not run
+     - 17,462
+     - r01_trial_netlist.rst
+   * - r02
+     - synthesis
+     - 16
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 15,230
+     - r01_trial_netlist.rst
