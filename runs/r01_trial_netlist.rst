@@ -6,7 +6,6 @@ The first synthesis took the whole RTL at a spray-queue depth of 24, the planned
 
 ::
 
-   Note: [FLOW-040] 65038 cells, 15789 of them registers, area 15539.3
    clock        worst (ps)     TNS (ps)    failing
    clk_core           66.3          0.0          0
    clk_pp            210.2          0.0          0
@@ -34,4 +33,4 @@ Depth 16 is the nearest to the planned size. Function was neither padded nor cut
 
 The worst placed path on clk_core in r01 ran from link5_ready to a gearbox's beat counter, and the worst path between flops from a link enable to the sprayer's round-robin pointer (+86 ps). Hold was not repaired, and the clocks were ideal.
 
-Synthesis inserted no leaf clock gates (SEQ-011), because every register is clocked through a test clock multiplexer. The idle power ratio depends on them, so this was taken up before the clock tree.
+Synthesis inserted no leaf clock gates, because every register is clocked through a test clock multiplexer. The idle power ratio depends on them, so this was taken up before the clock tree.
