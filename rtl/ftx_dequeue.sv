@@ -24,20 +24,24 @@ module ftx_dequeue
   output logic [10:0]  beat_dest
 );
 
+  logic ready_registered;
   logic handshake;
 
-  assign handshake = dq_valid & dq_ready;
-
   // ready and valid
+  // The registered ready clears one edge after the reset rises, so it is gated with the reset to take no
+  // beat at the edge in between.
   always_ff @(posedge clk) begin
     if (rst) begin
-      dq_ready   <= 1'b0;
-      beat_valid <= 1'b0;
+      ready_registered <= 1'b0;
+      beat_valid       <= 1'b0;
     end else begin
-      dq_ready   <= accept_allowed;
-      beat_valid <= handshake;
+      ready_registered <= accept_allowed;
+      beat_valid       <= handshake;
     end
   end
+
+  assign dq_ready  = ready_registered & ~rst;
+  assign handshake = dq_valid & dq_ready;
 
   // beat register
   // dq_bytes counts only on an EOP beat, so every other beat is taken as a whole beat

@@ -68,26 +68,45 @@ module ftx_pack_flush (
     end
   end
 
-  // lowest chosen context, in groups of sixteen
+  function automatic logic two_or_more(input logic [15:0] bits);
+    logic [15:0] any_level;
+    logic [15:0] two_level;
+    any_level = bits;
+    two_level = '0;
+    for (int width = 8; width >= 1; width /= 2) begin
+      for (int index = 0; index < width; index++) begin
+        two_level[index] = two_level[2*index] | two_level[2*index+1] | (any_level[2*index] & any_level[2*index+1]);
+        any_level[index] = any_level[2*index] | any_level[2*index+1];
+      end
+    end
+    return two_level[0];
+  endfunction
+
+  // lowest chosen context, in groups of sixteen, and whether another one is chosen with it
   logic [15:0]      group_any;
+  logic [15:0]      group_several;
   logic [3:0]       group_low [16];
   logic             pick_valid;
   logic [7:0]       pick;
+  logic             pick_more;
   logic             pick_any;
   logic [7:0]       pick_next;
+  logic             pick_several;
 
   always_comb begin
     for (int group = 0; group < 16; group++) begin
-      group_any[group] = |chosen[16*group +: 16];
-      group_low[group] = '0;
+      group_any[group]     = |chosen[16*group +: 16];
+      group_several[group] = two_or_more(chosen[16*group +: 16]);
+      group_low[group]     = '0;
       for (int bit_index = 15; bit_index >= 0; bit_index--) begin
         if (chosen[16*group + bit_index]) begin
           group_low[group] = 4'(bit_index);
         end
       end
     end
-    pick_any  = |group_any;
-    pick_next = '0;
+    pick_any     = |group_any;
+    pick_several = two_or_more(group_any) | (|group_several);
+    pick_next    = '0;
     for (int group = 15; group >= 0; group--) begin
       if (group_any[group]) begin
         pick_next = {4'(group), group_low[group]};
@@ -104,12 +123,14 @@ module ftx_pack_flush (
   end
 
   always_ff @(posedge clk) begin
-    pick <= pick_next;
+    pick      <= pick_next;
+    pick_more <= pick_several;
   end
 
   // last state read, which may have cancelled the registered pick
   logic       last_read_valid;
   logic [7:0] last_read_context;
+  logic       pick_stale;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -123,6 +144,8 @@ module ftx_pack_flush (
     last_read_context <= read_context;
   end
 
+  assign pick_stale = last_read_valid && last_read_context == pick;
+
   // two cycles of bubble, then the flush beat takes the first empty input slot
   typedef enum logic [1:0] {
     IDLE,
@@ -133,10 +156,12 @@ module ftx_pack_flush (
   phase_t phase;
   logic   start;
 
-  assign start  = (phase == IDLE) && pick_valid && room && !init_busy;
+  // The registered pick still shows a context read at the previous edge. A bubble starts on such a pick only
+  // when another context was chosen with it, which the bubble then serves, so that none is left empty.
+  assign start  = (phase == IDLE) && pick_valid && (!pick_stale || pick_more) && room && !init_busy;
   assign bubble = start || (phase == BUBBLE);
   assign busy   = (phase != IDLE);
-  assign inject = (phase == INJECT) && pick_valid && !(last_read_valid && last_read_context == pick);
+  assign inject = (phase == INJECT) && pick_valid && !pick_stale;
 
   assign inject_context = pick;
 

@@ -224,7 +224,6 @@ module ftx_packer
 
   logic [7:0]   s3_context;
   logic [255:0] s3_data;
-  logic         s3_start;
   logic         s3_sop;
   logic         s3_eop;
   logic [10:0]  s3_dest;
@@ -248,7 +247,6 @@ module ftx_packer
     if (s2_valid || s2_flush) begin
       s3_context        <= s2_context;
       s3_data           <= s2_flush ? {8'h00, resolved_remainder} : s2_data;
-      s3_start          <= s2_start;
       s3_sop            <= s2_sop;
       s3_eop            <= s2_eop;
       s3_dest           <= s2_dest;
@@ -323,7 +321,7 @@ module ftx_packer
   assign beat_dest_first = carried ? carry_dest : s3_dest;
   assign beat_start      = carry_start | s3_sop;
   assign beat_offset     = carry_start ? carry_offset : s3_rotate;
-  assign dest_error      = s3_valid & s3_start & s3_sop & carried & (carry_dest != s3_dest);
+  assign dest_error      = s3_valid & s3_sop & carried & (carry_dest != s3_dest);
 
   // cell accounting
   // A flush in merge holds back an age close for one cycle, to keep one close a cycle. The slot behind a flush is

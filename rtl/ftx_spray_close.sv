@@ -40,8 +40,13 @@ module ftx_spray_close
   logic [63:0] merged_row;
 
   always_comb begin
-    merged_row = access_row;
-    merged_row[8*mask_dest[2:0] +: 8] = mask_wdata;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (mask_dest[2:0] == lane[2:0]) begin
+        merged_row[8*lane +: 8] = mask_wdata;
+      end else begin
+        merged_row[8*lane +: 8] = access_row[8*lane +: 8];
+      end
+    end
   end
 
   // MASK macro
