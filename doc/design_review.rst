@@ -4,28 +4,31 @@ PENISTONE-FTX design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it and
 recomputing its budgets. Each row gives a fault shown by a failing case, and the specification carries every fix.
-Testbench runs are named by their +test argument where the name is fixed, and otherwise by what they do.
+Testbench runs are named by their +test argument. Status gives the outcome of the covering runs on the current RTL, or
+the reason a row is open.
 
 First review
 ============
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 8 26 20
+   :widths: 6 34 8 22 18 12
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - DR-1
      - Reset cleared the link enables, which shut every regional gate through reset. Gated flops with a synchronous
        reset saw no edge, so link<N>_valid came out of reset unknown, and the init sweep could not reach CTX below the
        closed packer gate.
      - high
      - The nine enable flops reset to one and stay on through the reset and the sweep.
-     - Four-state reset simulation (no control output unknown after reset); reset_core with every gate closed
-       beforehand, checking link valids low and CTX cleared.
+     - reset_core, with every gate closed before a core reset, checking link valids low and sequence numbers restarting
+       at 0 after the sweep; the four-state reset script (no control output unknown after reset).
+     - covered, passes
    * - DR-2
      - An enable flop that samples the region's state one stage late opens an idle packer one edge after the first
        beat, which the second beat then overwrites. A sleeping gearbox opens two edges after its pick and loses the
@@ -33,8 +36,9 @@ First review
      - high
      - Each enable flop is loaded at the edge at which work enters its region: the packer's from the dequeue
        handshake, a gearbox's from its pick.
-     - Run with idle gaps that close every gate before each burst, checking every byte; run in which a pick wakes a
-       sleeping gearbox.
+     - gaps, with idle gaps that close every gate before each burst, so that each burst's picks wake sleeping
+       gearboxes, checking every byte.
+     - covered, passes
    * - DR-3
      - Back-pressure on free cells alone: with no credit on any link, the 25th closed cell finds the 24-entry queue full
        while 7 cells are free, and its descriptor is lost. When the last cell is taken, about six accepted beats are
@@ -42,31 +46,37 @@ First review
      - high
      - dq_ready falls at a reserve of free cells and free queue entries that covers the beats in flight, the open
        cell and one flush. Every close is then accepted.
-     - Run with credit withheld on every link under full-rate input, checking no loss and no sequence gap, at the
-       chosen depth and in simulator builds at depths 16 and 32.
+     - backpressure, with credit withheld on every link under full-rate input, checking no loss and no sequence gap,
+       at the chosen depth 16 and in the depth 16 and 32 runs of make queue_depth.
+     - covered, passes
    * - DR-4
      - A link disabled in the middle of a cell stopped its gate with a word in flight and link valid high on a frozen
        word. The cell, its slot and its credit were never freed, and repeated disables hung the block.
      - high
      - A disable stops new picks at once. The gearbox sends its current and slot cells and closes its gate only with
        no data and no read in flight.
-     - Run that disables and re-enables links in the middle of cells under traffic, checking that every cell ends with
-       link<N>_last and traffic resumes.
+     - link_toggle, which disables and re-enables links in the middle of cells under traffic, checking that every
+       cell ends with link<N>_last and traffic resumes.
+     - covered, passes
    * - DR-5
      - A flush had one spare CTX cycle but needs a CTX read and write-back, a buffer write, a MASK read and a queue
        entry. Under a long burst of another context its padded beat met that burst's beat at the buffer write, and one
        was lost.
      - high
      - A flush runs as a one-beat burst behind a two-cycle input bubble.
-     - Run with flushes under full-rate input of other contexts, checking bytes and sequence numbers; the packer
+     - flush, with flushes under full-rate input of other contexts, checking bytes and sequence numbers; the packer
        pipeline model.
+     - covered, passes
    * - DR-6
      - A rule that no cell closes with one beat needed look-ahead. A full cell could close only after 64 more bytes
        (27 to 83 cycles of latency), and a two-beat maximum could not split three whole beats.
      - high
      - Cells close at 8 beats at once, and a burst's last cell of one beat is padded. Worst link load 37.3 bytes a
        cycle against 39.75, worst latency 20 cycles.
-     - latency (a 256-byte packet, then short packets of one context); workload throughput figure.
+     - latency (a 256-byte packet, then short packets of one context), 20 cycles at most; workload and small_packets,
+       1.0 beat a cycle.
+     - covered, passes. The 20-cycle worst case holds only while the buffer read port has room, and a long burst
+       of one context is open (PENISTONE-FTX specification, section Pipeline and latency).
    * - DR-7
      - The scheduler read only a gearbox's current cell, so every cell boundary left the link idle for four cycles.
        With 64-byte packets over changing contexts a link needed 14.9 cycles a cell against 12, about 81% of line
@@ -74,38 +84,44 @@ First review
      - high
      - The scheduler reads ahead into the slot's cell, the FIFO holds three beats, and the next header follows the last
        word.
-     - workload, with 64- and 65-byte packets over changing contexts on six links at 53 of 64 cycles, measuring
-       throughput.
+     - small_packets, with 64- and 65-byte packets over changing contexts on six links at 53 of 64 cycles, 1.0 beat
+       a cycle; workload, 1.0 beat a cycle over mixed lengths; latency, 20 cycles at most.
+     - covered, passes
    * - DR-8
      - A MASK write in the first cycle after a core reset was acknowledged and then cleared by the sweep. A descriptor in
        the first clk_pp cycle after rst_pp_n rose met stage 1 still in reset and vanished.
      - medium
      - reg_ack waits for the end of the sweep. A reset ends when its synchronizer releases, and pp_in_valid stays low
        until a stated clk_pp edge after rst_pp_n rises (the fourth, after DR-15).
-     - reset_core, reset_pp and reset_reg, each alone in mid-traffic, with an access in the first cycle after the
-       reset ends.
+     - reset_core and reset_pp, each alone in mid-traffic, with a MASK write or a descriptor in the first cycle after
+       the reset ends.
+     - covered, passes
    * - DR-9
      - Packets of 32 bytes or less in alternating contexts need a CTX read and write-back every cycle on the single-port
        SRAM, and a padded 64-byte cell for every beat, which six links cannot carry.
      - high against "any packet mix"
      - None. The single-port context SRAM and the 64-byte minimum cell come from the requirements. The guarantee covers
-       packets of 33 bytes or more (every Ethernet frame), shorter ones run at half rate at most, and the limit is
-       listed for integration.
-     - Run of 32-byte packets in alternating contexts that checks every byte and prints the measured rate.
+       packets of 33 bytes or more (every Ethernet frame), shorter ones in alternating contexts run at about half
+       rate, and the limit is listed for integration.
+     - small_packets, with 32-byte packets in alternating contexts, checking every byte and reporting the rate:
+       0.557 beats a cycle.
+     - covered, passes (the rate is reported, not judged)
    * - DR-10
      - Thirteen clk_core chains of at most 800 flops hold 10,400 flops, while the planned structures need 11,000 to
        13,000.
      - medium
      - 24 chains (2 clk_pp, 1 clk_reg, 21 clk_core) of at most 1,000 flops, lengths set from the flop count at RTL
        freeze.
-     - Scan shift simulation through every chain; floorplan and scan check in CI.
+     - The scan shift script through every chain; the floorplan and scan check in CI.
+     - open: the script runs on the final layout, which is not built yet
    * - DR-11
      - Clock insertion by hand comes to 330 to 350 ps at SS, and about 4,000 ungated flops at idle put the idle power
        ratio near 18%.
      - medium
      - Trunk on M6 and M7 with a double-width rule and LVT or SLVT buffers. Synthesis gates every register bank with an
        enable.
-     - Trunk report at the first clock tree; idle, with the idle power script at the first full pass.
+     - The trunk report at the first clock tree; the idle run with the idle power script at the first full pass.
+     - open: no clock tree or full pass is recorded in the run records yet
 
 Checked without fault: MASK addressing covers 2,048 destinations, the buffer map gives 32 cells of 8 beats with one write
 and one read a cycle, CTX's 64 bits hold the context state, the SRAM area and the trial outline agree, pins use about 20%
@@ -117,13 +133,14 @@ Second review
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 8 26 20
+   :widths: 6 34 8 22 18 12
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - DR-12
      - A context stays pending while its own burst is in the pipeline, because only the write-back changes its bits. A
        tick in the middle of the burst chooses it, and the flush reads the remainder that the burst has already taken,
@@ -131,26 +148,30 @@ Second review
      - high
      - A burst's state read clears the context's pending and aged bits and cancels a flush already chosen for it. The
        write-back sets pending again if a remainder is left.
-     - Run with a short FLUSH_HALF and bursts timed across ticks, checking bytes, order and sequence numbers; the packer
-       pipeline model.
+     - flush, with FLUSH_HALF of 1 to 4 and bursts timed across ticks, checking bytes, order and sequence numbers;
+       the packer pipeline model.
+     - covered, passes
    * - DR-13
      - Back-to-back 33-byte packets of one context keep one burst going and complete an 8-beat cell only 14 cycles
        after its first beat, so the first packet's header word comes 14 + 12 = 26 cycles after its first beat, beyond
        the 24-cycle bound.
      - high
      - An open cell also closes 8 cycles after its first beat was written (close by age). The bound is then 20 cycles.
-     - latency, with back-to-back 33-byte packets of one context.
+     - latency, with back-to-back 33-byte packets of one context: 20 cycles.
+     - covered, passes
    * - DR-14
      - Plain round robin over the eligible links can give a cell to a link that is still sending and has only its slot
        free, while other eligible links are idle. The cell then waits up to a whole cell time and exceeds the latency
        bound with no contention at the input.
      - high
      - Among an entry's eligible links, those whose gearbox holds no cell are chosen first.
-     - latency, with one link busy on a long cell and others idle; a run that checks each pick against the idle-link
-       preference.
+     - None. No run or assertion checks a pick against the idle-link preference. The workload run makes picks that
+       it decides but does not check them, and no case of the latency run depends on it.
+     - open: no check
    * - DR-15
      - When rst_pp_n rises in the setup window of the synchronizer's first stage, the reset releases one edge late. A
        descriptor at the third clk_pp edge then meets stage 1 still in reset and is lost.
      - medium
      - The first edge at which pp_in_valid may be high moves to the fourth after rst_pp_n rises.
-     - reset_pp, with a descriptor at the fourth edge for either release edge.
+     - reset_pp, with a descriptor at the fourth edge for a release just after and just before an edge.
+     - covered, passes

@@ -2,7 +2,7 @@
 Packer protocol models
 ======================
 
-The packer owns the only protocol state of the block that a pipeline reads and writes back later: the context state in CTX and the REM pair, with the pending, aged and chosen vectors of the flush timer. Two Murphi models check it with rumur before the packer RTL is written. ``formal/packer_pipeline.m`` follows the context pipeline cycle by cycle. ``formal/messages.m`` treats the same state, the spray queue and link credit as messages between agents, where a message that the receiver's state does not expect is an error. ``formal/run_models.sh`` builds and runs both (``make model``). It is not part of CI.
+The packer owns the only protocol state of the block that a pipeline reads and writes back later: the context state in CTX and the REM pair, with the pending, aged and chosen vectors of the flush timer. Two Murphi models checked it with rumur before the packer RTL was written. ``formal/packer_pipeline.m`` follows the context pipeline cycle by cycle. ``formal/messages.m`` treats the same state, the spray queue and link credit as messages between agents, where a message that the receiver's state does not expect is an error. ``formal/run_models.sh`` builds and runs both (``make model``). It is not part of CI.
 
 Both models are at the smallest size where requests collide: two contexts, and in the message model two links. Bytes are abstract. A beat holds two units (a unit stands for 16 bytes), a cell holds at most two beats, and sequence numbers count modulo 2.
 
@@ -42,7 +42,7 @@ Each rule firing is one clock cycle. The input offers an idle cycle or a beat of
 Rules fixed by the model
 ------------------------
 
-These rules are part of the design, and the packer RTL must follow them.
+These rules are part of the design. The packer RTL follows them except where Differences in the RTL says otherwise.
 
 1. A beat starts a burst unless the beat accepted before it was of the same context and was not an EOP followed by an idle cycle. A flush beat is a burst of its own.
 2. A burst start reads CTX and REM in the read stage. A read wins the port, and the write-back queue drains in order in cycles without a read.
@@ -60,7 +60,7 @@ A flushed remainder has therefore waited between FLUSH_HALF and twice FLUSH_HALF
 Counterexamples
 ---------------
 
-Each was found with one rule above removed or changed. The test cases under ``tests/cases`` repeat them at the ports.
+Each was found with one rule above removed or changed. The test cases under ``tests/cases`` record them, and the flush run repeats them at the ports with FLUSH_HALF of 1 to 4.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,49 @@ Left out
 --------
 
 The gearbox slot, read scheduler and FIFO, round robin and the preference for idle links, the four-entry pick window (two entries here), reachability masks (one destination reachable on both links), MASK writes, credit counts above 1, packet bytes and the flush timer's cycle timing are not modelled.
+
+Differences in the RTL
+======================
+
+The packer RTL was written after the models and differs from them where the table says. The differences were not
+model-checked. The run named in the table covers each one at the ports, checking every byte, the order and the
+sequence numbers. The rules that the design follows are stated in PENISTONE-FTX specification, sections Flush and
+Back-pressure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 38 18
+
+   * - Rule
+     - Model
+     - RTL
+     - Covered by
+   * - flush and open packets (pipeline rule 7)
+     - A bubble starts only when no packet is open, so a flush never splits a packet.
+     - A flush can take an input slot between two beats of a packet of another context. The flush's state is held
+       apart from the running burst's state.
+     - flush
+   * - write-back queue and bypass (pipeline rules 2, 3 and 10)
+     - Two entries, written in order. The resolve takes merge stage 2, then the newest queue entry, then the read
+       data. dq_ready needs the queued write-backs plus the bursts that owe one to stay below D + 2.
+     - Four entries with at most one for each context. A write-back of a queued context replaces that entry, and the
+       lowest entry is written in cycles without a read. The resolve takes the write-back about to enter the queue,
+       then the queue, then the read data. dq_ready needs the entries plus the state reads that owe a write-back to
+       stay at or below 3.
+     - flush, with 16-byte packets in alternating contexts; small_packets
+   * - pending at the write-back (pipeline rule 4)
+     - The write-back sets pending unless a later burst of the context is in the read or resolve stage.
+     - The write-back sets pending at the edge at which the burst's last beat leaves merge, the earliest edge at which
+       a later burst of the context can read, and a read at that edge wins. The stale-pending case cannot arise, so no
+       such guard exists.
+     - flush (the stale write-back case)
+   * - cancelled flush (pipeline rule 9)
+     - A flush whose chosen bit is clear reaches the read stage and does nothing there.
+     - A flush is not injected when its context is no longer chosen or was read at the previous edge, and its bubble
+       stays empty. Only a burst that reads the state in the cycle in which the bubble starts, or in the next one, can
+       cancel a flush this way.
+     - flush
+   * - queue entry for a close (message rule 4)
+     - A burst or flush reserves its spray queue entry before it reads.
+     - No entry is reserved. The reserve of 5 free queue entries on dq_ready covers every close still in flight.
+     - backpressure, and the depth 16 and 32 runs of make queue_depth

@@ -140,8 +140,9 @@ Register port
 =============
 
 The register port is a four-phase request/acknowledge on clk_reg with a 16-bit byte address and 32-bit data. The bridge
-holds the request while it crosses into clk_core and back, so an access takes a few clk_reg cycles plus a few clk_core
-cycles, longer for MASK_DATA and during the sweep. No access is lost across a core reset.
+holds the request while it crosses into clk_core and back, so reg_ack rises at the third clk_reg edge after the request
+is taken, and later during the sweep (PENISTONE-FTX interface, section Register port). No access is lost across a core
+reset.
 
 Supply and IR drop
 ==================
@@ -154,7 +155,9 @@ remains of the chip's limit after the block's 3%.
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the routed design into build/handoff/.
+``make handoff`` builds the views from the routed design into build/handoff/. The GDS holds every standard cell
+as an instance of its library layout. The SRAM macros have no layout in the kit, so they stand in the GDS as empty
+cells of their own names, to be replaced by the memory layouts at the top.
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +172,8 @@ Hand-off views
      - penistone_ftx_SS.lib, penistone_ftx_TT.lib, penistone_ftx_FF.lib
    * - netlist with scan
      - penistone_ftx.v
-   * - parasitics
-     - penistone_ftx.spef
+   * - parasitics, one for each corner
+     - penistone_ftx_SS.spef, penistone_ftx_TT.spef, penistone_ftx_FF.spef
    * - constraints by mode
      - penistone_ftx_func.sdc, penistone_ftx_shift.sdc
    * - clock trunk report, insertion and skew for each region
@@ -193,12 +196,15 @@ functional mode scan_mode and scan_en must be 0, and scan_out carries functional
 Known limits
 ============
 
-- Packets of 32 bytes or less in alternating contexts run at half a beat a cycle at most. Throughput of one beat a
-  cycle is guaranteed for packets of 33 bytes or more, which includes every Ethernet frame, while six reachable links
-  have credit and take 53 of 64 cycles, and contexts return within FLUSH_HALF cycles.
+- Packets of 32 bytes or less in alternating contexts run at about half a beat a cycle (0.557 measured for 32-byte
+  packets over six links). Throughput of one beat a cycle is guaranteed for packets of 33 bytes or more, which includes
+  every Ethernet frame, while six reachable links have credit and take 53 of 64 cycles, and contexts return within
+  FLUSH_HALF cycles.
 - A packet of 32 bytes or less alone in its burst can wait in its context's remainder until the flush, between
   FLUSH_HALF and 2 x FLUSH_HALF cycles plus the flushes chosen before it. The 24-cycle latency bound covers packets of
-  33 bytes or more without contention or input bubbles.
-- A context that changes destination while it holds a remainder is counted in DEST_ERRORS, and the new packet's bytes
-  go to the remainder's destination until the remainder is sent.
+  33 bytes or more without contention or input bubbles, except a packet that starts a cell late in a long burst of its
+  context at full rate, which can exceed it (PENISTONE-FTX specification, section Pipeline and latency).
+- A cell goes to the destination of its first byte's packet, so a packet of another destination that shares the cell
+  goes there too. A burst whose first packet changes the destination of a context that holds a remainder is counted in
+  DEST_ERRORS, and a change between packets inside a burst is not counted.
 - A descriptor in the two stages when rst_pp_n asserts is lost.

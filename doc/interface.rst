@@ -45,7 +45,7 @@ Reset of one domain alone:
    * - Reset
      - Effect
    * - rst_core_n
-     - Clears the packer, the buffer, the spray queue, the credits, the link enables and block enable, and every counter. Cells in flight are lost and link valids fall. After release the block clears CTX and MASK in a 256-cycle sweep, with dq_ready low. Credit pulses are ignored during the reset and the sweep. A register request waiting in the bridge is acknowledged after the sweep.
+     - Clears the packer, the buffer, the spray queue, the credits, the link enables and block enable, and every counter. Cells in flight are lost and link valids fall. dq_ready is low at every clk_core edge from the third after rst_core_n falls, and link<N>_valid from the fifth at the latest, one edge later each when the fall meets the synchronizer's setup window. A beat taken at one of the first two edges is lost with the cells in flight. After release the block clears CTX and MASK in a 256-cycle sweep, with dq_ready low. Credit pulses are ignored during the reset and the sweep. A register request waiting in the bridge is acknowledged after the sweep.
    * - rst_pp_n
      - Clears the two descriptor valid bits at the third clk_pp edge after rst_pp_n falls (the fourth when the fall meets the synchronizer's setup window), and a descriptor in the stages at that edge is lost. pp_out_data keeps its last value. The packet processor must keep pp_in_valid low until the fourth clk_pp edge after rst_pp_n rises, because the synchronizer can release one edge late when the rise meets its setup window. A descriptor presented at the fourth edge or later passes.
    * - rst_reg_n
@@ -82,7 +82,7 @@ Dequeue port (west)
      - in
      - fabric destination, constant within a packet
 
-dq_ready is low during core reset, during the init sweep, while block enable is clear, when the reserve of free cells or free queue entries is reached, and for the two-cycle bubble in front of a timeout flush. Bytes of an EOP beat above dq_bytes are ignored.
+dq_ready is low during core reset, during the init sweep, while block enable is clear, one cycle after free cells fall to 4 or free queue entries to 5 (the counts that STATUS shows) or the context write-back queue fills (PENISTONE-FTX specification, section Back-pressure), and for flush bubbles. A bubble is two cycles in front of each timeout flush, or in front of a flush that a burst of the same context cancels (Requests that meet). A bubble can fall between two beats of a packet. Bytes of an EOP beat above dq_bytes are ignored.
 
 Link ports (east)
 =================
@@ -112,7 +112,7 @@ Link ports (east)
      - in
      - a one-cycle pulse returns one cell credit
 
-A cell is sent as one header word followed by the payload words, with no idle cycle inside the cell other than link<N>_ready low. A cell of B beats has 4B payload words, and a cell of one beat is padded with four zero words. Payload word w of a beat holds bytes 8w to 8w+7 of that beat, byte 0 in bits 7:0. Once link<N>_valid is high, the word is held until link<N>_ready is high.
+A cell is sent as one header word followed by the payload words, with no idle cycle inside the cell other than link<N>_ready low. A cell of B beats has 4B payload words, and a cell of one beat is padded with four zero words. Payload word w of a beat holds bytes 8w to 8w+7 of that beat, byte 0 in bits 7:0. Once link<N>_valid is high, the word is held until link<N>_ready is high. While link<N>_valid is low, link<N>_first and link<N>_last are low and link<N>_data holds the last word sent (unknown before the first word after power-up).
 
 Header word
 -----------
@@ -144,9 +144,11 @@ The payload byte count is 32 times the number of beats written for an ordinary c
 Cell rules
 ==========
 
-The packer appends each burst's bytes to its context's remainder and writes every whole beat into the open cell. An open cell is closed when it holds 8 beats, when its burst ends, or 8 cycles after its first beat was written, whichever comes first. A burst ends at an EOP beat that is followed by a beat of another context or by a cycle without a handshake. A closed cell that holds one beat is padded to 64 bytes. The remainder (0 to 31 bytes) is kept for the context's next burst or sent by the flush timer as a padded cell. The sequence number counts every cell of a context, flush cells included, and wraps at 65,536. A cell's destination is that of its first byte's packet. A packet whose destination differs from the destination of its context's pending remainder increments the destination error counter, and its bytes are packed as if its destination were the remainder's until the remainder is sent.
+The packer appends each burst's bytes to its context's remainder and writes every whole beat into the open cell. A burst ends at an EOP beat that is followed by a beat of another context or by a cycle without a handshake. An open cell is closed when it holds 8 beats, when its burst ends, or by age, whichever comes first. By age, a beat that would be written 8 or more cycles after the cell's first beat starts a new cell, and the cell closes with the beat written 7 cycles after its first, or in that cycle without one. A closed cell that holds one beat is padded to 64 bytes. The remainder (0 to 31 bytes) is kept for the context's next burst or sent by the flush timer as a padded cell. The sequence number counts every cell of a context, flush cells included, and wraps at 65,536.
 
-Flush. Every FLUSH_HALF cycles the block flushes each context that is both pending and aged, then loads aged from pending. A context is pending while it holds a remainder. When a burst reads its context's state, the context's pending and aged bits are cleared and a flush already chosen for it is cancelled. The write-back at the burst's end sets pending again if a remainder is left. A flush takes a two-cycle bubble on dq_ready.
+A cell's destination is that of its first byte's packet, so bytes of a later packet in the same cell go to that destination. A context must keep one destination while it holds pending bytes, which are bytes not yet written into a cell: its remainder between bursts and the carried bytes inside a burst. Their destination is that of the first of them. A packet whose destination differs from it counts one in DEST_ERRORS, whether the packet starts a burst or follows inside one, and its bytes are packed under the pending bytes' destination until those bytes are sent. A packet that starts with no bytes pending in its context sets the destination.
+
+Flush. Every FLUSH_HALF cycles the block chooses each context that is both pending and aged, then loads aged from pending. A context is pending while it holds a remainder. Chosen contexts are flushed one at a time, lowest context first, each behind a two-cycle bubble on dq_ready, at most one flush every three cycles. When a burst reads its context's state, the context's pending, aged and chosen bits are cleared, so a flush already chosen for it is cancelled. The write-back at the burst's end sets pending again if a remainder is left.
 
 Spraying
 ========
@@ -201,7 +203,9 @@ Register port
      - out
      - read data
 
-All register port signals are synchronous to clk_reg. reg_req rises with reg_addr, reg_write and reg_wdata stable, and they stay stable until reg_ack rises. reg_req then falls and the block drops reg_ack. A new request may rise once reg_ack is low. No request is acknowledged while the bridge or the core is in reset, or during the init sweep. reg_rdata has no meaning when a write is acknowledged.
+All register port signals are synchronous to clk_reg. reg_req rises with reg_addr, reg_write and reg_wdata stable, and they stay stable until reg_ack rises. reg_req then falls and the block drops reg_ack. A new request may rise once reg_ack is low. No request is acknowledged while the bridge or the core is in reset, or during the init sweep. reg_rdata changes only at the clk_reg edge at which reg_ack rises and holds that value until the next acknowledge, so while reg_ack is low it shows the last acknowledged value. When a write is acknowledged it repeats the data of the core's last read, which has no meaning for the write.
+
+Access time. The bridge takes a request at the clk_reg edge that samples reg_req high and the previous acknowledge low. The request crosses to clk_core through two flops, and the core raises its acknowledge at the fourth clk_core edge after the bridge's request, the eighth for a MASK_DATA read and the ninth for a MASK_DATA write, one edge later for each cycle in which a cell close holds the MASK port. The acknowledge crosses back through two flops, and reg_ack rises at the third clk_reg edge after the edge that took the request, or later when the core has not acknowledged within one clk_reg period. reg_ack falls at the edge that samples reg_req low, and the bridge takes the next request from the third clk_reg edge after it. During the init sweep the core takes no request.
 
 Registers
 ---------
@@ -248,7 +252,7 @@ Registers
      - CREDIT<N>
      - RW
      - 0
-     - bits 7:0; a write loads the credit counter of link N, a read returns its count
+     - bits 7:0; a write loads the credit counter of link N (only while link N is disabled with nothing in flight, see Requests that meet), a read returns its count
    * - 0x0040
      - MASK_ADDR
      - RW
@@ -283,7 +287,7 @@ Registers
      - CREDIT_ERRORS
      - RO
      - 0
-     - credit returns at a count of 255
+     - credit returns at a count of 255, which leave the count at 255
 
 Reads of other addresses return 0, and writes to them or to RO registers are acknowledged and ignored. Counters saturate at 0xFFFFFFFF except CELLS<N>, which wrap.
 
@@ -304,7 +308,7 @@ Requests that meet
    * - Credit load against a credit return on the same link
      - The load wins, and the return is lost. Software must therefore load CREDIT<N> only while link N is disabled and has no cell or credit return in flight, which is how the link is brought up after a reset.
    * - Flush against a burst of the same context
-     - A burst that reads the context's state first cancels the flush, and its bytes follow the remainder in order. A flush that reads the state first sends the remainder, and the burst finds no remainder.
+     - A burst that reads the context's state first cancels the flush (a bubble already started for it stays empty), and its bytes follow the remainder in order. A flush that reads the state first sends the remainder, and the burst finds no remainder.
    * - Link disable against a read-ahead
      - Reads already granted complete, and the gearbox sends its current and slot cells.
    * - Register access during the init sweep

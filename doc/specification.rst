@@ -2,7 +2,7 @@
 PENISTONE-FTX specification
 ===========================
 
-.. |reserve| replace:: (set by the pipeline depth of the RTL)
+.. |reserve| replace:: 4 free cells and 5 free queue entries
 
 PENISTONE-FTX packs the traffic manager's packet stream into fabric cells and sprays the cells over eight fabric
 links. The chip holds 16 of these blocks, and each serves 8 of the chip's 128 fabric links (53 Gb/s lanes). The block
@@ -91,9 +91,12 @@ come first, in round-robin order. The credit decrement, the round-robin pointer 
 happen in the pick cycle. An entry whose mask, ANDed with the link enables, is empty is dropped and its cell freed.
 
 Each gearbox has a next-cell slot on the ungated clock and, in its gated region, the current cell, a FIFO of three
-beats and the output register. The read scheduler grants one buffer read a cycle, round robin among gearboxes with
-room for a beat counting reads in flight. Once the current cell's reads are issued it reads ahead into the slot's cell,
-so the next header word follows the last payload word with no idle cycle. The read data is registered at the buffer
+beats and the output register. The read scheduler grants one buffer read a cycle to a gearbox with room for a beat,
+counting reads in flight. Reads for cells already on their links come first, and each group is served round robin. A
+cell of three or more beats streams once its second read is granted, and at most four cells stream at once, so a fifth
+waits for its second read. With four, each streaming read is granted within three cycles, inside the five cycles that
+the FIFO covers. Once the current cell's reads are issued the scheduler reads ahead into the slot's cell, so the next
+header word follows the last payload word with no idle cycle. The read data is registered at the buffer
 and again before it fans out along the east column. Headers and the padding of one-beat cells are made in the
 gearboxes. A cell returns to the free list when its last beat read is issued.
 
@@ -105,51 +108,71 @@ Pipeline and latency
 
    * - Stage
      - Cycles
+     - Ends at edge
      - Work
    * - input register
      - 1
-     - dequeue register
-   * - state read
-     - 2
-     - CTX and REM read, state resolved against the pipeline and the write-back queue
-   * - align
-     - 2
-     - rotate and merge with the remainder, cell accounting and allocation
-   * - buffer write
      - 1
-     - one 256-bit beat into its bank
+     - dequeue register, CTX and REM read issued
+   * - state read
+     - 1
+     - 2
+     - read data resolved against the write-back queue (bypass)
+   * - merge
+     - 1
+     - 3
+     - rotate and merge with the remainder, cell accounting and allocation, close decision, then the buffer write
+       and close registers
    * - close
      - 2
-     - close, MASK read, spray queue entry
+     - 5
+     - MASK read from the close register, mask selected, spray queue entry written
    * - pick
      - 1
-     - two-cell pick with credit and pointer update
+     - 6
+     - two-cell pick with credit and pointer update, registered toward the gearboxes
    * - egress
-     - 3
-     - slot to gearbox, header word, output register
-   * - total
+     - 5
+     - 11
+     - slot loaded, first buffer read, buffer register, east register, header word into the output register
+   * - output
+     - 1
      - 12
-     -
+     - header word taken with link<N>_ready high
 
-The 12 cycles run from the handshake of the input beat that completes a cell's last beat to the handshake of the
-cell's header word, at an idle, enabled link with credit and link<N>_ready high. A close decided later (at a burst end or
-by age) shifts the header word by the same delay.
+Edges are counted from the handshake of the input beat that completes a cell's last beat. The close reaches the
+sprayer 3 cycles after that handshake, the entry can be picked 2 cycles later, and the header word is taken 12 cycles
+after the handshake at an idle, enabled link with credit and link<N>_ready high. In the egress stage the header waits
+until the cell's first beat is in the FIFO and its second read has been granted (the first read alone for a one-beat
+cell), so the payload follows the header without a gap. These counts assume that the first two reads are granted at
+once.
 
 Latency bound. From the handshake of a packet's first beat to the handshake of the header word of the cell that holds
-the packet's first byte, the latency is at most 24 cycles with such a link and no input bubbles. The bound is met as
-follows:
+the packet's first byte, the bound is 24 cycles with such a link and no input bubbles. For packets of 33 bytes or
+more:
 
-- A packet of 33 bytes or more has its first byte in a whole beat written in the packet's first input cycle, because
-  its own bytes complete that beat.
-- The worst full close has the first byte at the start of an 8-beat cell. The eighth beat arrives 7 cycles later:
+- The first byte lies in a whole beat written in the packet's first input cycle, because the packet's own bytes
+  complete that beat.
+- Full close. The first byte starts an 8-beat cell, and the eighth beat is completed 7 cycles later:
   7 + 12 = 19 cycles.
-- A burst-end close waits one cycle after the EOP beat for the next input cycle. An EOP beat whose bytes complete no
-  whole beat can come 7 cycles after the cell's first beat, with 7 beats in the cell: 7 + 1 + 12 = 20 cycles.
-- A cell in a slow burst is closed by age, 8 cycles after its first beat was written: 8 + 12 = 20 cycles. Without that
-  rule, back-to-back 33-byte packets of one context complete the eighth beat 14 cycles after the first (26 cycles).
+- Burst-end close. The end of a burst is decided in the merge cycle of its EOP beat from the beat one stage behind it,
+  so it costs no extra cycle. The latest is an EOP beat taken 7 cycles after the cell's first beat: 7 + 12 = 19 cycles.
+- Close by age. A beat taken 7 cycles after the cell's first beat still joins the cell, and the cell closes in that
+  beat's merge cycle whether or not a beat is there: 7 + 12 = 19 cycles.
 
-Every case is therefore within 20 cycles, 4 below the bound. A packet of 32 bytes or less, alone in its burst, can wait
-in the remainder for the flush, and its latency is given under Flush.
+Read port. The reads of a new cell yield to reads for cells already on their links. When earlier cells of the same
+burst are still being sent, this adds a cycle to the egress stage, and the latency run measures 20 cycles at most
+(back-to-back 33-byte packets of one context, and a 64-byte packet among short packets of one context), 4 below the
+bound. A burst of one context that runs at one beat a cycle for more than about four cells keeps the read port busy in
+every cycle, since one beat is written and one must be read each cycle, and a new cell then waits for its second read
+until a streaming cell's reads end. This case misses the bound: a 256-byte packet that follows a 4096-byte packet of
+its context back to back, with eight enabled links that have credit and ready, has taken 25 cycles in simulation with
+that traffic added to the latency run. The latency run does not contain the case, and it is open.
+
+A packet of 32 bytes or less waits in the remainder until a later beat of its burst completes the beat, which adds the
+cycles up to that beat (one when the next packet follows at once). Alone at the end of its burst it waits for the next
+burst of its context or for the flush, and its latency is given under Flush. A flush in merge holds a close by age
+back by one cycle, and it always comes with an input bubble.
 
 Cell rules
 ==========
@@ -159,66 +182,105 @@ cell closes at the first of:
 
 - 8 beats written (full close, at once),
 - the end of its burst, which is an EOP beat followed by a beat of another context or by a cycle without a handshake,
-- 8 cycles after its first beat was written (close by age).
+- its age. A beat that would be written 8 or more cycles after the cell's first beat starts a new cell. The cell closes
+  in the merge cycle 7 cycles after its first beat's, together with the beat in that cycle if there is one.
 
 A closed cell of one beat is padded to 64 bytes, and the remainder (0 to 31 bytes) stays with the context. Close by
-age exists for the latency bound, since a slow burst of one context would otherwise hold its cell open.
+age exists for the latency bound, since a slow burst of one context would otherwise hold its cell open. A flush in
+merge holds a close by age back by one cycle, to keep one close a cycle. The input slot behind a flush is always empty,
+so no beat joins the cell in that cycle.
+
+A cell's destination is that of its first byte's packet. A context keeps one destination while it holds pending
+bytes, which are the bytes not yet written into a cell: the remainder between bursts and the carried bytes inside a
+burst. Their destination is that of the first of them, stored with the remainder in CTX and carried with it through
+the burst. Every packet is checked against it at its first beat, at the start of a burst and inside one alike. When
+bytes are pending and the two differ, DEST_ERRORS counts one, and the packet's bytes join the pending bytes in the cell
+that takes them, under their destination. A packet that starts with no bytes pending sets the destination.
 
 Flush
 =====
 
-The flush uses a 256-bit pending vector, a 256-bit aged vector and a timer that ticks every FLUSH_HALF cycles
-(FLUSH_HALF = 0 stops it). A context is pending while it holds a remainder. At each tick every context that is both
-pending and aged is chosen for a flush, and aged is then loaded from pending. Chosen contexts are flushed one at a time,
-lowest context first.
+The flush uses a 256-bit pending vector, a 256-bit aged vector, a 256-bit chosen vector and a timer that ticks every
+FLUSH_HALF cycles (FLUSH_HALF = 0 stops it, and a new value takes effect at the end of the running period). A context
+is pending while it holds a remainder. At each tick every context that is both pending and aged is chosen, and aged is
+then loaded from pending. Chosen contexts are flushed one at a time, lowest context first.
 
-A flush runs as a one-beat burst of its context behind a two-cycle input bubble (dq_ready low). The bubble gives it the
-CTX read and write-back, the buffer write, the MASK read and the queue entry without meeting an input beat. It sends the
-remainder as a padded one-beat cell, increments the sequence number, counts in FLUSHES, and costs two input cycles and
-72 link bytes. A flush starts only when the reserve of Back-pressure has room for its cell.
+A flush runs as a one-beat burst of its context behind a two-cycle input bubble (dq_ready low). The flush beat takes
+the first empty input slot after the bubble, and the slot behind it stays empty. It reads CTX and REM, sends the
+remainder as a padded one-beat cell (72 link bytes), writes back the next sequence number with no remainder and counts
+in FLUSHES. A flush starts only when the room rules of Back-pressure admit a beat. Its state is held apart from the
+running burst's, so a flush can take an input slot between two beats of a packet of another context.
 
-Race rule. When a burst reads its context's state, the context's pending and aged bits are cleared and a flush already
-chosen for it is cancelled. The write-back at the burst's end sets pending again if a remainder is left. So a flush never
-meets a burst of its own context in the pipeline: whichever reads the state first owns it (PENISTONE-FTX interface,
-section Requests that meet).
+The controller registers its pick of the lowest chosen context, together with a flag that at least one more context
+is chosen. After a state read clears the picked context's chosen bit, the registered pick still shows that context for
+one cycle. In that cycle a bubble starts only when the flag is set, and the bubble then serves the next chosen context.
+A single flush therefore holds dq_ready low for exactly two cycles, and a series of n flushes takes 3n input cycles,
+2n of them with dq_ready low.
+
+Race rules. The RTL follows these rules:
+
+- A state read, of a burst start or of a flush, clears its context's pending, aged and chosen bits. At an edge with
+  both a tick and a read, the read wins.
+- A write-back sets pending when a remainder is left, and clears aged, at the edge at which the burst's last beat
+  leaves merge. That edge is the earliest at which a later burst of the context can read, since a beat of the same
+  context one stage behind continues the burst. A read at that edge wins, so a remainder that a later burst has
+  already taken is never marked pending.
+- A flush is injected only while its context is still chosen and was not read at the previous edge. Otherwise it is
+  cancelled, and its bubble stays empty. Only a burst that reads the context's state in the cycle in which the bubble
+  starts or in the next one can cancel a flush.
+- Write-backs wait in a queue of four entries in front of the single CTX and REM port, with at most one entry for each
+  context. A write-back of a context that is already queued replaces that entry. The queue writes its lowest entry in
+  cycles without a read. A state read takes the newest copy from the write-back about to enter the queue, then from
+  the queue, then from the memory.
+
+A flush therefore never meets a burst of its own context in the pipeline: whichever reads the state first owns it
+(PENISTONE-FTX interface, section Requests that meet).
 
 Timing. A remainder written back just after a tick becomes aged at the next tick and is chosen at the one after, so it
 is chosen between FLUSH_HALF and 2 x FLUSH_HALF cycles after its write-back. Its flush cell follows the flushes chosen
-ahead of it at two input cycles each, and then takes the latency of a one-beat cell. A context that returns within
+ahead of it at three input cycles each, and then takes the latency of a one-beat cell. A context that returns within
 FLUSH_HALF cycles of its last write-back is never flushed.
 
 Back-pressure
 =============
 
-dq_ready is low during core reset, during the init sweep, while block enable is clear, during a flush bubble, and while
-free cells or free queue entries are at or below the reserve R.
+dq_ready is low during core reset, during the init sweep, while block enable is clear, during flush bubbles, and
+whenever a room rule below fails. dq_ready is a register loaded from accept_allowed and gated with the synchronized
+core reset, so it follows the rules one cycle late. A beat is admitted while:
 
-dq_ready is a register, and a beat's claim on the free list and on the spray queue shows in the counts (free_cells and
-queue_free) only some cycles after its handshake. R must cover every claim that can still be made after the counts
+- free_cells is at least 5, a reserve of 4 cells,
+- queue_free is at least 6, a reserve of 5 entries,
+- the write-back queue's entries, the write-back about to enter it included, plus the state reads that still owe a
+  write-back number at most 3 of the 4 entries. The reads counted are a burst start or flush in the input register, a
+  burst start or flush in the state read stage, a flush in merge and a running burst.
+
+free_cells counts a cell from the cycle after the merge cycle that allocated it, and queue_free counts a close from the
+cycle after the close register holds it. The reserves cover every claim that can still be made after a count has
 lowered accept_allowed:
 
-- Let A be the number of cycles from a beat's handshake until free_cells shows its cell allocation, and C the number
-  until queue_free shows its close.
-- Beats accepted from the cycle whose count lowered accept_allowed up to the last edge at which the registered
-  dq_ready is still high number A + 1 for cells and C + 1 for entries. Each can open one cell and close one cell.
-- The cell open in the packer already holds its cell but still needs an entry.
-- One flush needs a cell and an entry. A flush takes the place of two input beats, so a later flush falls inside the
-  beat count.
+- Cells. A cell is allocated in merge, by a beat that opens one or by a flush. Cells can still be taken by the three
+  pipeline slots (input register, state read and merge) and by the beat behind the registered dq_ready, which makes 4.
+- Queue entries. Every close takes an entry. Closes can still come from the close register, the open cell or a beat in
+  merge that opens one, a flush in merge, the two earlier slots and the beat behind dq_ready. A flush in merge leaves
+  the slot behind it empty, so at most 5 of these close a cell.
 
-The reserve is R = max(A + 2, C + 3), the same figure for cells and entries. It is set by the pipeline depth of the RTL:
-R = |reserve|. The close stage never stalls.
+The reserve is |reserve|. A beat admitted by the new value of dq_ready needs one more of each, which is why a beat
+needs 5 free cells and 6 free queue entries. A flush starts only under the same rules. The close stage never stalls,
+and every close finds a queue entry.
 
 Queue depth
 ===========
 
-QUEUE_DEPTH is the block's sizing parameter: 24 is planned and 16 to 32 are accepted after trial synthesis. An entry
-holds the 61-bit cell descriptor and the 8-bit mask, so 24 entries are 1,656 flops, the largest block of flops outside
-the gearboxes. Each step of eight entries moves about 550 scan flops and their selection logic.
+QUEUE_DEPTH is the block's sizing parameter, and 16 to 32 are accepted after trial synthesis. The RTL sets 16, the
+lowest accepted depth, because the trial netlist at the planned 24 came to about 1.3 times the planned cell count
+(Runs, r01 and r02: trial netlist and queue depth). An entry holds the 61-bit cell descriptor and the 8-bit mask, so
+16 entries are 1,104 flops. Each step of eight entries moves about 550 scan flops and their selection logic.
 
-A cell is free, open, in the close stage, in the queue, in a gearbox slot or being sent. While every link is busy,
-eight links hold 16 cells and the packer one, so at most 15 cells can wait and 16 entries never limit traffic. With 24
-entries the queue still does not bind while four links hold two cells each (32 - 8 - 1 = 23). Above 31 entries the
-queue can never fill. The chosen depth is recorded with the first synthesis run in the run records.
+A cell is free, open, in the close stage, in the queue, in a gearbox slot or being sent, and it returns to the free list
+once its last read is issued. While every link holds a cell and a slot cell (16 cells) and the packer one, the cell
+reserve stops input when about 10 cells wait in the close stage and the queue, which is where the reserve of a
+16-entry queue stops it too. At 16 entries the queue therefore does not limit traffic while every link is busy. With fewer busy links or links out of
+credit the queue stops input first, and no close is lost.
 
 Throughput
 ==========
@@ -261,13 +323,16 @@ of n whole beats leaves as ceil(n/8) cells with an 8-byte header each, and a las
 The worst is the 9-beat burst, 37.3 bytes a cycle against 39.75, a margin of 6%. A 33-byte packet alone in its burst
 gives one whole beat in two input cycles, 72 link bytes, or 36 a cycle. A close by age happens only when fewer than 8
 beats arrive in 8 cycles, so it adds at most one header and 32 bytes of padding every 8 cycles and never raises the
-load above the table's. A flush costs two input cycles and 72 link bytes. The buffer read port moves one real beat a
-cycle and is not a limit, because headers and padding are made in the gearboxes.
+load above the table's. A flush costs 72 link bytes and two input cycles (Flush). The buffer read port moves one real
+beat a cycle and is not a limit for throughput, because headers and padding are made in the gearboxes.
 
 Short packets. Packets of 32 bytes or less in alternating contexts make a burst of every beat. Each needs a CTX read and
-a write-back on the single-port SRAM and becomes a padded one-beat cell (72 link bytes). They run at half rate at most,
-which six links carry (36 bytes a cycle). The guarantee therefore covers packets of 33 bytes or more, which includes
-every Ethernet frame. The rate for short packets is measured and reported, not guaranteed.
+a write-back on the single-port SRAM, and the write-back rule of Back-pressure then admits a beat in little more than
+every second cycle. Each beat also becomes a padded one-beat cell (72 link bytes), and six links at 53 of 64 cycles
+carry 0.55 beats a cycle of such cells. The rate is measured and reported, not guaranteed: 0.557 beats a cycle for
+32-byte packets over six links at 53 of 64 cycles (small_packets run), and 0.560 for 16-byte packets over eight links
+that are always ready (flush run). The guarantee covers packets of 33 bytes or more, which includes every Ethernet
+frame.
 
 Clocks and modes
 ================
@@ -331,13 +396,17 @@ Resets
 Each domain has an active-low reset port (rst_core_n, rst_pp_n, rst_reg_n) and a two-flop synchronizer in that domain.
 Flops use synchronous reset, because the ASAP7 scan flops have none, so both the assertion and the release pass the
 synchronizer. The port must be held low for at least four cycles of its clock, and the clock must run. The synchronized
-reset asserts at the second rising edge after the port falls, and flops are cleared at the next edge. It releases at the
-second rising edge after the port rises, which is where the reset ends. When the port's edge meets the first stage's
-setup window, either event comes one edge later. Datapath registers that a valid bit qualifies have no reset.
+reset asserts at the second rising edge after the port falls, and flops are cleared at the next edge. A region whose
+gate was closed takes its reset one edge later, because its enable flop is set at that edge and the gated clock runs
+from the next. It releases at the second rising edge after the port rises, which is where the reset ends. When the
+port's edge meets the first stage's setup window, either event comes one edge later. Datapath registers that a valid
+bit qualifies have no reset.
 
-No port accepts a transfer while the logic behind it is in reset or initializing. dq_ready and every link valid stay
-low, credit pulses are ignored, and a register request is not acknowledged until the bridge is out of reset and the
-core has finished its init sweep.
+No port accepts a transfer while the logic behind it is in reset or initializing. dq_ready is the registered ready
+gated with the synchronized reset, so it falls when the reset asserts at the second clk_core edge after rst_core_n
+falls and is low at every edge from the third. Link valids are low from the fifth. They stay low, credit pulses are
+ignored, and a register request is not acknowledged until the bridge is out of reset and the core has finished its
+init sweep. A beat taken at the second edge or earlier is lost with the cells in flight.
 
 Init sweep. After the core reset ends, init_busy is high for 256 cycles while init_addr counts 0 to 255. The packer
 writes CTX[init_addr] = 0 and the sprayer writes MASK[init_addr] = 0. STATUS bit 0 (init done) is set after the sweep.
@@ -362,6 +431,22 @@ writes CTX[init_addr] = 0 and the sprayer writes MASK[init_addr] = 0. STATUS bit
      - The bridge clears and reg_ack falls. An access in progress is abandoned: a write that has reached the core
        completes there, and a read result is discarded. The core sees the request withdrawn and returns to idle.
        Traffic is not affected.
+
+Register port
+=============
+
+The register file runs on clk_core behind the bridge on clk_reg. The bridge registers reg_addr, reg_write and
+reg_wdata when it takes a request, raises bus_req and holds them until the core's bus_ack has crossed back and reg_req
+has fallen. The core takes the request after its synchronizer, outside the init sweep, and holds bus_ack and the read
+data until the request falls. A MASK_DATA access reads the MASK row in a cycle without a close, and a write then stores
+the row with the destination's lane replaced, again in a cycle without a close. The access times seen at the port are
+given in PENISTONE-FTX interface, section Register port.
+
+Each link has an 8-bit credit counter in the sprayer. A pick decrements it, a credit pulse increments it one cycle
+later, and both in one cycle cancel. A return at 255 leaves the count at 255 and is counted in CREDIT_ERRORS, one count
+a cycle. A CREDIT<N> write loads the counter and wins over a pick and a return in the same cycle, so software loads
+CREDIT<N> only while link N is disabled and has no cell or credit return in flight (PENISTONE-FTX interface, section
+Requests that meet). Credit pulses are ignored during the core reset and the init sweep.
 
 Clock gating
 ============
@@ -672,10 +757,12 @@ after a read.
 The idle ratio is measured by the idle testbench run, and the 24-cycle bound and the throughput by the latency and
 workload runs.
 
-Packer pipeline model
-=====================
+Packer protocol models
+======================
 
-The packer's handling of context state, with its write-back queue, bypasses and the flush race, is model-checked at two
-contexts, cycle by cycle, with the stages and bypasses stated above and no other stalls (make model). The model checks
-that one copy of a context's state is current at any time, that bytes are neither lost nor duplicated, that cells of a
-context leave in sequence order, and that the pipeline cannot deadlock. The race rule of Flush is the one it checks.
+The packer's handling of context state, with its write-back queue, bypasses and the flush race, was model-checked at
+two contexts before the RTL was written, in a cycle model of the pipeline and a message model (make model). The models
+check that one copy of a context's state is current at any time, that bytes are neither lost nor duplicated, that
+cells of a context leave in sequence order, and that the pipeline cannot deadlock. The rules of Flush and Back-pressure
+are those of the RTL. Where they differ from the rules that the models fixed, the difference and the testbench run that
+covers it are listed in Packer protocol models, section Differences in the RTL.
