@@ -205,6 +205,6 @@ Known limits
   33 bytes or more without contention or input bubbles, except a packet that starts a cell late in a long burst of its
   context at full rate, which can exceed it (PENISTONE-FTX specification, section Pipeline and latency).
 - A cell goes to the destination of its first byte's packet, so a packet of another destination that shares the cell
-  goes there too. A burst whose first packet changes the destination of a context that holds a remainder is counted in
-  DEST_ERRORS, and a change between packets inside a burst is not counted.
+  goes there too. Every packet whose destination differs from that of the bytes its context holds pending is counted
+  in DEST_ERRORS, at a burst's start and inside a burst alike.
 - A descriptor in the two stages when rst_pp_n asserts is lost.
