@@ -1,7 +1,10 @@
 #!/bin/bash
 # tools/equiv.sh WORK NETLIST STAGES RTL_FILES..
-# Proves a layout netlist equal to the RTL in functional mode (scan_en held at 0). scan_out leaves both
-# sides, since the RTL ties it low and the netlist carries the chains there.
+# Proves a layout netlist equal to the RTL in functional mode, with scan_mode, scan_en and scan_clk held at 0
+# as the mode's constraints hold them. scan_out leaves both sides, since the RTL ties it low and the netlist
+# carries the chains there. The leaf clock gates that synthesis inferred are read as the register enables
+# they replace. eqcheck takes them so only with the test clock multiplexers held, and reports no relation
+# between the registers otherwise.
 set -euo pipefail
 
 work=$(realpath -m "$1")
@@ -64,9 +67,10 @@ cp -r "$(realpath "$stages")" "$work/in/stages"
   echo "mode: replace"
   echo "golden_x: free"
   echo "coarse_cells: true"
-  echo "clock: ['clk_core', 'clk_pp', 'clk_reg', 'scan_clk']"
+  echo "clock: ['clk_core', 'clk_pp', 'clk_reg']"
   echo "control_rule: off"
-  echo "constants: {scan_en: 0}"
+  echo "constants: {scan_en: 0, scan_mode: 0, scan_clk: 0}"
+  echo "clock_gates: as_enables"
   echo "ignored_cells: ['TAPCELL_ASAP7_75t_R']"
   echo "hints: ['in/stages']"
   echo "threads: $threads"

@@ -50,6 +50,14 @@ set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# clock roots behind the test multiplexers
+# Clock gating takes no enable anywhere in a design whose clocks pass logic from their ports (SEQ-011). A
+# clock of the same period at each multiplexer output names the root there. It exists for synthesis only:
+# the layout's timer follows the clocks through the multiplexers under the mode's case analysis.
+create_generated_clock -name clk_core_root -source [get_ports clk_core] -divide_by 1 [get_nets clk]
+create_generated_clock -name clk_pp_root -source [get_ports clk_pp] -divide_by 1 [get_nets clk_pp_root]
+create_generated_clock -name clk_reg_root -source [get_ports clk_reg] -divide_by 1 [get_nets clk_reg_root]
+
 file mkdir $out_dir
 synthesize -stages $out_dir/stages
 write_hints $out_dir/hints
