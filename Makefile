@@ -14,12 +14,14 @@ export REPORTS := $(FLOW)/reports
 
 FLOORPLAN_SCRIPTS := flow/libraries.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/reports.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/cts_repair.tcl flow/cts_reports.tcl flow/reports.tcl scripts/load_layout.tcl scripts/trunk_report.tcl
 COMMON_INPUTS := tools/tools.mk flow/settings.mk $(FUNC_SDC)
 
 PLACED_DEF := $(FLOW)/detailed_place/$(DESIGN_NAME).def
 PLACED_NETLIST := $(FLOW)/detailed_place/$(DESIGN_NAME).v
+CTS_DB := $(FLOW)/cts/$(DESIGN_NAME).odb
 
-.PHONY: synth floorplan place equiv early check_floorplan ci
+.PHONY: synth floorplan place cts route finish handoff signoff equiv early check_floorplan ci
 
 # stage NAME, INPUTS, COMMAND, CHECK
 # A stage runs again only when the content of one of its inputs changed since its last good run, whatever
@@ -55,6 +57,128 @@ place: floorplan
 	  $(STAGE_TIMEOUT) $(PNR) flow/place.tcl,\
 	  $(call pnr_unmatched,$(FLOW)/logs/place.log))
 	@cat $(REPORTS)/timing_summary.rpt
+
+# Reports and the trunk report run at SS and FF, one corner a session. A trunk report that misses a target
+# leaves the stage standing and prints its verdict; one that cannot run stops the stage.
+cts: place
+	$(call stage,cts,$(FLOW)/detailed_place/$(DESIGN_NAME).odb $(COMMON_INPUTS) $(CTS_SCRIPTS),\
+	  rm -rf $(FLOW)/cts && $(STAGE_TIMEOUT) $(PNR) flow/cts.tcl && $(STAGE_TIMEOUT) $(PNR) flow/cts_repair.tcl && \
+	  for corner in SS FF; do \
+	    CORNER=$$corner $(STAGE_TIMEOUT) $(PNR) flow/cts_reports.tcl || exit 1; \
+	    LAYOUT=$(CTS_DB) CORNER=$$corner REPORT=$(FLOW)/cts/reports/trunk_$$corner.rpt \
+	      $(STAGE_TIMEOUT) $(PNR) scripts/trunk_report.tcl; \
+	    [ $$? -le 1 ] || exit 1; \
+	  done,\
+	  $(call pnr_unmatched,$(FLOW)/logs/cts.log))
+	@for corner in SS FF; do echo "$$corner"; cat $(FLOW)/cts/reports/$$corner/timing_summary.rpt \
+	  $(FLOW)/cts/reports/$$corner/hold_summary.rpt; done
+	@grep -h 'TRUNK REPORT' $(FLOW)/cts/reports/trunk_*.rpt
+
+# routing, finishing and hand-off views
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+ROUTE_TIMEOUT := timeout 7200
+FINAL := $(FLOW)/final
+HANDOFF := build/handoff
+MODEL_SDC := $(FLOW)/handoff/$(DESIGN_NAME)_model.sdc
+ROUTE_SCRIPTS := flow/libraries.tcl flow/route_repair.tcl flow/route.tcl
+FINISH_SCRIPTS := flow/libraries.tcl flow/finish.tcl flow/gds_merge.py flow/picture.tcl
+HANDOFF_SCRIPTS := flow/libraries.tcl flow/handoff.tcl scripts/load_layout.tcl scripts/trunk_report.tcl
+MACRO_NAMES := fakeram_256x64 fakeram_256x128 fakeregfile_128x64
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+route: cts
+	$(call stage,route,$(CTS_DB) $(COMMON_INPUTS) $(ROUTE_SCRIPTS),\
+	  rm -rf $(FLOW)/route && \
+	  CORNER=SS $(STAGE_TIMEOUT) $(PNR) flow/route_repair.tcl && \
+	  CORNER=FF $(STAGE_TIMEOUT) $(PNR) flow/route_repair.tcl && \
+	  $(ROUTE_TIMEOUT) $(PNR) flow/route.tcl,\
+	  $(call pnr_unmatched,$(FLOW)/logs/route.log))
+	@grep -h '^route:' $(FLOW)/logs/route.log
+
+# The timing reports run at SS and FF, one corner a session. The slow session also writes the final
+# database, DEF and netlist, before extraction.
+finish: route
+	$(call stage,finish,$(FLOW)/route/$(DESIGN_NAME).odb $(COMMON_INPUTS) $(FINISH_SCRIPTS),\
+	  rm -rf $(FINAL) $(REPORTS)/final && \
+	  for corner in SS FF; do \
+	    CORNER=$$corner $(STAGE_TIMEOUT) $(PNR) flow/finish.tcl || exit 1; \
+	  done && \
+	  $(STAGE_TIMEOUT) $(PYTHON_EXE) flow/gds_merge.py --def $(FINAL)/$(DESIGN_NAME).def --top $(DESIGN_NAME) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --output $(FINAL)/$(DESIGN_NAME).gds && \
+	  mkdir -p $(FLOW)/pictures && \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(DESIGN_NAME).def PICTURE_WIDTH=800 \
+	    PICTURE_FILE=$(FLOW)/pictures/$(DESIGN_NAME).png $(STAGE_TIMEOUT) $(OPENROAD) -no_splash -exit flow/picture.tcl,\
+	  $(call pnr_unmatched,$(FLOW)/logs/finish.log))
+	@cat $(REPORTS)/final/SS_summary.rpt $(REPORTS)/final/FF_summary.rpt
+
+# Each timing model is written in a session with its corner alone, from a copy of the functional SDC
+# without set_driving_cell, since the top adds its own drivers.
+handoff: finish
+	$(call stage,handoff,$(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gds $(FINAL)/$(DESIGN_NAME).v \
+	  constraints/shift.sdc $(COMMON_INPUTS) $(HANDOFF_SCRIPTS),\
+	  rm -rf $(HANDOFF) $(FLOW)/handoff && mkdir -p $(HANDOFF) $(FLOW)/handoff || exit 1; \
+	  sed '/^[[:space:]]*set_driving_cell/d' $(FUNC_SDC) > $(MODEL_SDC) || exit 1; \
+	  ! grep -q set_driving_cell $(MODEL_SDC) || exit 1; \
+	  for corner in SS TT FF; do \
+	    CORNER=$$corner SDC_FILE=$(MODEL_SDC) HANDOFF=$(HANDOFF) $(STAGE_TIMEOUT) $(PNR) flow/handoff.tcl || exit 1; \
+	  done; \
+	  LAYOUT=$(FINAL)/$(DESIGN_NAME).odb CORNER=SS SPEF=$(HANDOFF)/$(DESIGN_NAME)_SS.spef \
+	    REPORT=$(HANDOFF)/$(DESIGN_NAME)_trunk.rpt $(STAGE_TIMEOUT) $(PNR) scripts/trunk_report.tcl; \
+	  [ $$? -le 1 ] || exit 1; \
+	  cp $(FINAL)/$(DESIGN_NAME).gds $(FINAL)/$(DESIGN_NAME).v $(HANDOFF)/ && \
+	  cp $(FUNC_SDC) $(HANDOFF)/$(DESIGN_NAME)_func.sdc && cp constraints/shift.sdc $(HANDOFF)/$(DESIGN_NAME)_shift.sdc,\
+	  $(call pnr_unmatched,$(FLOW)/logs/handoff.log))
+	@ls $(HANDOFF)
+
+# sign-off
+# Every stage is built again from nothing, the sign-off command runs once with the machine to itself, and
+# the project's own checks follow on the final layout. Only SIGNOFF PASS and every own check passing pass.
+OWN_CHECKS := check_floorplan check_reset_x check_trunk check_idle_power check_slvt check_scan_shift check_utilization
+CHECKS := $(FLOW)/checks
+.PHONY: $(OWN_CHECKS)
+
+signoff:
+	rm -rf $(FLOW) $(HANDOFF)
+	$(MAKE) --no-print-directory handoff
+	@failed=0; \
+	echo "=== signoff run, log in $(FLOW)/logs/signoff.log"; \
+	flock build/signoff.lock signoff run signoff/$(DESIGN_NAME).toml > $(FLOW)/logs/signoff.log 2>&1; \
+	grep -E '^(SIGNOFF|FAIL|ERROR)' $(FLOW)/logs/signoff.log | tail -40; \
+	if [ "$$(tail -1 $(FLOW)/logs/signoff.log)" != "SIGNOFF PASS" ]; then failed=$$((failed + 1)); fi; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then echo "=== $$check passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$check FAILED"; fi; \
+	done; \
+	echo "sign-off: $$failed parts failed"; \
+	[ $$failed -eq 0 ]
+
+check_reset_x:
+	bash scripts/reset_xcheck.sh --out $(CHECKS)/reset_x
+
+check_trunk:
+	@for corner in SS FF; do \
+	  LAYOUT=$(FINAL)/$(DESIGN_NAME).odb CORNER=$$corner SPEF=$(FINAL)/$(DESIGN_NAME)_$$corner.spef \
+	    REPORT=$(CHECKS)/trunk_$$corner.rpt $(STAGE_TIMEOUT) $(PNR) scripts/trunk_report.tcl || exit 1; \
+	done
+
+check_idle_power:
+	PNR="$(PNR)" bash scripts/idle_power.sh $(FINAL)/$(DESIGN_NAME).v $(FINAL)/$(DESIGN_NAME).def \
+	  --spef $(HANDOFF)/$(DESIGN_NAME)_TT.spef --corner TT --out $(CHECKS)/idle_power
+
+check_slvt:
+	python3 scripts/slvt_share.py $(FINAL)/$(DESIGN_NAME).def
+
+check_scan_shift:
+	bash scripts/scan_shift.sh $(FINAL)/$(DESIGN_NAME).v --chains $(FLOW)/scan_stitch/chains.txt --out $(CHECKS)/scan_shift
+
+check_utilization:
+	python3 scripts/utilization.py $(FINAL)/$(DESIGN_NAME).def
 
 # the placed netlist against the RTL
 equiv: place

@@ -10,14 +10,22 @@ foreach macro $macro_names {
   read_lef $platform/lef/$macro.lef
 }
 
-# slow corner only in this phase
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# one corner a session, the slow one unless CORNER names TT or FF, or the corners of the session (SS FF)
+set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach macro $macro_names {
-  read_liberty $lib_dir/$macro.lib
+foreach corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  # the SRAMs have a typical view only, which serves every corner
+  foreach macro $macro_names {
+    read_liberty {*}$scope $lib_dir/$macro.lib
+  }
 }

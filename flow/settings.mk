@@ -32,3 +32,18 @@ export SCAN_MAX_LENGTH = 1000
 # placement
 export PLACE_DENSITY = 0.62
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# routing
+export GLOBAL_ROUTE_LAYER_FILL = 40
+# Repairs on global routes aim past zero by these margins, in ps. Sign-off's own extraction read the worst
+# setup at SS of the first routed layout 24 ps below the flow's reports, mostly on the clock trunk's wires.
+# Hold keeps a smaller margin, since each further ps at FF cost about 600 buffers there.
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 10
+# design rule margins, in percent of each limit
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+export FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+
+# finish
+export GDS_ALLOW_EMPTY = fake.*

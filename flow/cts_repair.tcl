@@ -1,0 +1,59 @@
+# libraries at both corners
+# Hold is repaired against the slow and the fast corner at once. The SRAMs have a typical view only, which
+# serves both corners.
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+define_corners ss ff
+foreach {corner name} {ss SS ff FF} {
+  foreach vt {LVT RVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${name}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${name}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${name}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${name}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${name}_nldm_220123.lib
+  }
+  foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+read_db $::env(RESULTS)/cts/tree.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+set results $::env(RESULTS)/cts
+
+proc save_step {name} {
+  write_db $::results/$name.odb
+}
+
+# timing after the tree
+# Port budgets count from the mean clock arrival once a tree stands, so the constraints are read again.
+# Hold repair in the session that built and sized the tree missed up to 20 ps at FF that a fresh session
+# shows, so the repair runs in a session of its own on the saved tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup
+save_step repair_setup
+
+# hold at both corners
+# The fakeram inputs ask about 50 ps of hold at every corner. Input ports count from a reference register
+# whose early arrival meets the capturing register's late one without reconvergence credit, so every
+# pp_in and dq input needs buffers as well.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5.0
+save_step repair_hold
+
+# The link_ready inputs have hold buffers and a setup budget of 450 ps on one path, so setup is mended last.
+estimate_parasitics -placement
+repair_timing -setup
+
+# legal placement
+detailed_placement
+check_placement -verbose
+write_db $results/$::env(DESIGN_NAME).odb
+write_def $results/$::env(DESIGN_NAME).def
+write_verilog $results/$::env(DESIGN_NAME).v
+report_design_area

@@ -1,0 +1,187 @@
+# timing at the slow and the fast corner together
+set ::env(CORNER) "SS FF"
+source flow/libraries.tcl
+
+read_db $::env(RESULTS)/route/repaired.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set reports $::env(REPORTS)
+file mkdir $reports
+
+proc save_stage {stage} {
+  file mkdir $::env(RESULTS)/$stage
+  write_db $::env(RESULTS)/$stage/$::env(DESIGN_NAME).odb
+  write_def $::env(RESULTS)/$stage/$::env(DESIGN_NAME).def
+}
+
+# layer usage and overflow from the router's final congestion table
+proc congestion_table {text} {
+  set table {}
+  set inside 0
+  foreach line [split $text \n] {
+    if {[string match "*Final congestion report*" $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^(\S+)\s+(\d+)\s+(\d+)\s+([0-9.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> layer resource demand usage horizontal vertical total]} {
+      dict set table $layer [list $resource $demand [expr {$usage / 100.0}] $total]
+    }
+  }
+  if {![dict exists $table Total]} { error "route: no congestion table in the global router's output" }
+  return $table
+}
+
+proc route_globally {args} {
+  file delete $::reports/route_congestion.rpt
+  tee -variable text [list global_route -allow_congestion -verbose -congestion_report_file $::reports/route_congestion.rpt {*}$args]
+  congestion_table $text
+}
+
+# global route
+# A first route without derating measures each layer's demand. Each layer is then derated so that this
+# demand would fill GLOBAL_ROUTE_LAYER_FILL percent of what remains, between 0.1 and 0.5, which leaves
+# lightly used layers room for pin access and the detailed router's detours. Where the congestion map
+# still shows overflow, the crowded layers are eased together, because the router moves the overflow
+# between them.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
+tee -quiet -variable text { global_route -allow_congestion -verbose }
+set fill [expr {$::env(GLOBAL_ROUTE_LAYER_FILL) / 100.0}]
+set adjustment {}
+set usage {}
+dict for {layer figures} [congestion_table $text] {
+  if {$layer eq "Total" || [lindex $figures 0] == 0} continue
+  dict set usage $layer [lindex $figures 2]
+  dict set adjustment $layer [expr {min(0.5, max(0.1, 1.0 - [lindex $figures 2] / $fill))}]
+}
+
+# Each round routes with the present adjustments, and every layer that overflowed in any round so far
+# gives up 0.05 of its derating before the next.
+proc route_until_clear {} {
+  set table [route_globally]
+  for {set round 1} {[lindex [dict get $table Total] 3] > 0 && $round <= 10} {incr round} {
+    dict for {layer value} $::adjustment {
+      if {[lindex [dict get $table $layer] 3] > 0 && $layer ni $::crowded} { lappend ::crowded $layer }
+      if {$layer in $::crowded} {
+        dict set ::adjustment $layer [expr {max(0.0, $value - 0.05)}]
+        set_global_routing_layer_adjustment $layer [format %.2f [dict get $::adjustment $layer]]
+      }
+    }
+    set table [route_globally]
+  }
+  return $table
+}
+
+dict for {layer value} $adjustment {
+  set_global_routing_layer_adjustment $layer [format %.2f $value]
+}
+set crowded {}
+set table [route_until_clear]
+
+set summary [format "%-6s %12s %11s %9s" layer "first usage" adjustment overflow]
+dict for {layer value} $adjustment {
+  append summary \n [format "%-6s %11.1f%% %11.2f %9d" $layer [expr {100.0 * [dict get $usage $layer]}] $value \
+    [lindex [dict get $table $layer] 3]]
+}
+puts $summary
+set file [open $reports/route_layer_adjustment.rpt w]
+puts $file $summary
+close $file
+set overflow [lindex [dict get $table Total] 3]
+if {$overflow > 0} {
+  error "route: global route leaves $overflow tracks of overflow, see $reports/route_congestion.rpt"
+}
+
+# repair on global routes
+# The margins were met corner by corner before, and are restored here where the final routes took them.
+# Design rules keep a share of each limit in hand for the wires to come.
+proc design_rule_misses {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+estimate_parasitics -global_routing
+puts [format "global route: setup %.1f ps, hold %.1f ps, %d design rule misses" \
+  [sta::worst_slack -max] [sta::worst_slack -min] [design_rule_misses]]
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+if {[sta::worst_slack -max] < $::env(SETUP_SLACK_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
+if {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+detailed_placement
+check_placement
+# the incremental route can leave overflow that a full one clears
+set overflow [lindex [dict get [route_globally -end_incremental] Total] 3]
+if {$overflow > 0} {
+  set overflow [lindex [dict get [route_until_clear] Total] 3]
+}
+if {$overflow > 0} {
+  error "route: global route after repair leaves $overflow tracks of overflow, see $reports/route_congestion.rpt"
+}
+estimate_parasitics -global_routing
+puts [format "after repair: setup %.1f ps, hold %.1f ps, %d design rule misses" \
+  [sta::worst_slack -max] [sta::worst_slack -min] [design_rule_misses]]
+
+# antennas
+# The kit's technology LEF has no antenna rules and the library no diode, so this normally finds nothing.
+set antennas [check_antennas -report_file $reports/route_antennas_global.rpt]
+if {$antennas > 0} {
+  repair_antennas
+  set antennas [check_antennas -report_file $reports/route_antennas_global.rpt]
+  if {$antennas > 0} { error "route: $antennas antenna violations left after repair on global routes" }
+}
+
+# detailed route
+# A call on a routed design keeps its sound wires and works on the markers alone. Up to two more calls
+# clear the few markers, under a hundred, that a first route can leave stuck beside the SRAM pins; more
+# than that means pins without room, which another call does not mend.
+proc route_in_detail {} {
+  detailed_route -output_drc $::reports/route_drc.rpt -verbose 1
+  set file [open $::reports/route_drc.rpt]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+set violations [route_in_detail]
+for {set call 2} {$violations > 0 && $violations < 100 && $call <= 3} {incr call} {
+  puts "detailed route: $violations violations, call $call"
+  set violations [route_in_detail]
+}
+puts "detailed route: $violations violations"
+set antennas [check_antennas -report_file $reports/route_antennas.rpt]
+
+# fill every row, taps stay
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+set block [ord::get_db_block]
+set free 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  incr free [expr {[$box getDX] * [$box getDY]}]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} { incr free [expr {-[$master getWidth] * [$master getHeight]}] }
+}
+if {$free != 0} {
+  error "route: the rows hold [expr {$free / double([$block getDbUnitsPerMicron]) ** 2}] um2 that fill left open"
+}
+
+save_stage route
+if {$violations > 0 || $antennas > 0} {
+  error "route: $violations routing violations and $antennas antenna violations left, see $reports/route_drc.rpt"
+}
+
+# reports at both corners, extracted
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(RESULTS)/route/$::env(DESIGN_NAME).spef
+read_spef $::env(RESULTS)/route/$::env(DESIGN_NAME).spef
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/route_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/route_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_design_rules.rpt
+tee -quiet -file $reports/route_wire_length.rpt { report_wire_length -summary }
+puts [format "route: setup %.1f ps, hold %.1f ps, %d design rule misses, no routing or antenna violations" \
+  [sta::worst_slack -max] [sta::worst_slack -min] [design_rule_misses]]
