@@ -201,9 +201,11 @@ package ftx_model_pkg;
         foreach (pending[i]) begin
           pending[i].held = 1'b1;
         end
-        if (pending.size() > 0 && beat.sop && beat.dest != pending[0].dest) begin
-          top.dest_errors++;
-        end
+      end
+
+      // every packet start is checked against the bytes still pending, at a burst start and inside a burst
+      if (pending.size() > 0 && beat.sop && beat.dest != pending[0].dest) begin
+        top.dest_errors++;
       end
 
       for (int k = 0; k < beat.bytes; k++) begin
@@ -278,7 +280,8 @@ package ftx_model_pkg;
           end
           if (!in_burst && pending.size() > 0 && top.flush_enabled) begin
             if (received.exists(int'(seq))) begin
-              if (received[int'(seq)].count < BEAT_BYTES) begin
+              // a burst too short to complete a beat adds to the remainder, so the flush comes after it
+              if (received[int'(seq)].count == pending.size()) begin
                 flush_headers.push_back(received[int'(seq)].header_cycle);
                 flush_remainder();
                 continue;
@@ -296,7 +299,7 @@ package ftx_model_pkg;
           continue;
         end
         if (!in_burst && pending.size() > 0 && received.exists(int'(seq))) begin
-          if (received[int'(seq)].count < BEAT_BYTES) begin
+          if (received[int'(seq)].count == pending.size()) begin
             flush_headers.push_back(received[int'(seq)].header_cycle);
             flush_remainder();
             continue;

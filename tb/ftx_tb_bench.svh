@@ -34,6 +34,9 @@
   string   figures[$];
 
   // clocks
+  // The functional clocks can be stopped low for a test-mode segment, in which scan_clk drives every domain.
+  bit functional_clocks_stopped;
+
   initial begin
     real value;
     if ($value$plusargs("period_ns=%f", value)) begin
@@ -41,7 +44,7 @@
     end
     forever begin
       #(core_period / 2.0);
-      clk_core = ~clk_core;
+      clk_core = ~clk_core & ~functional_clocks_stopped;
     end
   end
 
@@ -49,7 +52,7 @@
     #0.137;
     forever begin
       #(pp_period / 2.0);
-      clk_pp = ~clk_pp;
+      clk_pp = ~clk_pp & ~functional_clocks_stopped;
     end
   end
 
@@ -57,7 +60,7 @@
     #2.3;
     forever begin
       #(reg_period / 2.0);
-      clk_reg = ~clk_reg;
+      clk_reg = ~clk_reg & ~functional_clocks_stopped;
     end
   end
 
@@ -68,6 +71,15 @@
       scan_clk = ~scan_clk;
     end
   end
+
+  // the bench samples each domain on the clock that the block runs it on
+  logic core_clock;
+  logic pp_clock;
+  logic reg_clock;
+
+  assign core_clock = scan_mode ? scan_clk : clk_core;
+  assign pp_clock   = scan_mode ? scan_clk : clk_pp;
+  assign reg_clock  = scan_mode ? scan_clk : clk_reg;
 
   function automatic void fail(string text);
     errors++;
@@ -111,7 +123,7 @@
   end
 
   // too many errors end the run early
-  always @(posedge clk_core) begin
+  always @(posedge core_clock) begin
     if (errors + model.errors > 40) begin
       fail("error limit reached");
       finish_run();
@@ -129,6 +141,9 @@
   int      rem_shadow[256];
   longint  ctx_last_queued[256];
   longint  last_taken_cycle;
+  longint  sop_cycle_of[256];
+  bit      ready_low_watch;
+  longint  ready_low_cycles[$];
 
   bit      window_open;
   longint  window_cycles;
@@ -148,10 +163,16 @@
     if (dq_closed && core_xcheck && (core_reset_age == 0 || core_reset_age >= 4) && dq_ready !== 1'b0) begin
       fail("dq_ready high while the port must be closed");
     end
+    if (ready_low_watch && dq_ready === 1'b0) begin
+      ready_low_cycles.push_back(cycle);
+    end
     if (dq_valid && dq_ready === 1'b1 && offered != null) begin
       taken = offered;
       offered_taken = 1'b1;
       last_taken_cycle = cycle;
+      if (taken.sop) begin
+        sop_cycle_of[taken.context_id] = cycle;
+      end
     end
     model.step(cycle, taken);
     if (window_open) begin
@@ -214,6 +235,9 @@
   int       after_disable[LINK_COUNT];
   bit [7:0] disable_watch;
   longint   link_busy_cycle;
+  int       header_link_of[256];
+  longint   header_cycle_of[256];
+  longint   last_word_cycle_of[256];
 
   bit               mon_in_cell[LINK_COUNT];
   bit               mon_hold[LINK_COUNT];
@@ -283,6 +307,8 @@
         mon_cell[n].from_header(data);
         mon_cell[n].link = n;
         mon_cell[n].header_cycle = cycle;
+        header_link_of[mon_cell[n].context_id]  = n;
+        header_cycle_of[mon_cell[n].context_id] = cycle;
         mon_cell[n].words = ftx_cell::payload_words(mon_cell[n].count);
         if (ftx_cell::header_check(data) != data[63:56]) begin
           fail($sformatf("link%0d header check byte %02x, expected %02x", n, data[63:56],
@@ -319,6 +345,7 @@
         end else if (last) begin
           mon_in_cell[n] = 1'b0;
           cells_done[n]++;
+          last_word_cycle_of[mon_cell[n].context_id] = cycle;
           if (credit_auto) begin
             credit_owed[n]++;
           end
@@ -366,7 +393,7 @@
   // core clock process
 
   always begin
-    @(posedge clk_core);
+    @(posedge core_clock);
     cycle++;
     if (rst_core_n === 1'b0) begin
       core_reset_age++;
@@ -411,7 +438,7 @@
   endfunction
 
   task automatic core_cycles(int count);
-    repeat (count) @(posedge clk_core);
+    repeat (count) @(posedge core_clock);
   endtask
 
   // register port
@@ -423,7 +450,7 @@
   logic   reg_ack_seen;
   int     reg_timeout = 2000;
 
-  always @(posedge clk_reg) begin
+  always @(posedge reg_clock) begin
     if (rst_reg_n === 1'b0) begin
       reg_reset_age++;
       if (reg_reset_age == 4) begin
@@ -453,11 +480,11 @@
                             output bit [31:0] rdata, input bit now = 1'b0);
     int waited;
     while (reg_busy) begin
-      @(posedge clk_reg);
+      @(posedge reg_clock);
     end
     reg_busy = 1'b1;
     if (!now) begin
-      @(posedge clk_reg);
+      @(posedge reg_clock);
       #(reg_period * 0.25);
     end
     reg_addr  = {addr[15:2], 2'($urandom_range(3))};
@@ -467,7 +494,7 @@
     waited    = 0;
     rdata     = '0;
     forever begin
-      @(posedge clk_reg);
+      @(posedge reg_clock);
       if (reg_abort) begin
         break;
       end
@@ -486,7 +513,7 @@
     if (!reg_abort) begin
       waited = 0;
       forever begin
-        @(posedge clk_reg);
+        @(posedge reg_clock);
         if (reg_ack === 1'b0 || reg_abort) begin
           break;
         end
@@ -593,7 +620,7 @@
   endtask
 
   always begin
-    @(posedge clk_pp);
+    @(posedge pp_clock);
     pp_sample();
     #(pp_period * 0.25);
     pp_drive();

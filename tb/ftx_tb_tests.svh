@@ -82,7 +82,7 @@
 
   task automatic keep_queue(int beats);
     while (beat_queue.size() >= beats) begin
-      @(posedge clk_core);
+      @(posedge core_clock);
     end
   endtask
 
@@ -128,7 +128,7 @@
     quiet  = 0;
     waited = 0;
     while (quiet < quiet_cycles) begin
-      @(posedge clk_core);
+      @(posedge core_clock);
       #(core_period * 0.5);
       quiet = links_idle() ? quiet + 1 : 0;
       waited++;
@@ -147,16 +147,16 @@
     rst_reg_n  = 1'b0;
     pp_hold_low = 1'b1;
     #80;
-    @(posedge clk_reg);
+    @(posedge reg_clock);
     #(reg_period * 0.25);
     rst_reg_n = 1'b1;
-    @(posedge clk_pp);
+    @(posedge pp_clock);
     #(pp_period * 0.25);
     rst_pp_n = 1'b1;
-    repeat (4) @(posedge clk_pp);
+    repeat (4) @(posedge pp_clock);
     #(pp_period * 0.25);
     pp_hold_low = 1'b0;
-    @(posedge clk_core);
+    @(posedge core_clock);
     #(core_period * 0.25);
     rst_core_n = 1'b1;
     dq_closed  = 1'b1;
@@ -373,6 +373,56 @@
     end
   endtask
 
+  // A long cell holds link 0, and a cell to link 7 leaves the round-robin pointer at link 0. The next cell can
+  // go to any link, so plain round robin would put it in link 0's empty slot behind the long cell. It must start
+  // on an idle link instead, within the latency bound.
+  task automatic idle_link_first();
+    bit [10:0] busy_dest;
+    bit [10:0] last_dest;
+    int        long_id;
+    int        pointer_id;
+    int        next_id;
+    int        latency;
+    busy_dest = 11'h101;
+    last_dest = 11'h102;
+    foreach (dest_pool[i]) begin
+      if (dest_pool[i] == busy_dest || dest_pool[i] == last_dest) begin
+        busy_dest = busy_dest ^ 11'h600;
+        last_dest = last_dest ^ 11'h600;
+      end
+    end
+    write_mask(busy_dest, 8'h01);
+    write_mask(last_dest, 8'h80);
+    long_id    = context_pool[10];
+    pointer_id = context_pool[11];
+    next_id    = context_pool[12];
+    header_cycle_of[next_id] = 0;
+    wait_quiet(20);
+    queue_packet(long_id, busy_dest, 256);
+    queue_packet(pointer_id, last_dest, 64);
+    // the long cell's header has left link 0's slot when this cell is picked
+    queue_packet(next_id, dest_pool[0], 64, 8);
+    wait_quiet(20);
+
+    latency = int'(header_cycle_of[next_id] - sop_cycle_of[next_id]);
+    $display("idle link first: cell on link %0d after %0d cycles, link 0 busy until cycle %0d, header at %0d",
+             header_link_of[next_id], latency, last_word_cycle_of[long_id], header_cycle_of[next_id]);
+    if (header_link_of[long_id] != 0 || header_link_of[pointer_id] != 7) begin
+      fail("idle link case: the long cell or the pointer cell left on the wrong link");
+    end
+    if (header_cycle_of[next_id] == 0) begin
+      fail("idle link case: the cell was not sent");
+    end else if (header_link_of[next_id] == 0 || header_link_of[next_id] == 7) begin
+      fail($sformatf("idle link case: the cell went to busy link %0d while six links were idle",
+                     header_link_of[next_id]));
+    end else if (header_cycle_of[next_id] > last_word_cycle_of[long_id]) begin
+      fail("idle link case: the cell started after link 0 had finished, so the case was not set up");
+    end
+    if (latency > 24) begin
+      fail($sformatf("idle link case: first-word latency %0d cycles, above 24", latency));
+    end
+  endtask
+
   // cells find an idle link with credit; the largest first-word latency is reported
   task automatic test_latency();
     int id;
@@ -413,6 +463,8 @@
     queue_packet(id, context_dest[id], 288);
     queue_packet(id, context_dest[id], 480);
     wait_quiet(20);
+
+    idle_link_first();
 
     drain_and_check("latency");
     figure("first_word_latency_cycles", $sformatf("%0d", model.latency_max));
@@ -465,7 +517,7 @@
 
   // one clock domain's reset: the core's
   task automatic core_reset_pulse(int low_cycles);
-    @(posedge clk_core);
+    @(posedge core_clock);
     #(core_period * 0.25);
     rst_core_n = 1'b0;
     dq_abort = 1'b1;
@@ -591,16 +643,16 @@
   // the descriptor stages' reset, released just after and just before an edge
   task automatic pp_reset_pulse(bit just_after_edge, int low_edges);
     pp_hold_low = 1'b1;
-    @(posedge clk_pp);
+    @(posedge pp_clock);
     #(pp_period * 0.25);
     rst_pp_n = 1'b0;
-    repeat (4) @(posedge clk_pp);
+    repeat (4) @(posedge pp_clock);
     #(pp_period * 0.25);
     pp_noise = 1'b1;
-    repeat (low_edges) @(posedge clk_pp);
+    repeat (low_edges) @(posedge pp_clock);
     #(pp_period * 0.25);
     pp_noise = 1'b0;
-    @(posedge clk_pp);
+    @(posedge pp_clock);
     if (just_after_edge) begin
       #0.02;
     end else begin
@@ -608,17 +660,17 @@
     end
     rst_pp_n = 1'b1;
     // the fourth edge after the rise takes the first descriptor
-    repeat (3) @(posedge clk_pp);
+    repeat (3) @(posedge pp_clock);
     for (int k = 0; k < 17; k++) begin
       pp_marker[32*k +: 32] = $urandom;
     end
     pp_marker_armed   = 1'b1;
     pp_marker_seen    = 1'b0;
     pp_marker_pending = 1'b1;
-    @(posedge clk_pp);
+    @(posedge pp_clock);
     #(pp_period * 0.25);
     pp_hold_low = 1'b0;
-    repeat (3) @(posedge clk_pp);
+    repeat (3) @(posedge pp_clock);
     if (!pp_marker_seen) begin
       fail($sformatf("descriptor at the fourth clk_pp edge after reset (%s an edge) did not pass",
                      just_after_edge ? "rise just after" : "rise just before"));
@@ -656,16 +708,16 @@
 
   // the register bridge's reset, in mid-access and under traffic
   task automatic reg_reset_pulse();
-    @(posedge clk_reg);
+    @(posedge reg_clock);
     #(reg_period * 0.25);
     rst_reg_n = 1'b0;
     reg_abort = 1'b1;
-    repeat (6) @(posedge clk_reg);
+    repeat (6) @(posedge reg_clock);
     #(reg_period * 0.1);
     rst_reg_n = 1'b1;
     // released on the second edge; the request rises in the next cycle
-    @(posedge clk_reg);
-    @(posedge clk_reg);
+    @(posedge reg_clock);
+    @(posedge reg_clock);
     #(reg_period * 0.25);
     reg_abort = 1'b0;
   endtask
@@ -686,7 +738,7 @@
     fork
       reg_write_value(REG_MASK_ADDR, 32'h456);
     join_none
-    repeat (2) @(posedge clk_reg);
+    repeat (2) @(posedge reg_clock);
     reg_reset_pulse();
     wait (!reg_busy);
     reg_access(1'b0, REG_ID, '0, value, 1'b1);
@@ -706,7 +758,7 @@
         reg_read_value(REG_CELLS, unused);
       end
     join_none
-    repeat (3) @(posedge clk_reg);
+    repeat (3) @(posedge reg_clock);
     reg_reset_pulse();
     wait (!reg_busy);
     reg_access(1'b1, REG_MASK_ADDR, 32'h3C7, value, 1'b1);
@@ -799,7 +851,147 @@
         load_credit(n, 0);
       end
     end
+    fill_buffer();
+    paired_picks();
     drain_and_check("backpressure");
+  endtask
+
+  // Two cells that may use any link wait while no link has credit. Credit then comes back to two links in one
+  // cycle, and the older cell takes the one that comes first in the round-robin order, so the younger one must
+  // take the other. Cells held for a link without credit fill the queue slots ahead of the pair, so that the
+  // younger cell sits in each of the four slots, and the other link goes through all eight.
+  int pair_context;
+  int pair_pointer;
+
+  task automatic pair_cell(bit [10:0] dest);
+    queue_packet(pair_context, dest, 32, 2);
+    pair_context = 1 - pair_context;
+  endtask
+
+  task automatic pair_settle();
+    while (beat_queue.size() > 0 || offered != null) begin
+      @(posedge core_clock);
+    end
+    core_cycles(20);
+  endtask
+
+  task automatic pair_credit(int first, int second = -1);
+    credit_owed[first] += 1;
+    if (second >= 0) begin
+      credit_owed[second] += 1;
+    end
+    wait_quiet(16);
+  endtask
+
+  task automatic paired_picks();
+    bit [10:0] any_dest;
+    bit [10:0] link_dest[LINK_COUNT];
+    set_ready(READY_ON);
+    credit_auto = 1'b0;
+    any_dest = 11'h5F0;
+    write_mask(any_dest, 8'hFF);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      link_dest[n] = 11'h500 + 11'(n);
+      write_mask(link_dest[n], 8'(1 << n));
+    end
+
+    // contexts 0 and 1 hold no remainder, so every packet may take its own dest
+    pair_context = 0;
+    pair_cell(link_dest[7]);
+    pair_settle();
+    pair_credit(7);
+    pair_pointer = 7;
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int step = 0; step < LINK_COUNT; step++) begin
+        int other;
+        int common;
+        int holder;
+        other = (3 * step + slot) % LINK_COUNT;
+        if (slot == 0) begin
+          // the older cell in slot 1, then slot 0 freed for the younger one
+          holder = (other + 2) % LINK_COUNT;
+          pair_cell(link_dest[holder]);
+          pair_cell(any_dest);
+          pair_settle();
+          pair_credit(holder);
+          pair_pointer = holder;
+          pair_cell(any_dest);
+          pair_settle();
+        end else begin
+          if (other == (pair_pointer + 1) % LINK_COUNT) begin
+            pair_cell(link_dest[other]);
+            pair_settle();
+            pair_credit(other);
+            pair_pointer = other;
+          end
+          holder = (pair_pointer + 2) % LINK_COUNT == other ? (pair_pointer + 3) % LINK_COUNT
+                                                             : (pair_pointer + 2) % LINK_COUNT;
+          for (int k = 0; k < slot - 1; k++) begin
+            pair_cell(link_dest[holder]);
+          end
+          pair_cell(any_dest);
+          pair_cell(any_dest);
+          pair_settle();
+        end
+        common = (pair_pointer + 1) % LINK_COUNT;
+        pair_credit(common, other);
+        pair_pointer = other;
+        if (slot > 1) begin
+          credit_owed[holder] += slot - 1;
+          wait_quiet(24);
+          pair_pointer = holder;
+        end
+      end
+    end
+    credit_auto = 1'b1;
+    wait_quiet(64);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      credit_owed[n] = 0;
+    end
+    core_cycles(4);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      load_credit(n, 0);
+    end
+  endtask
+
+  // Every MAC stops taking words while the links have credit. Four cells stream at most, so four links hold a
+  // cell being sent and a slot cell and the other four a slot cell, and the queue fills behind them. The most cells
+  // that can be in use is then 31 (one open, two in the close stage, 16 queued, 8 in slots, 4 being sent), and
+  // the queue reserve stops the input well before that.
+  task automatic fill_buffer();
+    bit [31:0] status;
+    longint    taken;
+    set_ready(READY_OFF);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      load_credit(n, 8);
+    end
+    for (int i = 0; i < 24; i++) begin
+      queue_packet(context_pool[i % 8], context_dest[context_pool[i % 8]], 256);
+    end
+    for (int i = 0; i < 60; i++) begin
+      queue_packet(context_pool[i % 2], context_dest[context_pool[i % 2]], 32);
+    end
+    core_cycles(300);
+    taken = model.beats_accepted;
+    reg_read_value(REG_STATUS, status);
+    core_cycles(100);
+    $display("buffer full: %0d cells in use, %0d free queue entries", 32 - status[13:8], status[21:16]);
+    if (model.beats_accepted != taken) begin
+      fail("beats still taken while every link was stopped");
+    end
+    if (status[21:16] > 5 && status[13:8] > 4) begin
+      fail($sformatf("input stopped with %0d free cells and %0d free queue entries, above both reserves",
+                     status[13:8], status[21:16]));
+    end
+    set_ready(READY_ON);
+    wait_quiet(64);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      credit_owed[n] = 0;
+    end
+    core_cycles(4);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      load_credit(n, 0);
+    end
   endtask
 
   // links disabled and enabled again in mid-cell under traffic
@@ -858,18 +1050,113 @@
     end
   endtask
 
-  // a remainder is flushed between one and two timer periods after its write-back, and a context
-  // that returns within one period is never flushed
+  // Flush time from the handshake h of a remainder's last beat: the write-back leaves merge 3 cycles later, so the
+  // context is pending from h + 4. The first tick T1 at or after h + 4 loads aged, and the tick T1 + FLUSH_HALF
+  // chooses it. The registered pick starts the bubble 2 cycles after that tick, the flush beat takes the input
+  // slot 2 cycles later as if handshaken at T1 + FLUSH_HALF + 3, and the header of its one-beat cell follows 12
+  // cycles after that. A lone flush header therefore comes at T1 + FLUSH_HALF + 15, between h + FLUSH_HALF + 19
+  // and h + 2 x FLUSH_HALF + 18.
+  localparam int FLUSH_HEADER_AFTER_TICK = 15;
+
+  function automatic longint flush_header_expected(longint handshake, longint tick, int half);
+    longint first;
+    first = handshake + 4;
+    if ((first - tick) % half != 0) begin
+      first += half - ((first - tick) % half + half) % half;
+    end
+    return first + half + FLUSH_HEADER_AFTER_TICK;
+  endfunction
+
+  task automatic wait_flush_header(int id, longint after, int limit);
+    int waited;
+    waited = 0;
+    while (header_cycle_of[id] <= after && waited < limit) begin
+      @(posedge core_clock);
+      waited++;
+    end
+  endtask
+
+  // A lone flush holds dq_ready low for exactly the two cycles of its bubble. The flush beat takes the input slot
+  // as if handshaken at the first of the two edges that see dq_ready low, 12 cycles ahead of its header.
+  function automatic void check_lone_bubble(int id);
+    int low;
+    low = 0;
+    foreach (ready_low_cycles[i]) begin
+      if (ready_low_cycles[i] > header_cycle_of[id] - 40 && ready_low_cycles[i] < header_cycle_of[id]) begin
+        low++;
+        if (ready_low_cycles[i] != header_cycle_of[id] - 12 && ready_low_cycles[i] != header_cycle_of[id] - 11) begin
+          fail($sformatf("dq_ready low at cycle %0d, %0d cycles before the header of context %0d's lone flush",
+                         ready_low_cycles[i], header_cycle_of[id] - ready_low_cycles[i], id));
+        end
+      end
+    end
+    if (low != 2) begin
+      fail($sformatf("context %0d's lone flush held dq_ready low for %0d cycles, expected 2", id, low));
+    end
+  endfunction
+
+  // offer a one-beat packet so that its handshake falls at the given cycle of an idle input
+  task automatic packet_at(int id, longint handshake);
+    while (cycle < handshake - 1) begin
+      @(posedge core_clock);
+      #(core_period * 0.1);
+    end
+    queue_packet(id, context_dest[id], 20);
+    while (offered != null || beat_queue.size() > 0) begin
+      @(posedge core_clock);
+    end
+  endtask
+
+  // a remainder is flushed at the time derived above, at both ends of its window, and a context that returns
+  // within one period is never flushed
   task automatic flush_timing();
-    longint last_beat[6];
+    localparam int HALF = 100;
+    longint last_beat[3];
+    longint handshake;
+    longint tick;
+    longint target;
+    longint expected;
+    longint first_tick;
     int     id;
-    write_flush_half(100);
+    int     probe;
+    int     early;
+    int     late;
+    // no other flush may delay the probe's
+    core_cycles(2 * flush_half + 40);
+    wait_quiet(16);
+    write_flush_half(HALF);
     core_cycles(250);
-    for (int i = 0; i < 6; i++) begin
+    ready_low_cycles.delete();
+    ready_low_watch = 1'b1;
+
+    // a lone flush gives the phase of the timer
+    probe = context_pool[3];
+    header_cycle_of[probe] = 0;
+    packet_at(probe, cycle + 4);
+    handshake = sop_cycle_of[probe];
+    wait_flush_header(probe, handshake, 2 * HALF + 60);
+    if (header_cycle_of[probe] < handshake + HALF + 19 || header_cycle_of[probe] > handshake + 2 * HALF + 18) begin
+      fail($sformatf("lone flush header %0d cycles after its beat, outside %0d to %0d with FLUSH_HALF %0d",
+                     header_cycle_of[probe] - handshake, HALF + 19, 2 * HALF + 18, HALF));
+    end
+    tick = header_cycle_of[probe] - FLUSH_HEADER_AFTER_TICK;
+    check_lone_bubble(probe);
+
+    // write-backs at the first cycle that a tick can age, and at the cycle after it
+    early = context_pool[4];
+    late  = context_pool[5];
+    header_cycle_of[early] = 0;
+    header_cycle_of[late]  = 0;
+    target = tick + ((cycle + 20 - tick) / HALF + 1) * HALF - 4;
+    packet_at(early, target);
+    packet_at(late, target + HALF + 1);
+
+    // contexts that return 84 cycles after their last beat
+    for (int i = 0; i < 3; i++) begin
       id = context_pool[i];
       queue_packet(id, context_dest[id], 40 + i, 6);
       while (offered != null || beat_queue.size() > 0) begin
-        @(posedge clk_core);
+        @(posedge core_clock);
       end
       last_beat[i] = last_taken_cycle;
       model.contexts[id].flush_headers.delete();
@@ -877,29 +1164,39 @@
     for (int i = 0; i < 3; i++) begin
       id = context_pool[i];
       while (cycle < last_beat[i] + 84) begin
-        @(posedge clk_core);
+        @(posedge core_clock);
       end
       // the returning packet leaves no remainder, so any flush cell came before it
       queue_packet(id, context_dest[id], 64 - rem_shadow[id]);
     end
-    core_cycles(300);
+    wait_flush_header(late, sop_cycle_of[late], 3 * HALF);
     wait_quiet(32);
     model.service_all(cycle);
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 3; i++) begin
       id = context_pool[i];
-      if (i < 3 && model.contexts[id].flush_headers.size() != 0) begin
+      if (model.contexts[id].flush_headers.size() != 0) begin
         fail($sformatf("context %0d flushed although it returned 84 cycles after its last beat", id));
       end
-      if (i >= 3) begin
-        if (model.contexts[id].flush_headers.size() != 1) begin
-          fail($sformatf("context %0d: %0d flush cells, expected 1", id, model.contexts[id].flush_headers.size()));
-        end else if (model.contexts[id].flush_headers[0] < last_beat[i] + 100 ||
-                     model.contexts[id].flush_headers[0] > last_beat[i] + 240) begin
-          fail($sformatf("context %0d flushed %0d cycles after its last beat, with FLUSH_HALF 100", id,
-                         model.contexts[id].flush_headers[0] - last_beat[i]));
-        end
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      id = i == 0 ? early : late;
+      handshake = sop_cycle_of[id];
+      expected = flush_header_expected(handshake, tick, HALF);
+      first_tick = expected - HALF - FLUSH_HEADER_AFTER_TICK;
+      $display("flush of context %0d: beat at %0d, aged at the tick %0d cycles later, header at %0d, expected %0d",
+               id, handshake, first_tick - handshake, header_cycle_of[id], expected);
+      if (header_cycle_of[id] != expected) begin
+        fail($sformatf("context %0d flush header at cycle %0d, %0d cycles after its beat, expected %0d", id,
+                       header_cycle_of[id], header_cycle_of[id] - handshake, expected - handshake));
+      end
+      check_lone_bubble(id);
+      if (first_tick - handshake != (i == 0 ? 4 : HALF + 3)) begin
+        fail($sformatf("context %0d: beat at %0d is not at the %s end of the flush window", id, handshake,
+                       i == 0 ? "early" : "late"));
       end
     end
+    ready_low_watch = 1'b0;
     write_flush_half(40);
   endtask
 
@@ -935,6 +1232,29 @@
     wait (generator_done);
     generator_stop = 1'b0;
     figure("alternating_16_byte_beats_per_cycle", $sformatf("%0.4f", rate));
+    wait_quiet(16);
+
+    // short bursts of three contexts with single idle cycles, so that a burst often reads its context while the
+    // write-back of the context's previous burst waits one cycle ahead of the write-back queue
+    for (int i = 0; i < 400; i++) begin
+      int id;
+      id = $urandom_range(2);
+      queue_packet(id, dest_pool[0], $urandom_range(63, 8), $urandom_range(3) == 0);
+    end
+    wait_quiet(16);
+
+    // the same with a flush of context 0 in the bubble between two other bursts, swept across the timer phase
+    for (int half = 2; half <= 4; half++) begin
+      write_flush_half(half);
+      for (int offset = 0; offset < 2 * half + 4; offset++) begin
+        queue_packet(0, dest_pool[0], 16);
+        queue_packet(1, dest_pool[0], 48, offset);
+        queue_packet(2, dest_pool[0], 16);
+        queue_packet(3, dest_pool[0], 16);
+        queue_packet(0, dest_pool[0], 48);
+        wait_quiet(16);
+      end
+    end
     write_flush_half(40);
     wait_quiet(64);
 
@@ -1057,7 +1377,7 @@
     bit [10:0] switch_dest;
     bit [10:0] blocked_dest;
     int        id;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 60000.0;
     set_ready(READY_RANDOM, 80);
     pp_rate_pct = 30;
     power_on();
@@ -1168,6 +1488,8 @@
     reg_write_value(REG_MASK_ADDR, 32'(switch_dest));
     model.mask_switch_dest  = switch_dest;
     model.mask_switch_value = 8'h30;
+    // a cell that looks the mask up while the write is on its way may use either value
+    model.allowed[switch_dest] |= 8'h30;
     reg_write_value(REG_MASK_DATA, 32'h30);
     model.mask_switch_cycle = cycle;
     model.set_mask(switch_dest, 8'h30);
@@ -1204,6 +1526,13 @@
     wait_quiet(16);
     queue_packet(id, dest_pool[5] == context_dest[id] ? dest_pool[4] : dest_pool[5], 64);
     wait_quiet(16);
+
+    // a dest change inside a burst, with carried bytes pending
+    id = context_pool[7];
+    queue_packet(id, context_dest[id], 64 - rem_shadow[id] + 40);
+    queue_packet(id, dest_pool[5] == context_dest[id] ? dest_pool[4] : dest_pool[5], 64);
+    queue_packet(id, dest_pool[5] == context_dest[id] ? dest_pool[4] : dest_pool[5], 24);
+    wait_quiet(16);
     write_flush_half(32);
     model.flush_enabled = 1'b1;
     drain_and_check("registers");
@@ -1236,4 +1565,80 @@
     core_cycles(10);
     reg_expect(REG_CREDIT_ERRORS, 32'h1, "credit return at 255");
     reg_expect(REG_CREDIT + 16'(4 * 7), 32'd255, "credit count after a return at 255");
+    credit_returns_at_max();
+
+    test_mode_segment();
+  endtask
+
+  // returns at 255 on several links in one cycle each count once
+  task automatic credit_returns_at_max();
+    bit [7:0]  patterns[] = '{8'h03, 8'h07, 8'hFF, 8'hC0, 8'h1C};
+    bit [31:0] errors_before;
+    bit [31:0] errors_after;
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      load_credit(n, 255);
+    end
+    foreach (patterns[p]) begin
+      reg_read_value(REG_CREDIT_ERRORS, errors_before);
+      @(posedge core_clock);
+      for (int n = 0; n < LINK_COUNT; n++) begin
+        credit_owed[n] = patterns[p][n];
+      end
+      // one count a cycle, so eight returns are counted within ten cycles
+      core_cycles(12);
+      reg_read_value(REG_CREDIT_ERRORS, errors_after);
+      if (errors_after - errors_before != 32'($countones(patterns[p]))) begin
+        fail($sformatf("credit returns at 255 on links %02x in one cycle raised CREDIT_ERRORS by %0d", patterns[p],
+                       errors_after - errors_before));
+      end
+    end
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      reg_expect(REG_CREDIT + 16'(4 * n), 32'd255, "credit count after returns at 255");
+      load_credit(n, 0);
+    end
+  endtask
+
+  // The test clock multiplexers must pass scan_clk to every domain when scan_mode is set. With scan_en low the
+  // block works in that mode as in the functional one: the functional clocks are stopped, and register accesses,
+  // a descriptor stream and cells to a link run on scan_clk alone.
+  task automatic test_mode_segment();
+    bit [10:0] dest;
+    bit [31:0] cells_before;
+    int        passed_before;
+    dest = 11'h2E9;
+    credit_check = 1'b1;
+    credit_auto  = 1'b1;
+    reg_read_value(REG_CELLS + 16'(4 * 3), cells_before);
+
+    // clocks stopped low, then scan_clk selected while it is low
+    @(negedge scan_clk);
+    functional_clocks_stopped = 1'b1;
+    #(scan_period * 0.25);
+    scan_mode = 1'b1;
+    passed_before = pp_passed;
+
+    reg_expect(REG_ID, BLOCK_ID, "ID read in test mode");
+    write_mask(dest, 8'h08);
+    load_credit(3, 4);
+    write_enables(8'h08);
+    reg_expect(REG_LINK_ENABLE, 32'h08, "LINK_ENABLE written in test mode");
+    // contexts 0 and 1 are not used by the traffic above
+    queue_packet(0, dest, 160);
+    queue_packet(1, dest, 64);
+    wait_quiet(20, 2000);
+    model.service_all(cycle);
+    reg_expect(REG_CELLS + 16'(4 * 3), 32'(cells_done[3]), "CELLS<3> in test mode");
+    if (cells_done[3] - int'(cells_before) < 2) begin
+      fail($sformatf("only %0d cells on link 3 in test mode", cells_done[3] - int'(cells_before)));
+    end
+    if (pp_passed - passed_before < 20) begin
+      fail($sformatf("only %0d descriptors passed in test mode", pp_passed - passed_before));
+    end
+
+    // back to the functional clocks
+    @(negedge scan_clk);
+    #(scan_period * 0.25);
+    scan_mode = 1'b0;
+    functional_clocks_stopped = 1'b0;
+    drain_and_check("after test mode");
   endtask
