@@ -3,6 +3,7 @@ module ftx_dequeue
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_en,
 
   input  logic         dq_valid,
   output logic         dq_ready,
@@ -44,16 +45,25 @@ module ftx_dequeue
   assign handshake = dq_valid & dq_ready;
 
   // beat register
-  // dq_bytes counts only on an EOP beat, so every other beat is taken as a whole beat
-  always_ff @(posedge clk) begin
-    if (handshake) begin
-      beat_data    <= dq_data;
-      beat_sop     <= dq_sop;
-      beat_eop     <= dq_eop;
-      beat_bytes   <= dq_eop ? dq_bytes : 6'd32;
-      beat_context <= dq_context;
-      beat_dest    <= dq_dest;
-    end
+  // Synthesis gates no register whose enable comes straight from a port, so the beat register has a gate of
+  // its own and holds still while the input is idle. dq_bytes counts only on an EOP beat, so every other beat
+  // is taken as a whole beat.
+  logic clk_beat;
+
+  ftx_clock_gate u_beat_gate (
+    .clk      (clk),
+    .enable   (handshake),
+    .test_en  (test_en),
+    .clk_gated(clk_beat)
+  );
+
+  always_ff @(posedge clk_beat) begin
+    beat_data    <= dq_data;
+    beat_sop     <= dq_sop;
+    beat_eop     <= dq_eop;
+    beat_bytes   <= dq_eop ? dq_bytes : 6'd32;
+    beat_context <= dq_context;
+    beat_dest    <= dq_dest;
   end
 
 endmodule

@@ -61,7 +61,7 @@ module ftx_pack_flush (
       pending <= '0;
       aged    <= '0;
       chosen  <= '0;
-    end else begin
+    end else if (tick | read_valid | writeback_valid) begin
       pending <= (pending | (writeback_select & {256{writeback_pending}})) & ~read_select;
       aged    <= (tick ? pending : aged) & ~read_select & ~writeback_select;
       chosen  <= (chosen | (tick ? (pending & aged) : '0)) & ~read_select;

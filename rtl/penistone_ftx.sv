@@ -308,6 +308,7 @@ module penistone_ftx
   ftx_dequeue u_dequeue (
     .clk           (clk),
     .rst           (rst),
+    .test_en       (scan_en),
     .dq_valid      (dq_valid),
     .dq_ready      (dq_ready),
     .dq_data       (dq_data),
