@@ -165,9 +165,10 @@ Second review
        bound with no contention at the input.
      - high
      - Among an entry's eligible links, those whose gearbox holds no cell are chosen first.
-     - None. No run or assertion checks a pick against the idle-link preference. The workload run makes picks that
-       it decides but does not check them, and no case of the latency run depends on it.
-     - open: no check
+     - latency: a 256-byte cell on link 0 and a cell on link 7 leave the round-robin position at link 0, and the
+       next cell, allowed on every link, must start on an idle link within 24 cycles while link 0 still sends. It
+       starts on link 1 after 14 cycles, and went to link 0 after 34 cycles with the preference removed.
+     - covered, passes
    * - DR-15
      - When rst_pp_n rises in the setup window of the synchronizer's first stage, the reset releases one edge late. A
        descriptor at the third clk_pp edge then meets stage 1 still in reset and is lost.
