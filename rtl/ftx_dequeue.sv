@@ -45,20 +45,28 @@ module ftx_dequeue
   assign handshake = dq_valid & dq_ready;
 
   // beat register
-  // Synthesis gates no register whose enable comes straight from a port, so the beat register has a gate of
-  // its own and holds still while the input is idle. dq_bytes counts only on an EOP beat, so every other beat
-  // is taken as a whole beat.
-  logic clk_beat;
+  // Synthesis gates no register whose enable comes straight from a port, so the beat register has gates of its
+  // own and holds still while the input is idle. One gate a 32-bit slice keeps each gate's load to that of the
+  // leaf gates that synthesis inserts. dq_bytes counts only on an EOP beat, so every other beat is taken as a
+  // whole beat.
+  logic [8:0] clk_beat;
 
-  ftx_clock_gate u_beat_gate (
-    .clk      (clk),
-    .enable   (handshake),
-    .test_en  (test_en),
-    .clk_gated(clk_beat)
-  );
+  for (genvar slice = 0; slice < 9; slice++) begin : g_beat_gate
+    ftx_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (handshake),
+      .test_en  (test_en),
+      .clk_gated(clk_beat[slice])
+    );
+  end
 
-  always_ff @(posedge clk_beat) begin
-    beat_data    <= dq_data;
+  for (genvar slice = 0; slice < 8; slice++) begin : g_beat_slice
+    always_ff @(posedge clk_beat[slice]) begin
+      beat_data[32*slice +: 32] <= dq_data[32*slice +: 32];
+    end
+  end
+
+  always_ff @(posedge clk_beat[8]) begin
     beat_sop     <= dq_sop;
     beat_eop     <= dq_eop;
     beat_bytes   <= dq_eop ? dq_bytes : 6'd32;
