@@ -21,7 +21,7 @@ PLACED_DEF := $(FLOW)/detailed_place/$(DESIGN_NAME).def
 PLACED_NETLIST := $(FLOW)/detailed_place/$(DESIGN_NAME).v
 CTS_DB := $(FLOW)/cts/$(DESIGN_NAME).odb
 
-.PHONY: synth floorplan place cts route finish handoff signoff equiv early check_floorplan ci
+.PHONY: synth floorplan place cts route finish handoff signoff equiv early check_floorplan ci model
 
 # stage NAME, INPUTS, COMMAND, CHECK
 # A stage runs again only when the content of one of its inputs changed since its last good run, whatever
@@ -82,7 +82,7 @@ ROUTE_TIMEOUT := timeout 7200
 FINAL := $(FLOW)/final
 HANDOFF := build/handoff
 MODEL_SDC := $(FLOW)/handoff/$(DESIGN_NAME)_model.sdc
-ROUTE_SCRIPTS := flow/libraries.tcl flow/route_repair.tcl flow/route.tcl
+ROUTE_SCRIPTS := flow/libraries.tcl flow/route_repair.tcl flow/route.tcl constraints/shift.sdc
 FINISH_SCRIPTS := flow/libraries.tcl flow/finish.tcl flow/gds_merge.py flow/picture.tcl
 HANDOFF_SCRIPTS := flow/libraries.tcl flow/handoff.tcl scripts/load_layout.tcl scripts/trunk_report.tcl
 MACRO_NAMES := fakeram_256x64 fakeram_256x128 fakeregfile_128x64
@@ -95,6 +95,7 @@ route: cts
 	  rm -rf $(FLOW)/route && \
 	  CORNER=SS $(STAGE_TIMEOUT) $(PNR) flow/route_repair.tcl && \
 	  CORNER=FF $(STAGE_TIMEOUT) $(PNR) flow/route_repair.tcl && \
+	  MODE=shift CORNER=FF $(STAGE_TIMEOUT) $(PNR) flow/route_repair.tcl && \
 	  $(ROUTE_TIMEOUT) $(PNR) flow/route.tcl,\
 	  $(call pnr_unmatched,$(FLOW)/logs/route.log))
 	@grep -h '^route:' $(FLOW)/logs/route.log
@@ -207,3 +208,7 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Murphi models of the packer pipeline and of the messages, outside CI
+model:
+	bash formal/run_models.sh

@@ -183,7 +183,8 @@ set trunk_nets {}
 proc trunk_buffer {name master loads x y} {
   set net [[lindex $loads 0] getNet]
   set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  set out [odb::dbNet_create $::block $name]
+  # a net never shares its driver's name, which a netlist reader takes as one object
+  set out [odb::dbNet_create $::block ${name}_clock]
   $out setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -306,6 +307,20 @@ foreach tap {west centre north south} {
 }
 set pp_nets [list $pp_root]
 
+# A leaf gate with a wide bank below it (the dequeue beat register's own gate) gets a tree of its own, since
+# one gate cannot drive some hundred clock pins within the slew limit.
+foreach net $tap_nets {
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {[llength [loads_of $gated]] > 32} {
+      lappend tap_nets $gated
+      puts "cts: leaf gate [$inst getName] drives [llength [loads_of $gated]] pins and gets a tree"
+    }
+  }
+}
+
 # descriptor stage gates
 # clk_pp's two stage gates stand at the centre of the strip that each one clocks.
 $pp_mux swapMaster [$db findMaster [regsub {_[A-Z]+$} [[$pp_mux getMaster] getName] _SL]]
@@ -351,7 +366,7 @@ proc leaf_drivers {net} {
 
 proc copy_cell {name master from x y} {
   set copy [odb::dbInst_create $::block $master $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_clock]
   $net setSigType CLOCK
   [$copy findITerm A] connect $from
   [$copy findITerm Y] connect $net
@@ -557,7 +572,20 @@ foreach driver $sram_drivers {
   set master [choose_master $copy $sram_choices $pins $target]
   puts [format "cts: SRAM %s driven by %s, arrival %.1f ps" $pin $master [mean_arrival $pins]]
 }
+
+# A gate or trunk buffer that the sizing widened can reach over its fixed neighbour, so the fixed clock cells
+# are legalized once more with the rest and fixed again.
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    lappend held_cells $inst
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
+foreach inst $held_cells {
+  $inst setPlacementStatus FIRM
+}
 foreach inst $trunk_cells {
   set_dont_touch [$inst getName]
 }

@@ -34,6 +34,14 @@ proc save_step {name} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# The trunk, the regional gates and their enable flops keep the sizes and places that balanced the tree.
+# A fixed gate that repair resized grew over its fixed neighbour.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_timing -setup
 save_step repair_setup

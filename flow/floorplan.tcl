@@ -115,10 +115,26 @@ foreach stage [list $stage1 $stage2] {
 # macros
 # Every macro has its pins on the west edge on M4, so only R0 and MX are used and each column of macros
 # has a channel of logic on its west side.
+# A vertical M5 track that crosses a macro's M4 pin column leaves the router no legal via onto the pins, so
+# each macro's pin column (24 nm wide, half an M5 pitch, at its west edge) is centred between two M5 tracks.
+proc m5_track {} {
+  set layer [[ord::get_db_tech] findLayer M5]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  set xs [$grid getGridX]
+  list [lindex $xs 0] [expr {[lindex $xs 1] - [lindex $xs 0]}]
+}
+
 proc macro_box {name orientation x y} {
-  place_macro -macro_name $name -orientation $orientation -location [list $x $y]
-  set box [[[ord::get_db_block] findInst $name] getBBox]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [m5_track] origin step
+  set want [expr {round($x * $dbu)}]
+  set phase [expr {$origin + $step / 4}]
+  set want [expr {$want + (($phase - $want) % $step + $step) % $step}]
+  place_macro -macro_name $name -orientation $orientation -location [list [expr {$want / double($dbu)}] $y]
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  if {([$box xMin] - $phase) % $step != 0} {
+    error "floorplan: $name west edge [expr {[$box xMin] / double($dbu)}] is not between two M5 tracks"
+  }
   lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }
 }
 

@@ -23,6 +23,11 @@ source flow/scan_stitch.tcl
 save_stage scan_stitch
 source flow/checks.tcl
 
+# port buffers
+# Every switching port drives or is driven by one buffer placed at its pin, so the block's pins see a known
+# cell whatever the logic behind them becomes.
+buffer_ports -inputs -outputs
+
 # design rules
 estimate_parasitics -placement
 repair_design

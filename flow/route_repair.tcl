@@ -4,21 +4,24 @@ source flow/libraries.tcl
 # Port budgets count from the mean clock arrival of the corners in the session. With both corners loaded,
 # that reference lies about 10 ps late at the fast corner, and input paths look that much safer than
 # sign-off finds them, one corner at a time.
-if {$corner eq "SS"} {
+if {$corner eq "SS" && ![info exists ::env(MODE)]} {
   read_db $::env(RESULTS)/cts/$::env(DESIGN_NAME).odb
 } else {
   read_db $::env(RESULTS)/route/repaired.odb
 }
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+# the shift session repairs hold of shift-mode paths (port holds, and paths between domains that share
+# scan_clk in shift), after the functional repairs
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+read_sdc [expr {$mode eq "shift" ? "constraints/shift.sdc" : $::env(SDC_FILE)}]
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 global_route -allow_congestion
 estimate_parasitics -global_routing
-puts [format "%s on global routes: setup %.1f ps, hold %.1f ps" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
-if {$corner eq "SS"} {
+puts [format "%s %s on global routes: setup %.1f ps, hold %.1f ps" $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+if {$mode eq "func" && $corner eq "SS"} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 } else {
@@ -27,7 +30,7 @@ if {$corner eq "SS"} {
 detailed_placement
 check_placement
 estimate_parasitics -global_routing
-puts [format "%s after repair: setup %.1f ps, hold %.1f ps" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "%s %s after repair: setup %.1f ps, hold %.1f ps" $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 
 file mkdir $::env(RESULTS)/route
 write_db $::env(RESULTS)/route/repaired.odb
