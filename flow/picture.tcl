@@ -8,15 +8,14 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-# macros and placement density only: no wires, supply grid, fill or taps
+# cells and macros with the clock nets over them: no other wires, supply grid, fill or taps
 set view {
-  Layers/* false
   Nets/* false
+  Nets/Clock true
   Instances/Physical/* false
-  {Shape Types/Routing/*} false
+  {Shape Types/Routing/*} true
   {Shape Types/Special Routing/*} false
-  {Misc/Instances/*} false
-  {Heat Maps/Placement Density} true
+  {Heat Maps/Placement Density} false
   {Misc/Scale bar} true
 }
 set options {}

@@ -329,6 +329,15 @@ def clock_domains(design, cells):
     return domains, loads
 
 
+def reaches(net, end, buffer_of_net, output_net, hops):
+    if net == end:
+        return True
+    if hops == 0:
+        return False
+    return any(reaches(output_net.get((buffer, "Y")), end, buffer_of_net, output_net, hops - 1)
+               for buffer in buffer_of_net.get(net, []))
+
+
 def check_chains(design, cells, settings, misses):
     domains, _ = clock_domains(design, cells)
     si_of_net = defaultdict(list)
@@ -369,6 +378,10 @@ def check_chains(design, cells, settings, misses):
                 buffers = buffer_of_net.get(net, [])
                 if not followers and len(buffers) == 1:
                     net = output_net.get((buffers[0], "Y"))
+                    continue
+                # the last flop of a chain can also drive functional loads; its buffers lead to scan_out
+                if not followers and reaches(net, end, buffer_of_net, output_net, 4):
+                    net = end
                     continue
                 misses.append(f"chain {chain}: net {net} leads to {len(followers)} scan inputs")
                 break
