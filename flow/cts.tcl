@@ -56,10 +56,15 @@ proc centre_of {iterms} {
 }
 
 # clock sources
-# Each clock port reaches exactly one cell, its test multiplexer, whose output is the root of the tree.
+# Each clock port reaches its input buffer and then exactly one cell, its test multiplexer, whose output is
+# the root of the tree.
 proc root_net {port} {
   set net [[$::block findBTerm $port] getNet]
   set cells [lsort -unique [lmap iterm [$net getITerms] { $iterm getInst }]]
+  if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+    set net [[[lindex $cells 0] findITerm Y] getNet]
+    set cells [lsort -unique [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]]
+  }
   if {[llength $cells] != 1} { error "cts: $port reaches [llength $cells] cells, not its multiplexer alone" }
   set cell [lindex $cells 0]
   foreach iterm [$cell getITerms] {

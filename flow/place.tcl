@@ -28,6 +28,12 @@ source flow/checks.tcl
 # cell whatever the logic behind them becomes.
 buffer_ports -inputs -outputs
 
+# The clock inputs are left out of the port buffers above and meet their test multiplexers, so each gets a
+# fast buffer of its own at the pin.
+foreach port {clk_core clk_pp clk_reg scan_clk} {
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $port -buffer_name ${port}_input -net_name ${port}_input
+}
+
 # design rules
 estimate_parasitics -placement
 repair_design
