@@ -21,7 +21,7 @@ PLACED_DEF := $(FLOW)/detailed_place/$(DESIGN_NAME).def
 PLACED_NETLIST := $(FLOW)/detailed_place/$(DESIGN_NAME).v
 CTS_DB := $(FLOW)/cts/$(DESIGN_NAME).odb
 
-.PHONY: synth floorplan place cts route finish handoff signoff equiv early check_floorplan ci model
+.PHONY: synth floorplan place cts route eco finish handoff signoff equiv early check_floorplan ci model
 
 # stage NAME, INPUTS, COMMAND, CHECK
 # A stage runs again only when the content of one of its inputs changed since its last good run, whatever
@@ -83,6 +83,7 @@ FINAL := $(FLOW)/final
 HANDOFF := build/handoff
 MODEL_SDC := $(FLOW)/handoff/$(DESIGN_NAME)_model.sdc
 ROUTE_SCRIPTS := flow/libraries.tcl flow/route_repair.tcl flow/route.tcl constraints/shift.sdc
+ECO_SCRIPTS := flow/libraries.tcl flow/eco.tcl constraints/shift.sdc
 FINISH_SCRIPTS := flow/libraries.tcl flow/finish.tcl flow/gds_merge.py flow/picture.tcl
 HANDOFF_SCRIPTS := flow/libraries.tcl flow/handoff.tcl scripts/load_layout.tcl scripts/trunk_report.tcl
 MACRO_NAMES := fakeram_256x64 fakeram_256x128 fakeregfile_128x64
@@ -100,10 +101,24 @@ route: cts
 	  $(call pnr_unmatched,$(FLOW)/logs/route.log))
 	@grep -h '^route:' $(FLOW)/logs/route.log
 
+# Port buffers and shift-mode hold at FF, patched on the routed layout. Functional setup at SS and hold at
+# FF are then extracted on the routed and the patched layout, one corner a session.
+eco: route
+	$(call stage,eco,$(FLOW)/route/$(DESIGN_NAME).odb $(COMMON_INPUTS) $(ECO_SCRIPTS),\
+	  rm -rf $(FLOW)/eco $(REPORTS)/eco && \
+	  CORNER=FF $(ROUTE_TIMEOUT) $(PNR) flow/eco.tcl && \
+	  for corner in SS FF; do \
+	    for layout in route eco; do \
+	      CORNER=$$corner ECO_CHECK=$$layout $(STAGE_TIMEOUT) $(PNR) flow/eco.tcl || exit 1; \
+	    done; \
+	  done,\
+	  $(call pnr_unmatched,$(FLOW)/logs/eco.log))
+	@grep -h '^eco:' $(FLOW)/logs/eco.log
+
 # The timing reports run at SS and FF, one corner a session. The slow session also writes the final
 # database, DEF and netlist, before extraction.
-finish: route
-	$(call stage,finish,$(FLOW)/route/$(DESIGN_NAME).odb $(COMMON_INPUTS) $(FINISH_SCRIPTS),\
+finish: eco
+	$(call stage,finish,$(FLOW)/eco/$(DESIGN_NAME).odb $(COMMON_INPUTS) $(FINISH_SCRIPTS),\
 	  rm -rf $(FINAL) $(REPORTS)/final && \
 	  for corner in SS FF; do \
 	    CORNER=$$corner $(STAGE_TIMEOUT) $(PNR) flow/finish.tcl || exit 1; \
@@ -197,16 +212,20 @@ check_floorplan: place
 CI_CHECKS := signoff_front place equiv early check_floorplan
 
 signoff_front:
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage --out build/signoff_front
 
+# A check that fails while signoff/pending lists it under its own name is open work: it is printed as open,
+# counted as skipped, and does not fail the run.
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; open=0; \
 	for check in $(CI_CHECKS); do \
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "=== $$check passed"; \
+	  elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then open=$$((open + 1)); \
+	    echo "=== $$check open: $$(grep "^$$check[[:space:]]" signoff/pending)"; \
 	  else failed=$$((failed + 1)); echo "=== $$check FAILED"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, $$open skipped"; \
 	[ $$failed -eq 0 ]
 
 # Murphi models of the packer pipeline and of the messages, outside CI

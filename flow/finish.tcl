@@ -1,6 +1,6 @@
 source flow/libraries.tcl
 
-read_db $::env(RESULTS)/route/$::env(DESIGN_NAME).odb
+read_db $::env(RESULTS)/eco/$::env(DESIGN_NAME).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

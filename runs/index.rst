@@ -40,3 +40,36 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - not run
      - 15,230
      - r01_trial_netlist.rst
+   * - r03
+     - synthesis with leaf gates, placement
+     - 16
+     - +57.6
+     - 0
+     - +230.0
+     - not run
+     - not run
+     - not run
+     - 13,692 (synthesis)
+     - r03_leaf_clock_gates.rst
+   * - r04
+     - GDS, whole sign-off stopped after timing
+     - 16
+     - +50.4 (flow), met (sign-off)
+     - 0
+     - met
+     - -2.5 (flow, FF); met at every corner (sign-off)
+     - 0
+     - 0 (767 before the pin column fix)
+     - 16,231
+     - r04_first_full_pass.rst
+   * - r05
+     - GDS, whole sign-off
+     - 16
+     - +68.0 (flow), met (sign-off)
+     - 0
+     - met
+     - +3.4 (flow); -9.7 in shift mode at FF (sign-off)
+     - 0
+     - 0
+     - 16,231
+     - r05_signoff.rst

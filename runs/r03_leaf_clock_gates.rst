@@ -27,4 +27,4 @@ A clock of the same period was named at each multiplexer output for synthesis on
 
 The cell count fell by a third because the enable multiplexers went. The spray-queue depth was checked again against this netlist: trial syntheses at depths 24 and 32 gave 44,138 and 45,239 cells, and the placed design at depth 16 already held 54,388 standard cells after hold repair, so depth 16 stays the nearest to the planned 50,000 placed cells.
 
-The placed timing stayed met (clk_core +57.6 ps at SS with ideal clocks). The equivalence of the placed netlist with the RTL is not proved by the project's own check with the inferred gates; sign-off's own equivalence check passes on the final layout (r05).
+The placed timing stayed met (clk_core +57.6 ps at SS with ideal clocks). With the inferred gates, one equivalence job of the placed netlist against the RTL found no relation between the registers and ended undecided. The check now proves it in two steps through a copy of the netlist in which each gated flop's hold is written as an enable (33 s); a single gate changed in the placed netlist fails the second step. Sign-off's own equivalence check of the final layout passes (r05).

@@ -1,0 +1,41 @@
+=============================
+r05: whole sign-off, two runs
+=============================
+
+The first whole sign-off run (r04's layout) was stopped after its timing checks, because each clock input met its test multiplexer with no buffer between and the clock ports failed the port-buffer rule. By then setup and hold had passed in both modes at every corner, and equivalence, crossings, LVS, placement and the grid had passed. Structure failed on 18 register port inputs that no field reads, which are now listed with their reason. Each clock input then got a fast buffer at its pin, and the trunk still passed (320.6 ps of insertion at SS from extracted parasitics).
+
+The second whole run, on the layout of commit 8307191, failed three items and passed every other check that had reported when this record was written:
+
+::
+
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: link2_ready
+   FAIL  slack        34 of 36 items passed
+         fail hold/shift/TT: -0.004518 ns (at least 0), scan_in[4] to u_packer.cb_wr_data[241]$_DFFE_PP_/SI; 1 of 32532 endpoints miss
+         fail hold/shift/FF: -0.009685 ns (at least 0), scan_in[4] to u_packer.cb_wr_data[241]$_DFFE_PP_/SI; 18 of 32532 endpoints miss
+   PASS  bench, coverage, mutants, gatesim, equiv, rtl, crossings, structure, size, placement, macros, grid,
+         routing, drc, lvs, parasitics, corners, power, ir
+
+Cause of the port miss. Setup repair before routing removed link2_ready's port buffer, so the port reached a logic pin directly. Cause of the hold miss. Shift-mode hold was repaired on global-route estimates without the extraction rules, which read +7.3 ps where the extracted wires give -9.5 ps.
+
+The fix is a scripted ECO stage on the routed database (flow/eco.tcl): it buffers every port whose net reaches a logic pin (link2_ready and scan_mode), repairs shift-mode hold at FF with a 10 ps margin on extracted parasitics (531 hold buffers), and routes the changed nets again to no markers. Its own figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (extracted)
+     - Before
+     - After
+   * - shift hold at FF
+     - -10.4 ps
+     - +11.9 ps
+   * - functional setup at SS
+     - +68.0 ps
+     - +23.7 ps
+   * - functional hold at FF
+     - +2.3 ps
+     - +11.9 ps
+
+The setup loss is on input paths that the shift-mode hold repair padded (pp_in_data to stage 1, link1_ready to a gearbox). __ECO_SIGNOFF__
+
+Own checks on the layout of r05: trunk report PASS (320.6 ps and 40.8 ps of skew at SS, 209.3 ps and 33.7 ps at FF, clk_pp 290.8 ps), idle power PASS (17.9%), SLVT share PASS (4.12%), scan shift PASS (24 chains), four-state reset check PASS, floorplan and scan check PASS, utilization 58.7% of the free rows.
