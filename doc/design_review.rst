@@ -113,7 +113,7 @@ First review
      - 24 chains (2 clk_pp, 1 clk_reg, 21 clk_core) of at most 1,000 flops, lengths set from the flop count at RTL
        freeze.
      - The scan shift script through every chain; the floorplan and scan check in CI.
-     - open: the script runs on the final layout, which is not built yet
+     - covered, passes: 24 chains of 67 to 671 flops shift on the final layout (run r05)
    * - DR-11
      - Clock insertion by hand comes to 330 to 350 ps at SS, and about 4,000 ungated flops at idle put the idle power
        ratio near 18%.
@@ -121,7 +121,7 @@ First review
      - Trunk on M6 and M7 with a double-width rule and LVT or SLVT buffers. Synthesis gates every register bank with an
        enable.
      - The trunk report at the first clock tree; the idle run with the idle power script at the first full pass.
-     - open: no clock tree or full pass is recorded in the run records yet
+     - covered, passes: 320.6 ps of insertion and 40.8 ps of skew at SS, idle power 17.9% (run r05)
 
 Checked without fault: MASK addressing covers 2,048 destinations, the buffer map gives 32 cells of 8 beats with one write
 and one read a cycle, CTX's 64 bits hold the context state, the SRAM area and the trial outline agree, pins use about 20%

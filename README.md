@@ -6,31 +6,33 @@ PENISTONE-FTX is the fabric cell packer and link sprayer of a VOQ line card. It 
 
 ## Targets
 
-Figures from the layout of commit 8307191 (runs r05 and r06), at SS 0.63 V 100 C with 5% OCV unless a corner is named. SRAM timing and power rest on the typical-only SRAM views and are estimates.
+Figures from the layout of commit 8307191 (run r05), at SS 0.63 V 100 C with 5% OCV unless a corner is named. SRAM timing and power rest on the typical-only SRAM views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core, functional setup at SS | 1.0 GHz, 30 ps uncertainty | met (flow report +68.0 ps) | sign-off slack, r05 |
+| clk_core, functional setup at SS | 1.0 GHz, 30 ps uncertainty | +82.4 ps | sign-off slack, r05 |
 | clk_pp, functional setup at SS | 1.1 GHz, 27.27 ps uncertainty | met | sign-off slack, r05 |
 | hold, functional mode, SS/TT/FF | 10 ps uncertainty | met | sign-off slack, r05 |
 | hold, shift mode, FF and TT | 10 ps uncertainty | missed: -9.7 ps on 18 scan inputs at FF, -4.5 ps on 1 at TT | sign-off slack, r05; open |
 | port buffers | a buffer at every switching port | missed at link2_ready, whose buffer a repair removed | sign-off electrical, r05; open |
+| clock pin slew at TT | 60 ps | missed: 94 ps on 124 pins behind the dequeue beat register's gates | sign-off clocks, r05; open |
+| clk_pp port registers near the mean arrival | 5% of the period | missed: pp_out_valid and stage1_valid 124 ps early at SS | sign-off clocks, r05; open |
 | clk_core insertion, all flops and SRAM pins | 350 ps | 320.6 ps (SS), 209.3 ps (FF) | trunk report, r05 |
 | clk_core skew, all flops and SRAM pins | 80 ps | 40.8 ps (SS), 33.7 ps (FF) | trunk report, r05 |
 | clk_pp insertion | 350 ps | 290.8 ps (SS) | trunk report, r05 |
 | idle standard-cell power | 18% of full load | 17.9% (5.085 of 28.372 mW, TT) | idle power script, r05 |
 | SLVT share | 35% of cells | 4.12% | SLVT script, r05 |
-| static IR drop | 3% per rail, 1 mW per SRAM | __IR__ | sign-off ir, r05 |
+| static IR drop | 3% per rail, 1 mW per SRAM | 1.99% (VDD), 2.03% (VSS), TT, fed over the M9 pin straps | sign-off ir, r05 |
 | throughput | 1.0 beat a cycle | 1.0000 | testbench workload run |
 | first-word latency | 24 cycles | 20 | testbench latency run |
 | placed cells | about 50,000 | 58,598 standard cells besides 5,882 taps (queue depth 16, the lowest accepted) | utilization script, r05 |
 | scan | 24 chains of at most 1,000 | 24 chains, 67 to 671 flops, all shift | scan shift script, r05 |
-| DRC and LVS | clean | __DRC__ | sign-off drc and lvs, r05 |
+| DRC and LVS | clean | DRC: no marker beyond the rules that stock blocks break (59 of 294 windows checked); LVS: clean | sign-off drc and lvs, r05 |
 
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run (r05) ended __VERDICT__; its misses and every other open item stand in [signoff/pending](signoff/pending) with their figures.
+The design is **not signed off**. The last whole sign-off run (r05) ended SIGNOFF FAIL, with 25 checks passed and three failed (slack, clocks, electrical); its misses and every other open item stand in [signoff/pending](signoff/pending) with their figures.
 
 Known limits of the design, all in the specification: packets of 32 bytes or less in alternating contexts run at about half rate (0.557 beats a cycle measured), outside the throughput guarantee; a packet that starts a cell late in a long burst of its own context, with the buffer read port busy with earlier cells of that burst, can exceed the 24-cycle bound (25 cycles seen), which the specification counts as read-port contention.
 
