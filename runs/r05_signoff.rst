@@ -45,3 +45,5 @@ The fix is a scripted ECO stage on the routed database (flow/eco.tcl): it buffer
 The setup loss is on input paths that the shift-mode hold repair padded (pp_in_data to stage 1, link1_ready to a gearbox). A whole sign-off run of the patched layout has not been made yet, so the ECO's result stands on the flow's own extracted figures.
 
 Own checks on the layout of r05: trunk report PASS (320.6 ps and 40.8 ps of skew at SS, 209.3 ps and 33.7 ps at FF, clk_pp 290.8 ps), idle power PASS (17.9%), SLVT share PASS (4.12%), scan shift PASS (24 chains), four-state reset check PASS, floorplan and scan check PASS, utilization 58.7% of the free rows.
+
+The per-region trunk reports of this layout, trunk_SS.txt and trunk_FF.txt beside this record, were written by scripts/trunk_report.tcl (make check_trunk) from the final database and its extracted SPEF. runs/signoff.csv holds the figures of the second whole run, written by the sign-off command's record option.
