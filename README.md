@@ -32,7 +32,7 @@ Figures from the layout of commit 8307191 (run r05), at SS 0.63 V 100 C with 5% 
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run (r05) ended SIGNOFF FAIL, with 25 checks passed and three failed (slack, clocks, electrical); its misses and every other open item stand in [signoff/pending](signoff/pending) with their figures.
+The design is **not signed off**. The last whole sign-off run (r05) ended SIGNOFF FAIL, with 25 checks passed and three failed (slack, clocks, electrical); its misses and every other open item stand in [signoff/pending](signoff/pending) with their figures. Since that run, a scripted ECO stage on the routed layout buffers every port that reached logic directly and repairs shift-mode hold on extracted wires (+11.9 ps at FF in the flow's own figures); no whole sign-off has run on its layout yet. The clock slew and clk_pp port-register misses are not fixed.
 
 Known limits of the design, all in the specification: packets of 32 bytes or less in alternating contexts run at about half rate (0.557 beats a cycle measured), outside the throughput guarantee; a packet that starts a cell late in a long burst of its own context, with the buffer read port busy with earlier cells of that burst, can exceed the 24-cycle bound (25 cycles seen), which the specification counts as read-port contention.
 
