@@ -73,3 +73,14 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 0
      - 16,231
      - r05_signoff.rst
+   * - r06
+     - ECO on the routed layout, GDS, sign-off slack and electrical
+     - 16
+     - +23.7 (flow), met (sign-off)
+     - 0
+     - met
+     - +11.9 in shift mode at FF (flow); met at every corner in both modes (sign-off)
+     - 0
+     - 0 router markers
+     - 16,231
+     - r06_eco.rst

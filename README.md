@@ -13,8 +13,8 @@ Figures from the layout of commit 8307191 (run r05), at SS 0.63 V 100 C with 5% 
 | clk_core, functional setup at SS | 1.0 GHz, 30 ps uncertainty | +82.4 ps | sign-off slack, r05 |
 | clk_pp, functional setup at SS | 1.1 GHz, 27.27 ps uncertainty | met | sign-off slack, r05 |
 | hold, functional mode, SS/TT/FF | 10 ps uncertainty | met | sign-off slack, r05 |
-| hold, shift mode, FF and TT | 10 ps uncertainty | missed: -9.7 ps on 18 scan inputs at FF, -4.5 ps on 1 at TT | sign-off slack, r05; open |
-| port buffers | a buffer at every switching port | missed at link2_ready, whose buffer a repair removed | sign-off electrical, r05; open |
+| hold, shift mode, FF and TT | 10 ps uncertainty | missed in r05 (-9.7 ps on 18 scan inputs at FF); met after the ECO stage | sign-off slack, r05 and r06 |
+| port buffers | a buffer at every switching port | missed in r05 at link2_ready, whose buffer a repair removed; met after the ECO stage | sign-off electrical, r05 and r06 |
 | clock pin slew at TT | 60 ps | missed: 94 ps on 124 pins behind the dequeue beat register's gates | sign-off clocks, r05; open |
 | clk_pp port registers near the mean arrival | 5% of the period | missed: pp_out_valid and stage1_valid 124 ps early at SS | sign-off clocks, r05; open |
 | clk_core insertion, all flops and SRAM pins | 350 ps | 320.6 ps (SS), 209.3 ps (FF) | trunk report, r05 |
@@ -32,7 +32,7 @@ Figures from the layout of commit 8307191 (run r05), at SS 0.63 V 100 C with 5% 
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run (r05) ended SIGNOFF FAIL, with 25 checks passed and three failed (slack, clocks, electrical); its misses and every other open item stand in [signoff/pending](signoff/pending) with their figures. Since that run, a scripted ECO stage on the routed layout buffers every port that reached logic directly and repairs shift-mode hold on extracted wires (+11.9 ps at FF in the flow's own figures); no whole sign-off has run on its layout yet. The clock slew and clk_pp port-register misses are not fixed.
+The design is **not signed off**. The last whole sign-off run (r05) ended SIGNOFF FAIL, with 25 checks passed and three failed (slack, clocks, electrical); its misses and every other open item stand in [signoff/pending](signoff/pending) with their figures. Since that run, a scripted ECO stage on the routed layout buffers every port that reached logic directly and repairs shift-mode hold on extracted wires. Sign-off's slack and electrical checks then passed on its layout (r06), but no whole sign-off has run on it yet. The clock slew and clk_pp port-register misses are not fixed.
 
 Known limits of the design, all in the specification: packets of 32 bytes or less in alternating contexts run at about half rate (0.557 beats a cycle measured), outside the throughput guarantee; a packet that starts a cell late in a long burst of its own context, with the buffer read port busy with earlier cells of that burst, can exceed the 24-cycle bound (25 cycles seen), which the specification counts as read-port contention.
 
