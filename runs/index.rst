@@ -60,7 +60,7 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - -2.5 (flow, FF); met at every corner (sign-off)
      - 0
      - 0 (767 before the pin column fix)
-     - 16,231
+     - not recorded
      - r04_first_full_pass.rst
    * - r05
      - GDS, whole sign-off
@@ -71,7 +71,7 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - +3.4 (flow); -9.7 in shift mode at FF (sign-off)
      - 0
      - 0
-     - 16,231
+     - 16,397
      - r05_signoff.rst
    * - r06
      - ECO on the routed layout, GDS, sign-off slack and electrical
@@ -82,5 +82,5 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - +11.9 in shift mode at FF (flow); met at every corner in both modes (sign-off)
      - 0
      - 0 router markers
-     - 16,231
+     - not measured
      - r06_eco.rst
