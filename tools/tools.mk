@@ -10,6 +10,10 @@ SYNTH = env SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(DESIGN_NAME) gatesyn tool
 # place and route: a Tcl script of OpenROAD commands, and its log
 PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
 
+# hooks that layout scripts source for steps of the router's own
+export ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
+PNR_HOOKS = $(ROUTED_REPAIR_HOOK)
+
 # A constraint that matches nothing is only a warning of the timer; these are its codes.
 PNR_UNMATCHED = STA-0349|STA-0363|STA-0366|STA-0367|STA-0368|STA-0471
 pnr_unmatched = ! grep -E '\[WARNING ($(PNR_UNMATCHED))\]' $(1)
