@@ -312,8 +312,8 @@ foreach tap {west centre north south} {
 }
 set pp_nets [list $pp_root]
 
-# A leaf gate with a wide bank below it (the dequeue beat register's own gate) gets a tree of its own, since
-# one gate cannot drive some hundred clock pins within the slew limit.
+# A leaf gate with a wide bank below it gets a tree of its own, since one gate cannot drive some hundred
+# clock pins within the slew limit.
 foreach net $tap_nets {
   foreach iterm [loads_of $net] {
     set inst [$iterm getInst]
@@ -325,6 +325,23 @@ foreach net $tap_nets {
     }
   }
 }
+
+# leaf gates at their registers
+# The placer puts a leaf clock gate beside the logic of its enable, which can be 50 um from the far side of
+# its registers, and the clock slew there breaks the limit. Each gate moves to the centre of its registers.
+set moved_gates 0
+foreach net $tap_nets {
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    if {[$inst isFixed]} continue
+    set sinks [loads_of [[$inst findITerm GCLK] getNet]]
+    if {[llength $sinks] < 2} continue
+    place_cell $inst {*}[centre_of $sinks]
+    incr moved_gates
+  }
+}
+puts "cts: $moved_gates leaf gates moved to the centre of their registers"
 
 # descriptor stage gates
 # clk_pp's two stage gates stand at the centre of the strip that each one clocks.
@@ -462,26 +479,51 @@ proc mean_arrival {pins} {
   expr {$total / [llength $pins]}
 }
 
-proc choose_master {inst choices pins target} {
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+# With slew pins given, only sizes that keep those pins within leaf_slew_limit are taken, or the sharpest
+# size if none does.
+proc choose_master {inst choices pins target {slew_pins {}}} {
   set best ""
   set best_error 1e12
+  set sharpest ""
+  set sharpest_slew 1e12
   foreach name $choices {
     $inst swapMaster [$::db findMaster $name]
+    if {[llength $slew_pins]} {
+      set slew [worst_slew $slew_pins]
+      if {$slew < $sharpest_slew} {
+        set sharpest $name
+        set sharpest_slew $slew
+      }
+      if {$slew > $::leaf_slew_limit} continue
+    }
     set error [expr {abs([mean_arrival $pins] - $target)}]
     if {$error < $best_error} {
       set best $name
       set best_error $error
     }
   }
+  if {$best eq ""} { set best $sharpest }
   $inst swapMaster [$::db findMaster $best]
   return $best
 }
 
 set gate_choices {}
 set buffer_choices {}
+# Sign-off holds clock pins to 60 ps of slew at the typical corner. Slews at the slow corner run about 1.4
+# times the typical ones here, so the leaves keep their registers within 70 ps at the slow corner.
+set leaf_slew_limit 70.0
 set leaf_gate_choices {}
 foreach vt {SL L R} {
-  lappend leaf_gate_choices ICGx1_ASAP7_75t_$vt ICGx2_ASAP7_75t_$vt ICGx3_ASAP7_75t_$vt ICGx4_ASAP7_75t_$vt
+  lappend leaf_gate_choices ICGx1_ASAP7_75t_$vt ICGx2_ASAP7_75t_$vt ICGx3_ASAP7_75t_$vt ICGx4_ASAP7_75t_$vt \
+    ICGx5_ASAP7_75t_$vt
 }
 set leaf_buffer_choices {}
 foreach vt {SL L R} {
@@ -509,16 +551,45 @@ proc balance_leaves {net} {
   foreach entry $leaves {
     lassign $entry leaf pins
     set choices [expr {[string match ICG* [[$leaf getMaster] getName]] ? $::leaf_gate_choices : $::leaf_buffer_choices}]
-    choose_master $leaf $choices $pins $aim
+    set all_pins [register_pins [output_net $leaf]]
+    choose_master $leaf $choices $pins $aim $all_pins
     set worst [expr {max($worst, abs([mean_arrival $pins] - $aim))}]
+    set slew [worst_slew $all_pins]
+    if {$slew > $::leaf_slew_limit} {
+      puts [format "cts: leaf %s reaches %.1f ps of slew at its %d registers, over %.1f" [$leaf getName] $slew \
+        [llength $all_pins] $::leaf_slew_limit]
+    }
   }
   return $worst
 }
+# A leaf whose registers still see too much slew after the sizing above drives them through a buffer at
+# their centre, which the balance then sizes like any other leaf.
+proc buffer_slow_leaves {net} {
+  set added 0
+  foreach leaf [leaf_drivers $net] {
+    if {[$leaf getName] in $::regional_gates} continue
+    set sinks [lmap iterm [loads_of [output_net $leaf]] {
+      expr {[regexp {^(ICG|BUF|INV)} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+    }]
+    if {![llength $sinks]} continue
+    set pins [lmap iterm $sinks { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    if {[worst_slew $pins] <= $::leaf_slew_limit} continue
+    set name clk_leaf_buffer_$::leaf_buffer_count
+    incr ::leaf_buffer_count
+    trunk_buffer $name BUFx8_ASAP7_75t_SL $sinks {*}[centre_of $sinks]
+    incr added
+  }
+  return $added
+}
+set leaf_buffer_count 0
 set regional_gates [concat [lmap region $regions { $gate($region) getName }] [lmap entry $pp_gates { [lindex $entry 0] getName }]]
 foreach net [concat [lmap region $regions { set region_net($region) }] \
     [lmap tap {west centre north south} { [$tap_buffer($tap) findITerm Y] getNet }] [lrange $pp_nets 1 end] [list $reg_root]] {
+  balance_leaves $net
+  if {[buffer_slow_leaves $net]} { estimate_parasitics -placement }
   puts [format "cts: leaves of %s within %.1f ps of their mean" [$net getName] [balance_leaves $net]]
 }
+puts "cts: $leaf_buffer_count leaves drive their registers through a buffer of their own"
 
 foreach vt {SL L R} {
   lappend gate_choices ICGx2_ASAP7_75t_$vt ICGx3_ASAP7_75t_$vt ICGx4_ASAP7_75t_$vt ICGx5_ASAP7_75t_$vt
@@ -552,7 +623,10 @@ for {set pass 0} {$pass < 2} {incr pass} {
 
 # descriptor stages
 # The stage 1 gate stands at the north edge, far from the clk_pp pin, so its tree comes later than that of
-# stage 2. A delay buffer in front of the stage 2 gate and the sizes of both bring the two stages together.
+# stage 2. Delay buffers in front of the stage 2 gate bring stage 2 to 40 ps after stage 1. The 544
+# pp_in_data ports then meet stage 1 20 ps before the mean arrival, which takes the place of about two hold
+# buffers a bit, and stage 2 drives pp_out_data 20 ps after it. Both stay within the 45 ps that the
+# port registers may stand from the mean, and the stage 1 to stage 2 wires cross the core.
 if {[llength $pp_gates] != 2} { error "cts: clk_pp has [llength $pp_gates] gates, not one a descriptor stage" }
 lassign [lsort -real -index 1 $pp_gates] stage2 stage1
 set stage1 [lindex $stage1 0]
@@ -560,21 +634,93 @@ set stage2 [lindex $stage2 0]
 set stage1_pins [sample_pins [[$stage1 findITerm GCLK] getNet]]
 set stage2_pins [sample_pins [[$stage2 findITerm GCLK] getNet]]
 lassign [um_location $stage2] x y
-set stage2_delay [trunk_buffer clk_pp_stage2_delay BUFx4_ASAP7_75t_SL [list [$stage2 findITerm CLK]] $x [expr {$y + $row_height}]]
-estimate_parasitics -placement
-set pp_aim [mean_arrival $stage1_pins]
-choose_master $stage2_delay $buffer_choices $stage2_pins $pp_aim
+set pp_stage_offset 40.0
+set pp_aim [expr {[mean_arrival $stage1_pins] + $pp_stage_offset}]
+set stage2_chain {}
+for {set stage 0} {$stage < 4 && ($stage == 0 || [mean_arrival $stage2_pins] < $pp_aim - 8.0)} {incr stage} {
+  set stage2_delay [trunk_buffer clk_pp_stage2_delay[expr {$stage ? "_$stage" : ""}] BUFx4_ASAP7_75t_SL \
+    [list [$stage2 findITerm CLK]] $x [expr {$y + ($stage + 1) * $row_height}]]
+  lappend stage2_chain $stage2_delay
+  estimate_parasitics -placement
+  foreach delay $stage2_chain {
+    choose_master $delay $buffer_choices $stage2_pins $pp_aim
+  }
+}
 set master [choose_master $stage2 $gate_choices $stage2_pins $pp_aim]
 puts [format "cts: clk_pp stage 1 at %.1f ps, stage 2 takes %s and %s, at %.1f ps" [mean_arrival $stage1_pins] \
   [[$stage2_delay getMaster] getName] $master [mean_arrival $stage2_pins]]
+# clk_pp port registers
+# The port registers outside the two stages (the valid flops) hang on the clk_pp root tree, a gate's delay
+# and a tree level ahead of the stage registers. Sign-off holds port registers near the mean arrival, so
+# each takes a chain of delay buffers beside it, sized to the stages' mean.
+proc ungated_sinks {net} {
+  set found {}
+  foreach iterm [loads_of $net] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      lappend found {*}[ungated_sinks [[[$iterm getInst] findITerm Y] getNet]]
+    } elseif {![string match ICG* $master]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+set pp_port_sinks [ungated_sinks $pp_root]
+if {![llength $pp_port_sinks]} { error "cts: no clk_pp register outside the descriptor stages" }
+set pp_mean [mean_arrival [concat $stage1_pins $stage2_pins]]
+set pp_port_count 0
+foreach iterm $pp_port_sinks {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  lassign [um_location [$iterm getInst]] x y
+  set chain {}
+  for {set stage 0} {$stage < 6 && [mean_arrival [list $pin]] < $pp_mean - 10.0} {incr stage} {
+    lappend chain [trunk_buffer clk_pp_port_delay_${pp_port_count}_$stage BUFx2_ASAP7_75t_R [list $iterm] $x \
+      [expr {$y + ($stage + 1) * $row_height}]]
+    estimate_parasitics -placement
+    foreach delay $chain {
+      choose_master $delay $buffer_choices [list $pin] $pp_mean [list $pin]
+    }
+  }
+  puts [format "cts: clk_pp port register %s at %.1f ps against the stages' mean %.1f ps" \
+    [[$iterm getInst] getName] [mean_arrival [list $pin]] $pp_mean]
+  incr pp_port_count
+}
+
 set sram_choices {}
 foreach vt {SL L R} {
   foreach size {x4 x6f x8 x12f x16f x24} { lappend sram_choices BUF${size}_ASAP7_75t_$vt }
 }
+# clk_reg tree
+# In shift mode scan_clk clocks the register port's flops through clk_reg's tree and the register file's
+# through clk_core's, and the crossing between them becomes a path of one clock. clk_reg's short tree
+# would make each bit of it a hold miss of some 250 ps, so a chain of delay buffers at the clk_reg root
+# brings its registers to the clk_core target. Functional timing of clk_reg counts from its own mean.
+set reg_pins [sample_pins $reg_root]
+set reg_loads [loads_of $reg_root]
+lassign [um_location $reg_mux] x y
+set reg_chain {}
+for {set stage 0} {$stage < 16 && [mean_arrival $reg_pins] < $target - 10.0} {incr stage} {
+  set delay [trunk_buffer clk_reg_delay_$stage BUFx4_ASAP7_75t_R $reg_loads $x [expr {$y + ($stage + 1) * $row_height}]]
+  set reg_loads [list [$delay findITerm A]]
+  lappend reg_chain $delay
+  estimate_parasitics -placement
+}
+foreach delay $reg_chain {
+  choose_master $delay $buffer_choices $reg_pins $target
+}
+puts [format "cts: clk_reg takes %d delay buffers, its registers at %.1f ps against %.1f" [llength $reg_chain] \
+  [mean_arrival $reg_pins] $target]
+
+# The cell buffer's write data pins ask 50 ps of hold after their clock, and each of the 256 bits needed
+# about three hold buffers. The write clocks are aimed 20 ps ahead of the registers, still inside the spread
+# of the register arrivals; the write data comes from registers beside the macros with most of the cycle to
+# spare.
+set sram_offset [dict create wclk -20.0]
 foreach driver $sram_drivers {
   lassign $driver copy region pin
   set pins [get_pins $pin]
-  set master [choose_master $copy $sram_choices $pins $target]
+  set offset [expr {[dict exists $sram_offset [lindex [split $pin /] end]] ? [dict get $sram_offset [lindex [split $pin /] end]] : 0.0}]
+  set master [choose_master $copy $sram_choices $pins [expr {$target + $offset}]]
   puts [format "cts: SRAM %s driven by %s, arrival %.1f ps" $pin $master [mean_arrival $pins]]
 }
 

@@ -51,107 +51,41 @@ set reports $::env(REPORTS)/eco
 file mkdir $reports
 set block [ord::get_db_block]
 
-remove_fillers
-global_route -start_incremental -allow_congestion
-estimate_parasitics -global_routing
-puts [format "eco: shift hold at FF before the edits %.1f ps" [sta::worst_slack -min]]
-
-# placement and connections before the edits
-proc cell_state {inst} {
-  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  lsort $pins
-}
-foreach inst [$block getInsts] {
-  set cells_before([$inst getName]) [cell_state $inst]
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} { set nets_before([$net getName]) [net_pins $net] }
-}
-
 # port buffers
-# A port whose net reaches any cell other than a buffer gets a buffer of its own between it and every load
-# (inputs) or between the driver and the port (outputs).
+# Every port net must reach a buffer alone. Placement buffers each port and the routing stage keeps those
+# nets, so a bare port here is a fault of the earlier stages, not something to patch.
 proc is_buffer {master} {
   set cell [sta::find_liberty_cell [$master getName]]
   expr {$cell ne "NULL" && $cell ne "" && [$cell is_buffer]}
 }
-proc bare_ports {} {
-  set ports {}
-  foreach bterm [$::block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ni {INPUT OUTPUT}} continue
-    foreach iterm [$net getITerms] {
-      if {![is_buffer [[$iterm getInst] getMaster]]} {
-        lappend ports $bterm
-        break
-      }
+set bare {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ni {INPUT OUTPUT}} continue
+  foreach iterm [$net getITerms] {
+    if {![is_buffer [[$iterm getInst] getMaster]]} {
+      lappend bare [$bterm getName]
+      break
     }
   }
-  return $ports
 }
-set port_buffers {}
-foreach bterm [bare_ports] {
-  set port [$bterm getName]
-  regsub -all {[^A-Za-z0-9_]} $port _ suffix
-  set names [list -buffer_name eco_port_buffer_$suffix -net_name eco_port_net_$suffix]
-  if {[$bterm getIoType] eq "INPUT"} {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] {*}$names]
-  } else {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports $port] {*}$names]
-  }
-  lappend port_buffers $port [expr {[catch {$buffer getName} name] ? [get_full_name $buffer] : $name}]
-}
-puts "eco: port buffers (port, cell): $port_buffers"
-estimate_parasitics -global_routing
+if {[llength $bare]} { error "eco: ports without a buffer: $bare" }
 
-# hold in shift mode
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-estimate_parasitics -global_routing
-puts [format "eco: shift hold at FF after repair %.1f ps on global routes" [sta::worst_slack -min]]
-report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $reports/shift_FF_hold_global.rpt
-
-# the repair must leave every port buffered
-set bare [bare_ports]
-if {[llength $bare] > 0} {
-  error "eco: ports without a buffer after repair: [lmap bterm $bare {$bterm getName}]"
-}
-
-detailed_placement
-check_placement
-
-# wires of every net whose pins changed or moved
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set changed [expr {![info exists nets_before($name)] || $nets_before($name) ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set inst_name [$inst getName]
-      if {![info exists cells_before($inst_name)] || $cells_before($inst_name) ne [cell_state $inst]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed} {
-    incr touched
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-}
-puts "eco: $touched nets to route again"
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+# hold in shift mode, on extracted parasitics
+# A shift session sees no functional setup, so the repair pads only ends that miss on the extracted routes,
+# by a small margin. Repairs on global-route estimates padded up to 2,300 nets whose extracted hold had
+# met, functional input paths among them, and cost 29 ps of functional setup at SS.
+remove_fillers
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/shift_FF_routed.spef
+read_spef $reports/shift_FF_routed.spef
+puts [format "eco: shift hold at FF extracted before the edits %.1f ps" [sta::worst_slack -min]]
+source $::env(ROUTED_REPAIR_HOOK)
+repair_hold_on_routes $::env(SHIFT_HOLD_MARGIN) $platform/rcx_patterns.rules
 
 # detailed route
-# As in the routing stage, up to two more calls clear a few markers left beside the SRAM pins.
+# The repair routes its own changes. One more call on the routed layout works on any markers left and
+# writes their report, and up to two more clear a few left beside the SRAM pins.
 proc route_in_detail {} {
   detailed_route -output_drc $::reports/drc.rpt -verbose 1
   set file [open $::reports/drc.rpt]

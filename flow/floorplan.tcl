@@ -9,8 +9,9 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# outline from the measured cell area
-# Utilization counts cells and macros over the core, and the die keeps CORE_MARGIN on every side.
+# frozen outline
+# The die and core were sized at RTL freeze (specification, Floorplan). The cell and macro area of this
+# netlist is reported against them.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,20 +23,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set margin $::env(CORE_MARGIN)
-set ratio $::env(CORE_ASPECT_RATIO)
-set b [expr {-2.0 * $margin * (1.0 / $ratio + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $c / $ratio)) / (2.0 / $ratio)}]
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {$row_height * round(($die_height - 2 * $margin) / $row_height)}]
-set core_width [expr {$site_width * round(($die_height / $ratio - 2 * $margin) / $site_width)}]
+set margin $::env(CORE_MARGIN)
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%.1f%% used), die %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \

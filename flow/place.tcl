@@ -34,6 +34,11 @@ foreach port {clk_core clk_pp clk_reg scan_clk} {
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $port -buffer_name ${port}_input -net_name ${port}_input
 }
 
+# Inputs under case analysis in the functional constraints (scan_en, scan_mode) are left out as well.
+foreach port {scan_en scan_mode} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_input -net_name ${port}_input
+}
+
 # design rules
 estimate_parasitics -placement
 repair_design

@@ -1,5 +1,9 @@
-# timing at the slow and the fast corner together
-set ::env(CORNER) "SS FF"
+# timing at the slow corner
+# With both corners loaded, the port budgets' reference pins mix the corners: on one layout this session
+# read hold at -16.0 ps and setup at -3.2 ps where SS alone read +38.7 ps and +44.7 ps and FF alone +8.4 ps
+# of hold, and it added 1,321 hold buffers that neither corner needed. Hold at FF was repaired in its own
+# session before, and the patching stage checks it again on the extracted routes.
+set ::env(CORNER) "SS"
 source flow/libraries.tcl
 
 read_db $::env(RESULTS)/route/repaired.odb
@@ -134,9 +138,9 @@ if {$antennas > 0} {
 }
 
 # detailed route
-# A call on a routed design keeps its sound wires and works on the markers alone. Up to two more calls
-# clear the few markers, under a hundred, that a first route can leave stuck beside the SRAM pins; more
-# than that means pins without room, which another call does not mend.
+# A call on a routed design keeps its sound wires and works on the markers alone. Up to three more calls
+# clear the markers, a few hundred at most, that a first route can leave stuck beside the SRAM pins and in
+# pin-dense clusters; a call that clears none means pins without room, which another call does not mend.
 proc route_in_detail {} {
   detailed_route -output_drc $::reports/route_drc.rpt -verbose 1
   set file [open $::reports/route_drc.rpt]
@@ -145,8 +149,32 @@ proc route_in_detail {} {
   return $count
 }
 set violations [route_in_detail]
-for {set call 2} {$violations > 0 && $violations < 100 && $call <= 3} {incr call} {
+set before [expr {$violations + 1}]
+for {set call 2} {$violations > 0 && $violations < 500 && $violations < $before && $call <= 4} {incr call} {
   puts "detailed route: $violations violations, call $call"
+  set before $violations
+  set violations [route_in_detail]
+}
+# Markers that stay put sit where a net's wire hugs a supply strap at an SRAM pin. Those nets lose their
+# wires and are routed again from their guides, which the router then plans afresh.
+proc marker_nets {} {
+  set file [open $::reports/route_drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $file]]]
+  close $file
+  set nets {}
+  foreach name $names {
+    set net [[ord::get_db_block] findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+  }
+  return $nets
+}
+for {set call 1} {$violations > 0 && $violations < 100 && $call <= 2} {incr call} {
+  set nets [marker_nets]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "detailed route: $violations violations, [llength $nets] nets routed again"
   set violations [route_in_detail]
 }
 puts "detailed route: $violations violations"
@@ -175,7 +203,7 @@ if {$violations > 0 || $antennas > 0} {
   error "route: $violations routing violations and $antennas antenna violations left, see $reports/route_drc.rpt"
 }
 
-# reports at both corners, extracted
+# reports, extracted
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(RESULTS)/route/$::env(DESIGN_NAME).spef
 read_spef $::env(RESULTS)/route/$::env(DESIGN_NAME).spef

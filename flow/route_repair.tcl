@@ -15,8 +15,18 @@ set ::clock_tree_built 1
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 read_sdc [expr {$mode eq "shift" ? "constraints/shift.sdc" : $::env(SDC_FILE)}]
 source $platform/setRC.tcl
+# Global-route estimates alone read shift hold 17 ps better than extraction of the routed layout, so the
+# estimates follow the extraction rules.
+set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Setup repair may take out any buffer, and took one port's buffer that sign-off asks for, so the nets at
+# the ports stay as they are.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { $net setDoNotTouch 1 }
+}
 
 global_route -allow_congestion
 estimate_parasitics -global_routing
@@ -24,6 +34,9 @@ puts [format "%s %s on global routes: setup %.1f ps, hold %.1f ps" $mode $corner
 if {$mode eq "func" && $corner eq "SS"} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+} elseif {$mode eq "shift"} {
+  # A shift session sees no functional setup, so it pads only ends that miss its own smaller margin.
+  repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 } else {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }

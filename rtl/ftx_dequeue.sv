@@ -46,12 +46,14 @@ module ftx_dequeue
 
   // beat register
   // Synthesis gates no register whose enable comes straight from a port, so the beat register has gates of its
-  // own and holds still while the input is idle. One gate a 32-bit slice keeps each gate's load to that of the
-  // leaf gates that synthesis inserts. dq_bytes counts only on an EOP beat, so every other beat is taken as a
-  // whole beat.
-  logic [8:0] clk_beat;
+  // own and holds still while the input is idle. The bank runs 60 um along the west edge, so each gate takes a
+  // 16-bit slice, short enough to drive within the clock slew limit with no buffer level below it. dq_bytes
+  // counts only on an EOP beat, so every other beat is taken as a whole beat.
+  localparam int DATA_SLICES = 16;
 
-  for (genvar slice = 0; slice < 9; slice++) begin : g_beat_gate
+  logic [DATA_SLICES+1:0] clk_beat;
+
+  for (genvar slice = 0; slice < DATA_SLICES + 2; slice++) begin : g_beat_gate
     ftx_clock_gate u_gate (
       .clk      (clk),
       .enable   (handshake),
@@ -60,18 +62,21 @@ module ftx_dequeue
     );
   end
 
-  for (genvar slice = 0; slice < 8; slice++) begin : g_beat_slice
+  for (genvar slice = 0; slice < DATA_SLICES; slice++) begin : g_beat_slice
     always_ff @(posedge clk_beat[slice]) begin
-      beat_data[32*slice +: 32] <= dq_data[32*slice +: 32];
+      beat_data[16*slice +: 16] <= dq_data[16*slice +: 16];
     end
   end
 
-  always_ff @(posedge clk_beat[8]) begin
+  always_ff @(posedge clk_beat[DATA_SLICES]) begin
     beat_sop     <= dq_sop;
     beat_eop     <= dq_eop;
     beat_bytes   <= dq_eop ? dq_bytes : 6'd32;
     beat_context <= dq_context;
-    beat_dest    <= dq_dest;
+  end
+
+  always_ff @(posedge clk_beat[DATA_SLICES+1]) begin
+    beat_dest <= dq_dest;
   end
 
 endmodule

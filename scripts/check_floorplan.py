@@ -142,7 +142,7 @@ def overlap(first, second):
 
 
 def check_settings(settings, misses):
-    expected = {"CORE_UTILIZATION": "52", "CORE_ASPECT_RATIO": "0.625"}
+    expected = {"CORE_WIDTH": "206.874", "CORE_HEIGHT": "128.52", "CORE_MARGIN": "1.08"}
     for key, value in expected.items():
         if settings.get(key) is None or abs(float(settings[key]) - float(value)) > 1e-9:
             misses.append(f"settings: {key} is {settings.get(key)}, the target is {value}")

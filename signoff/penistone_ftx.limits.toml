@@ -97,3 +97,9 @@ min = 1.0
 [[goal]]
 figure = "bench_max_first_word_latency_cycles"
 max = 24
+
+# outline at RTL freeze: 52% starting utilization of 7,363 um2 of cells and 6,461 um2 of SRAM, 1.6:1,
+# giving a die of 209.03 x 130.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 27320
