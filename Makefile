@@ -21,7 +21,7 @@ PLACED_DEF := $(FLOW)/detailed_place/$(DESIGN_NAME).def
 PLACED_NETLIST := $(FLOW)/detailed_place/$(DESIGN_NAME).v
 CTS_DB := $(FLOW)/cts/$(DESIGN_NAME).odb
 
-.PHONY: synth floorplan place cts route eco finish handoff signoff equiv early check_floorplan ci model
+.PHONY: synth floorplan place cts route eco finish handoff check_handoff signoff equiv early check_floorplan ci model
 
 # stage NAME, INPUTS, COMMAND, CHECK
 # A stage runs again only when the content of one of its inputs changed since its last good run, whatever
@@ -85,7 +85,8 @@ MODEL_SDC := $(FLOW)/handoff/$(DESIGN_NAME)_model.sdc
 ROUTE_SCRIPTS := flow/libraries.tcl flow/route_repair.tcl flow/route.tcl constraints/shift.sdc
 ECO_SCRIPTS := flow/libraries.tcl flow/eco.tcl constraints/shift.sdc $(PNR_HOOKS)
 FINISH_SCRIPTS := flow/libraries.tcl flow/finish.tcl flow/gds_merge.py flow/picture.tcl
-HANDOFF_SCRIPTS := flow/libraries.tcl flow/handoff.tcl scripts/load_layout.tcl scripts/trunk_report.tcl
+HANDOFF_SCRIPTS := flow/libraries.tcl flow/handoff.tcl scripts/load_layout.tcl scripts/trunk_report.tcl \
+  scripts/gate_netlist.py scripts/scan_trace.py scripts/shift_note.py
 MACRO_NAMES := fakeram_256x64 fakeram_256x128 fakeregfile_128x64
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -133,23 +134,48 @@ finish: eco
 	@cat $(REPORTS)/final/SS_summary.rpt $(REPORTS)/final/FF_summary.rpt
 
 # Each timing model is written in a session with its corner alone, from a copy of the functional SDC
-# without set_driving_cell, since the top adds its own drivers.
+# without set_driving_cell, since the top adds its own drivers. The trunk report runs in both modes, and a
+# shift report that names no scan_clk came from a script that ignored MODE, so it stops the stage.
 handoff: finish
 	$(call stage,handoff,$(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gds $(FINAL)/$(DESIGN_NAME).v \
-	  constraints/shift.sdc $(COMMON_INPUTS) $(HANDOFF_SCRIPTS),\
+	  $(FLOW)/scan_stitch/chains.txt constraints/shift.sdc $(COMMON_INPUTS) $(HANDOFF_SCRIPTS),\
 	  rm -rf $(HANDOFF) $(FLOW)/handoff && mkdir -p $(HANDOFF) $(FLOW)/handoff || exit 1; \
 	  sed '/^[[:space:]]*set_driving_cell/d' $(FUNC_SDC) > $(MODEL_SDC) || exit 1; \
 	  ! grep -q set_driving_cell $(MODEL_SDC) || exit 1; \
 	  for corner in SS TT FF; do \
 	    CORNER=$$corner SDC_FILE=$(MODEL_SDC) HANDOFF=$(HANDOFF) $(STAGE_TIMEOUT) $(PNR) flow/handoff.tcl || exit 1; \
 	  done; \
-	  LAYOUT=$(FINAL)/$(DESIGN_NAME).odb CORNER=SS SPEF=$(HANDOFF)/$(DESIGN_NAME)_SS.spef \
-	    REPORT=$(HANDOFF)/$(DESIGN_NAME)_trunk.rpt $(STAGE_TIMEOUT) $(PNR) scripts/trunk_report.tcl; \
-	  [ $$? -le 1 ] || exit 1; \
+	  for mode in func shift; do \
+	    for corner in SS FF; do \
+	      report=$(HANDOFF)/$(DESIGN_NAME)_trunk_$${mode}_$$corner.rpt; \
+	      LAYOUT=$(FINAL)/$(DESIGN_NAME).odb MODE=$$mode CORNER=$$corner SPEF=$(HANDOFF)/$(DESIGN_NAME)_$$corner.spef \
+	        REPORT=$$report $(STAGE_TIMEOUT) $(PNR) scripts/trunk_report.tcl; \
+	      [ $$? -le 1 ] || exit 1; \
+	      [ $$mode = func ] || grep -q scan_clk $$report || { echo "handoff: $$report names no scan_clk"; exit 1; }; \
+	    done; \
+	  done; \
+	  python3 scripts/scan_trace.py $(FINAL)/$(DESIGN_NAME).v --out $(FLOW)/handoff/chains.tsv && \
+	  python3 scripts/shift_note.py --trace $(FLOW)/handoff/chains.tsv --stitch $(FLOW)/scan_stitch/chains.txt \
+	    --netlist $(FINAL)/$(DESIGN_NAME).v --design $(DESIGN_NAME) --out $(HANDOFF)/$(DESIGN_NAME)_shift.txt && \
 	  cp $(FINAL)/$(DESIGN_NAME).gds $(FINAL)/$(DESIGN_NAME).v $(HANDOFF)/ && \
 	  cp $(FUNC_SDC) $(HANDOFF)/$(DESIGN_NAME)_func.sdc && cp constraints/shift.sdc $(HANDOFF)/$(DESIGN_NAME)_shift.sdc,\
 	  $(call pnr_unmatched,$(FLOW)/logs/handoff.log))
 	@ls $(HANDOFF)
+
+# Each hand-off view against the block: the abstract against the GDS, and each corner's timing model against
+# the flat netlist with the SDC that the model was written from and the same SPEF. Every comparison also
+# runs on a copy with known faults, which must fail, and the pin tables of the integration notes must agree
+# with the abstract.
+check_handoff:
+	python3 scripts/compare_lef_gds.py --lef $(HANDOFF)/$(DESIGN_NAME).lef --gds $(HANDOFF)/$(DESIGN_NAME).gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN_NAME) --doctor
+	@for corner in SS TT FF; do \
+	  PNR="$(PNR)" python3 scripts/compare_models.py --corner $$corner --netlist $(HANDOFF)/$(DESIGN_NAME).v \
+	    --spef $(HANDOFF)/$(DESIGN_NAME)_$$corner.spef --sdc $(MODEL_SDC) --liberty $(HANDOFF)/$(DESIGN_NAME)_$$corner.lib \
+	    --out $(FLOW)/checks/models --doctor dq_valid --doctor link0_valid || exit 1; \
+	done
+	python3 scripts/pin_table.py --lef $(HANDOFF)/$(DESIGN_NAME).lef --source $(HANDOFF)/$(DESIGN_NAME).lef \
+	  --check doc/integration.rst
 
 # sign-off
 # Every stage is built again from nothing, the sign-off command runs once with the machine to itself, and
@@ -178,14 +204,18 @@ check_reset_x:
 	bash scripts/reset_xcheck.sh --out $(CHECKS)/reset_x
 
 check_trunk:
-	@for corner in SS FF; do \
-	  LAYOUT=$(FINAL)/$(DESIGN_NAME).odb CORNER=$$corner SPEF=$(FINAL)/$(DESIGN_NAME)_$$corner.spef \
-	    REPORT=$(CHECKS)/trunk_$$corner.rpt $(STAGE_TIMEOUT) $(PNR) scripts/trunk_report.tcl || exit 1; \
-	done
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    MODE=$$mode LAYOUT=$(FINAL)/$(DESIGN_NAME).odb CORNER=$$corner SPEF=$(FINAL)/$(DESIGN_NAME)_$$corner.spef \
+	      REPORT=$(CHECKS)/trunk_$${mode}_$$corner.rpt $(STAGE_TIMEOUT) $(PNR) scripts/trunk_report.tcl || failed=1; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]
 
 check_idle_power:
 	PNR="$(PNR)" bash scripts/idle_power.sh $(FINAL)/$(DESIGN_NAME).v $(FINAL)/$(DESIGN_NAME).def \
-	  --spef $(HANDOFF)/$(DESIGN_NAME)_TT.spef --corner TT --out $(CHECKS)/idle_power
+	  --ss-spef $(FINAL)/$(DESIGN_NAME)_SS.spef --tt-spef $(HANDOFF)/$(DESIGN_NAME)_TT.spef --out $(CHECKS)/idle_power
 
 check_slvt:
 	python3 scripts/slvt_share.py $(FINAL)/$(DESIGN_NAME).def

@@ -1,14 +1,16 @@
 #!/usr/bin/env bash
 # Idle standard-cell power over full-load standard-cell power, from the testbench's idle run on a netlist.
-# Usage: idle_power.sh NETLIST LAYOUT [--spef FILE] [--corner TT|SS|FF] [--out DIR]
+# Usage: idle_power.sh NETLIST LAYOUT --ss-spef FILE --tt-spef FILE [--out DIR]
 # PNR in the environment is the command line of the place-and-route tool that runs scripts/idle_power.tcl.
+# The limit is judged at SS (0.63 V, 100 C), the corner of the targets, and the TT ratio is reported beside it.
 #
 # The activity is made in three runs of the testbench's test "idle" on NETLIST, with the kit's cell models and
 # the macro models, at the first clock's period of design.json. The first run must pass, and its FIGURE lines
 # busy_start_ns, busy_end_ns (loaded window) and idle_start_ns, idle_end_ns (input and descriptor bus idle,
 # links up) bound the windows. The second and third runs repeat it exactly and write the SAIF of the netlist's
 # nets over one window each, ending there. scripts/saif_pins.py then puts each net's activity on the cell pins,
-# which is what the timer's SAIF reader annotates. Macros are left out of both figures.
+# which is what the timer's SAIF reader annotates. The activity does not depend on the corner, so both corners
+# time the same two windows. Macros are left out of every figure.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -21,24 +23,26 @@ fail() {
   exit 1
 }
 
-[ $# -ge 2 ] || fail "usage: idle_power.sh NETLIST LAYOUT [--spef FILE] [--corner C] [--out DIR]"
+[ $# -ge 2 ] || fail "usage: idle_power.sh NETLIST LAYOUT --ss-spef FILE --tt-spef FILE [--out DIR]"
 netlist=$1
 layout=$2
 shift 2
-spef=""
-corner=TT
+declare -A spef
 out=build/idle_power
 while [ $# -gt 0 ]; do
   case $1 in
-    --spef) spef=$2; shift 2 ;;
-    --corner) corner=$2; shift 2 ;;
+    --ss-spef) spef[SS]=$2; shift 2 ;;
+    --tt-spef) spef[TT]=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     *) fail "unknown option $1" ;;
   esac
 done
 [ -f "$netlist" ] || fail "no netlist $netlist"
 [ -f "$layout" ] || fail "no layout $layout"
-[ -z "$spef" ] || [ -f "$spef" ] || fail "no SPEF $spef"
+for corner in SS TT; do
+  [ -n "${spef[$corner]:-}" ] || fail "no $corner SPEF given"
+  [ -f "${spef[$corner]}" ] || fail "no $corner SPEF ${spef[$corner]}"
+done
 [ -n "${PNR:-}" ] || fail "PNR names no place-and-route command"
 
 hooks=${SIM_HOOKS:-tools/sim_hooks.sh}
@@ -111,25 +115,42 @@ idle_pid=$!
 wait $busy_pid || fail "the full-load window run failed (log $out/busy_run.log)"
 wait $idle_pid || fail "the idle window run failed (log $out/idle_window_run.log)"
 
-declare -A power
 for window in busy idle; do
   python3 scripts/saif_pins.py "$netlist" "$out/${window}_nets.saif" "$out/${window}.saif" --scope "$scope" \
     || fail "no pin activity for the $window window"
-  LAYOUT=$layout CORNER=$corner SPEF=$spef SAIF=$out/$window.saif WINDOW=$window REPORT=$out/power_$window.txt \
-    timeout 1800 $PNR scripts/idle_power.tcl > "$out/power_$window.log" 2>&1
-  status=$?
-  line=$(grep -E '^WINDOW POWER' "$out/power_$window.log" | tail -n 1)
-  echo "$line"
-  [ $status -eq 0 ] || fail "power of the $window window failed, exit $status (log $out/power_$window.log)"
-  power[$window]=$(sed -n 's/^WINDOW POWER [a-z]*: standard cells \([0-9.]*\) mW.*/\1/p' <<< "$line")
-  [ -n "${power[$window]}" ] || fail "unparsed power line of the $window window"
 done
 
-awk -v idle="${power[idle]}" -v busy="${power[busy]}" -v limit="$limit_pct" 'BEGIN {
-  if (busy <= 0) { print "IDLE POWER FAIL: no full-load power"; exit 1 }
-  ratio = 100.0 * idle / busy
-  verdict = ratio <= limit ? "PASS" : "FAIL"
-  printf "IDLE POWER %s: idle standard-cell power %.3f mW is %.1f%% of full load %.3f mW (limit %d%%)\n",
-    verdict, idle, ratio, busy, limit
-  exit verdict == "PASS" ? 0 : 1
-}'
+# power of each window at each corner, one session each
+declare -A power
+for corner in SS TT; do
+  for window in busy idle; do
+    name=${window}_$corner
+    LAYOUT=$layout CORNER=$corner SPEF=${spef[$corner]} SAIF=$out/$window.saif WINDOW=$window \
+      REPORT=$out/power_$name.txt timeout 1800 $PNR scripts/idle_power.tcl > "$out/power_$name.log" 2>&1
+    status=$?
+    line=$(grep -E '^WINDOW POWER' "$out/power_$name.log" | tail -n 1)
+    echo "$line"
+    [ $status -eq 0 ] || fail "power of the $window window at $corner failed, exit $status (log $out/power_$name.log)"
+    power[$name]=$(sed -n 's/^WINDOW POWER [a-z]*: standard cells \([0-9.]*\) mW.*/\1/p' <<< "$line")
+    [ -n "${power[$name]}" ] || fail "unparsed power line of the $window window at $corner"
+  done
+done
+
+# where the idle power goes at SS
+cat "$out/power_idle_SS.txt.regions" || fail "no breakdown of the idle window at SS"
+
+# TT for reference, then the verdict at SS
+ratio() {
+  awk -v idle="${power[idle_$1]}" -v busy="${power[busy_$1]}" -v limit="$limit_pct" -v corner="$1" \
+    -v judged="$2" 'BEGIN {
+    if (busy <= 0) { printf "IDLE POWER FAIL: no full-load power at %s\n", corner; exit 1 }
+    ratio = 100.0 * idle / busy
+    verdict = ratio <= limit ? "PASS" : "FAIL"
+    label = judged ? verdict " at " corner : "at " corner " (reported only)"
+    printf "IDLE POWER %s: idle standard-cell power %.3f mW is %.1f%% of full load %.3f mW (limit %d%% at SS)\n",
+      label, idle, ratio, busy, limit
+    exit judged && verdict == "FAIL" ? 1 : 0
+  }'
+}
+ratio TT 0 || exit 1
+ratio SS 1
