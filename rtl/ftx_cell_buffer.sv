@@ -1,42 +1,40 @@
 module ftx_cell_buffer
   import ftx_pkg::*;
 (
-  input  logic         clk,
-  input  logic         wclk,
-  input  logic         rst,
+  input  logic              clk,
+  input  logic              wclk,
+  input  logic              rst,
 
-  input  logic         wr_valid,
-  input  logic [4:0]   wr_cell,
-  input  logic [2:0]   wr_beat,
-  input  logic [255:0] wr_data,
+  input  logic              wr_valid,
+  input  logic [4:0]        wr_cell,
+  input  logic [2:0]        wr_beat,
+  input  logic [255:0]      wr_data,
 
-  input  logic         rd_valid,
-  input  logic [4:0]   rd_cell,
-  input  logic [2:0]   rd_beat,
-  output logic [255:0] rd_data,
+  input  logic [1:0]        rd_valid,
+  input  logic [1:0][4:0]   rd_cell,
+  input  logic [1:0][2:0]   rd_beat,
+  output logic [1:0][255:0] rd_data,
 
-  input  logic         cell_alloc,
-  output logic         free_cell_valid,
-  output logic [4:0]   free_cell_id,
-  output logic [5:0]   free_cells,
-  input  logic         release_valid,
-  input  logic [4:0]   release_cell,
-  input  logic         drop_valid,
-  input  logic [4:0]   drop_cell
+  input  logic              cell_alloc,
+  output logic              free_cell_valid,
+  output logic [4:0]        free_cell_id,
+  output logic [5:0]        free_cells,
+  input  logic [1:0]        release_valid,
+  input  logic [1:0][4:0]   release_cell,
+  input  logic              drop_valid,
+  input  logic [4:0]        drop_cell
 );
 
-  // bank select and row
-  logic [1:0] bank_write;
-  logic [1:0] bank_read;
-  logic [6:0] write_row;
-  logic [6:0] read_row;
+  // bank select and rows, one read port a bank
+  logic [1:0]      bank_write;
+  logic [6:0]      write_row;
+  logic [1:0][6:0] read_row;
 
   assign bank_write[0] = wr_valid & ~wr_beat[0];
   assign bank_write[1] = wr_valid & wr_beat[0];
-  assign bank_read[0]  = rd_valid & ~rd_beat[0];
-  assign bank_read[1]  = rd_valid & rd_beat[0];
   assign write_row     = {wr_cell, wr_beat[2:1]};
-  assign read_row      = {rd_cell, rd_beat[2:1]};
+  assign read_row[0]   = {rd_cell[0], rd_beat[0][2:1]};
+  assign read_row[1]   = {rd_cell[1], rd_beat[1][2:1]};
 
   // bank 0: CB0 to CB3
   logic [1:0][255:0] bank_data;
@@ -47,8 +45,8 @@ module ftx_cell_buffer
     .waddr(write_row),
     .wdata(wr_data[63:0]),
     .rclk (clk),
-    .read (bank_read[0]),
-    .raddr(read_row),
+    .read (rd_valid[0]),
+    .raddr(read_row[0]),
     .rdata(bank_data[0][63:0])
   );
 
@@ -58,8 +56,8 @@ module ftx_cell_buffer
     .waddr(write_row),
     .wdata(wr_data[127:64]),
     .rclk (clk),
-    .read (bank_read[0]),
-    .raddr(read_row),
+    .read (rd_valid[0]),
+    .raddr(read_row[0]),
     .rdata(bank_data[0][127:64])
   );
 
@@ -69,8 +67,8 @@ module ftx_cell_buffer
     .waddr(write_row),
     .wdata(wr_data[191:128]),
     .rclk (clk),
-    .read (bank_read[0]),
-    .raddr(read_row),
+    .read (rd_valid[0]),
+    .raddr(read_row[0]),
     .rdata(bank_data[0][191:128])
   );
 
@@ -80,8 +78,8 @@ module ftx_cell_buffer
     .waddr(write_row),
     .wdata(wr_data[255:192]),
     .rclk (clk),
-    .read (bank_read[0]),
-    .raddr(read_row),
+    .read (rd_valid[0]),
+    .raddr(read_row[0]),
     .rdata(bank_data[0][255:192])
   );
 
@@ -92,8 +90,8 @@ module ftx_cell_buffer
     .waddr(write_row),
     .wdata(wr_data[63:0]),
     .rclk (clk),
-    .read (bank_read[1]),
-    .raddr(read_row),
+    .read (rd_valid[1]),
+    .raddr(read_row[1]),
     .rdata(bank_data[1][63:0])
   );
 
@@ -103,8 +101,8 @@ module ftx_cell_buffer
     .waddr(write_row),
     .wdata(wr_data[127:64]),
     .rclk (clk),
-    .read (bank_read[1]),
-    .raddr(read_row),
+    .read (rd_valid[1]),
+    .raddr(read_row[1]),
     .rdata(bank_data[1][127:64])
   );
 
@@ -114,8 +112,8 @@ module ftx_cell_buffer
     .waddr(write_row),
     .wdata(wr_data[191:128]),
     .rclk (clk),
-    .read (bank_read[1]),
-    .raddr(read_row),
+    .read (rd_valid[1]),
+    .raddr(read_row[1]),
     .rdata(bank_data[1][191:128])
   );
 
@@ -125,30 +123,27 @@ module ftx_cell_buffer
     .waddr(write_row),
     .wdata(wr_data[255:192]),
     .rclk (clk),
-    .read (bank_read[1]),
-    .raddr(read_row),
+    .read (rd_valid[1]),
+    .raddr(read_row[1]),
     .rdata(bank_data[1][255:192])
   );
 
-  // read data register
-  logic read_pending;
-  logic read_bank;
+  // read data registers, one beat a bank
+  logic [1:0] read_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_pending <= 1'b0;
+      read_pending <= '0;
     end else begin
       read_pending <= rd_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_bank <= rd_beat[0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rd_data <= bank_data[read_bank];
+    for (int bank = 0; bank < 2; bank++) begin
+      if (read_pending[bank]) begin
+        rd_data[bank] <= bank_data[bank];
+      end
     end
   end
 
@@ -166,8 +161,10 @@ module ftx_cell_buffer
       alloc_mask[free_cell_id] = 1'b1;
     end
     return_mask = '0;
-    if (release_valid) begin
-      return_mask[release_cell] = 1'b1;
+    for (int bank = 0; bank < 2; bank++) begin
+      if (release_valid[bank]) begin
+        return_mask[release_cell[bank]] = 1'b1;
+      end
     end
     if (drop_valid) begin
       return_mask[drop_cell] = 1'b1;
@@ -184,7 +181,7 @@ module ftx_cell_buffer
     end
   end
 
-  assign free_cells_next = free_cells - 6'(cell_alloc) + 6'(release_valid) + 6'(drop_valid);
+  assign free_cells_next = free_cells - 6'(cell_alloc) + 6'(release_valid[0]) + 6'(release_valid[1]) + 6'(drop_valid);
 
   // the lowest free cell and the count are registered from the next map, so they match free_map
   always_ff @(posedge clk) begin
@@ -206,16 +203,23 @@ module ftx_cell_buffer
     cell_alloc |-> free_cell_valid && free_map[free_cell_id]);
 
   release_once: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    release_valid |-> !free_map[release_cell]);
+    (!release_valid[0] || !free_map[release_cell[0]]) && (!release_valid[1] || !free_map[release_cell[1]]));
+
+  releases_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    &release_valid |-> release_cell[0] != release_cell[1]);
 
   drop_once: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     drop_valid |-> !free_map[drop_cell]);
 
   release_drop_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    release_valid && drop_valid |-> release_cell != drop_cell);
+    drop_valid |-> (!release_valid[0] || release_cell[0] != drop_cell) &&
+                   (!release_valid[1] || release_cell[1] != drop_cell));
 
   read_held_cell: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    rd_valid |-> !free_map[rd_cell]);
+    (!rd_valid[0] || !free_map[rd_cell[0]]) && (!rd_valid[1] || !free_map[rd_cell[1]]));
+
+  read_in_own_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (!rd_valid[0] || !rd_beat[0][0]) && (!rd_valid[1] || rd_beat[1][0]));
 
   count_matches_map: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     free_cells == 6'($countones(free_map)));

@@ -13,12 +13,12 @@ module ftx_egress
   output logic [LINKS-1:0]       link_idle,
   output logic [LINKS-1:0]       work,
 
-  output logic                   rd_valid,
-  output logic [4:0]             rd_cell,
-  output logic [2:0]             rd_beat,
-  input  logic [255:0]           rd_data,
-  output logic                   release_valid,
-  output logic [4:0]             release_cell,
+  output logic [1:0]             rd_valid,
+  output logic [1:0][4:0]        rd_cell,
+  output logic [1:0][2:0]        rd_beat,
+  input  logic [1:0][255:0]      rd_data,
+  output logic [1:0]             release_valid,
+  output logic [1:0][4:0]        release_cell,
 
   output logic [LINKS-1:0]       cell_sent,
   output logic [LINKS-1:0]       link_valid,
@@ -32,10 +32,11 @@ module ftx_egress
   logic [LINKS-1:0][4:0] slot_cell;
   logic [LINKS-1:0][3:0] slot_beats;
   logic [LINKS-1:0]      room;
+  logic [LINKS-1:0][4:0] words_held;
   logic [LINKS-1:0]      grant;
   logic [LINKS-1:0]      read_active;
-  logic                  data_at_buffer;
-  logic [LINKS-1:0]      data_at_east;
+  logic [1:0]            data_at_buffer;
+  logic [1:0][LINKS-1:0] data_at_east;
 
   ftx_read_sched u_read_sched (
     .clk           (clk),
@@ -45,6 +46,7 @@ module ftx_egress
     .slot_cell     (slot_cell),
     .slot_beats    (slot_beats),
     .room          (room),
+    .words_held    (words_held),
     .grant         (grant),
     .read_active   (read_active),
     .data_at_buffer(data_at_buffer),
@@ -56,12 +58,14 @@ module ftx_egress
     .release_cell  (release_cell)
   );
 
-  // second read data register, at the head of the east column
-  logic [255:0] east_data;
+  // second read data registers, at the head of the east column, one beat a bank
+  logic [1:0][255:0] east_data;
 
   always_ff @(posedge clk) begin
-    if (data_at_buffer) begin
-      east_data <= rd_data;
+    for (int bank = 0; bank < 2; bank++) begin
+      if (data_at_buffer[bank]) begin
+        east_data[bank] <= rd_data[bank];
+      end
     end
   end
 
@@ -82,7 +86,9 @@ module ftx_egress
       .grant      (grant[link]),
       .read_active(read_active[link]),
       .room       (room[link]),
-      .fifo_write (data_at_east[link]),
+      .words_held (words_held[link]),
+      .fifo_write (data_at_east[0][link] | data_at_east[1][link]),
+      .fifo_bank  (data_at_east[1][link]),
       .fifo_data  (east_data),
       .cell_sent  (cell_sent[link]),
       .link_valid (link_valid[link]),
@@ -92,6 +98,9 @@ module ftx_egress
       .link_last  (link_last[link])
     );
   end
+
+  one_beat_per_gearbox: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (data_at_east[0] & data_at_east[1]) == '0);
 
   // a disabled link gets no new cell, but a pick decided before the enable fell may still arrive
   pick_enabled_link: assert property (@(posedge clk) disable iff (rst !== 1'b0)

@@ -1,31 +1,33 @@
 module ftx_gearbox
   import ftx_pkg::*;
 (
-  input  logic         clk,
-  input  logic         clk_gated,
-  input  logic         rst,
-  input  logic [3:0]   unit_number,
+  input  logic              clk,
+  input  logic              clk_gated,
+  input  logic              rst,
+  input  logic [3:0]        unit_number,
 
-  input  logic         pick_valid,
-  input  cell_desc_t   pick_desc,
-  output logic         slot_empty,
-  output logic [4:0]   slot_cell,
-  output logic [3:0]   slot_beats,
-  output logic         link_idle,
-  output logic         work,
+  input  logic              pick_valid,
+  input  cell_desc_t        pick_desc,
+  output logic              slot_empty,
+  output logic [4:0]        slot_cell,
+  output logic [3:0]        slot_beats,
+  output logic              link_idle,
+  output logic              work,
 
-  input  logic         grant,
-  input  logic         read_active,
-  output logic         room,
-  input  logic         fifo_write,
-  input  logic [255:0] fifo_data,
+  input  logic              grant,
+  input  logic              read_active,
+  output logic              room,
+  output logic [4:0]        words_held,
+  input  logic              fifo_write,
+  input  logic              fifo_bank,
+  input  logic [1:0][255:0] fifo_data,
 
-  output logic         cell_sent,
-  output logic         link_valid,
-  input  logic         link_ready,
-  output logic [63:0]  link_data,
-  output logic         link_first,
-  output logic         link_last
+  output logic              cell_sent,
+  output logic              link_valid,
+  input  logic              link_ready,
+  output logic [63:0]       link_data,
+  output logic              link_first,
+  output logic              link_last
 );
 
   // next-cell slot, on the ungated clock
@@ -67,7 +69,9 @@ module ftx_gearbox
   end
 
   // beats held for this gearbox, in the FIFO and in flight
-  logic [1:0] held;
+  localparam int FIFO_BEATS = 4;
+
+  logic [2:0] held;
   logic       pop;
 
   always_ff @(posedge clk) begin
@@ -75,48 +79,50 @@ module ftx_gearbox
       held <= '0;
     end else begin
       if (grant && !pop) begin
-        held <= held + 2'd1;
+        held <= held + 3'd1;
       end else if (pop && !grant) begin
-        held <= held - 2'd1;
+        held <= held - 3'd1;
       end
     end
   end
 
-  assign room = held != 2'd3;
+  assign room = held != 3'(FIFO_BEATS);
 
-  // beat FIFO, one-hot pointers
-  logic [2:0][255:0] fifo_beat;
-  logic [2:0]        fifo_write_ptr;
-  logic [2:0]        fifo_read_ptr;
-  logic [1:0]        fifo_count;
-  logic              fifo_filled;
+  // beat FIFO, one-hot pointers, written from the east register of the beat's bank
+  logic [FIFO_BEATS-1:0][255:0] fifo_beat;
+  logic [FIFO_BEATS-1:0]        fifo_write_ptr;
+  logic [FIFO_BEATS-1:0]        fifo_read_ptr;
+  logic [2:0]                   fifo_count;
+  logic                         fifo_filled;
+  logic [255:0]                 fifo_in;
 
-  assign fifo_filled = fifo_count != 2'd0;
+  assign fifo_filled = fifo_count != 3'd0;
+  assign fifo_in     = fifo_data[fifo_bank];
 
   always_ff @(posedge clk_gated) begin
-    for (int entry = 0; entry < 3; entry++) begin
+    for (int entry = 0; entry < FIFO_BEATS; entry++) begin
       if (fifo_write && fifo_write_ptr[entry]) begin
-        fifo_beat[entry] <= fifo_data;
+        fifo_beat[entry] <= fifo_in;
       end
     end
   end
 
   always_ff @(posedge clk_gated) begin
     if (rst) begin
-      fifo_write_ptr <= 3'b001;
-      fifo_read_ptr  <= 3'b001;
+      fifo_write_ptr <= FIFO_BEATS'(1);
+      fifo_read_ptr  <= FIFO_BEATS'(1);
       fifo_count     <= '0;
     end else begin
       if (fifo_write) begin
-        fifo_write_ptr <= {fifo_write_ptr[1:0], fifo_write_ptr[2]};
+        fifo_write_ptr <= {fifo_write_ptr[FIFO_BEATS-2:0], fifo_write_ptr[FIFO_BEATS-1]};
       end
       if (pop) begin
-        fifo_read_ptr <= {fifo_read_ptr[1:0], fifo_read_ptr[2]};
+        fifo_read_ptr <= {fifo_read_ptr[FIFO_BEATS-2:0], fifo_read_ptr[FIFO_BEATS-1]};
       end
       if (fifo_write && !pop) begin
-        fifo_count <= fifo_count + 2'd1;
+        fifo_count <= fifo_count + 3'd1;
       end else if (pop && !fifo_write) begin
-        fifo_count <= fifo_count - 2'd1;
+        fifo_count <= fifo_count - 3'd1;
       end
     end
   end
@@ -141,7 +147,7 @@ module ftx_gearbox
 
   // The header waits until the cell's first beat enters the FIFO and its second beat is granted. The payload
   // then follows the header at once, and the cell starts with about four cycles of reads in hand.
-  assign header_ready = ~slot_empty & (fifo_filled | fifo_write) & (held[1] | (slot.beats == 4'd1));
+  assign header_ready = ~slot_empty & (fifo_filled | fifo_write) & ((held >= 3'd2) | (slot.beats == 4'd1));
   assign word_ready   = cur_active ? (pad_word | fifo_filled) : header_ready;
   assign load         = ~link_valid | link_ready;
   assign advance      = load & word_ready;
@@ -178,7 +184,7 @@ module ftx_gearbox
 
   always_comb begin
     head_beat = '0;
-    for (int entry = 0; entry < 3; entry++) begin
+    for (int entry = 0; entry < FIFO_BEATS; entry++) begin
       head_beat = head_beat | ({256{fifo_read_ptr[entry]}} & fifo_beat[entry]);
     end
   end
@@ -219,8 +225,11 @@ module ftx_gearbox
     end
   end
 
+  // words left to send before the FIFO runs dry, for the read order
+  assign words_held = {held, 2'b00} - 5'(cur_word);
+
   // region status
-  assign work      = pick_valid | ~slot_empty | cur_active | link_valid | fifo_filled | (held != 2'd0) | read_active;
+  assign work      = pick_valid | ~slot_empty | cur_active | link_valid | fifo_filled | (held != 3'd0) | read_active;
   assign link_idle = slot_empty & ~cur_active & ~link_valid;
 
   // invariants
@@ -229,13 +238,17 @@ module ftx_gearbox
   assign gated_change = fifo_write | advance | (load & link_valid);
 
   fifo_no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    fifo_write |-> fifo_count != 2'd3);
+    fifo_write |-> fifo_count != 3'(FIFO_BEATS));
 
   fifo_no_underflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pop |-> fifo_filled);
 
   held_covers_fifo: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    held >= fifo_count && !(grant && held == 2'd3));
+    held >= fifo_count && held <= 3'(FIFO_BEATS) && !(grant && held == 3'(FIFO_BEATS)));
+
+  // inside a cell the output register is refilled whenever its word leaves
+  no_underrun_in_cell: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    cur_active && load |-> word_ready);
 
   pick_into_empty_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pick_valid |-> slot_empty);

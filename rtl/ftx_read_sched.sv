@@ -9,17 +9,18 @@ module ftx_read_sched
   input  logic [LINKS-1:0][4:0] slot_cell,
   input  logic [LINKS-1:0][3:0] slot_beats,
   input  logic [LINKS-1:0]      room,
+  input  logic [LINKS-1:0][4:0] words_held,
 
   output logic [LINKS-1:0]      grant,
   output logic [LINKS-1:0]      read_active,
-  output logic                  data_at_buffer,
-  output logic [LINKS-1:0]      data_at_east,
+  output logic [1:0]            data_at_buffer,
+  output logic [1:0][LINKS-1:0] data_at_east,
 
-  output logic                  rd_valid,
-  output logic [4:0]            rd_cell,
-  output logic [2:0]            rd_beat,
-  output logic                  release_valid,
-  output logic [4:0]            release_cell
+  output logic [1:0]            rd_valid,
+  output logic [1:0][4:0]       rd_cell,
+  output logic [1:0][2:0]       rd_beat,
+  output logic [1:0]            release_valid,
+  output logic [1:0][4:0]       release_cell
 );
 
   // read cursor of each gearbox
@@ -29,32 +30,18 @@ module ftx_read_sched
   logic [LINKS-1:0][2:0] read_final;
 
   logic [LINKS-1:0]      first_read;
-  logic [LINKS-1:0]      commit_read;
-  logic [LINKS-1:0]      long_final;
   logic [LINKS-1:0]      request;
   logic [LINKS-1:0]      streaming;
   logic [LINKS-1:0][4:0] next_cell;
   logic [LINKS-1:0][2:0] next_beat;
   logic [LINKS-1:0]      next_final;
-
-  // A cell of three or more beats starts once its second read is granted, and its later reads then run against
-  // the link. Four such cells at one word a cycle use the whole read port, so a fifth waits for its second read.
-  // With four at most, each of their reads is granted within three cycles, inside the five cycles that the FIFO
-  // covers, so a cell does not pause on the link for want of data.
-  localparam int STREAM_LIMIT = 4;
-
-  logic [2:0] committed;
-  logic       commit_room;
-
-  assign commit_room = committed < 3'(STREAM_LIMIT);
+  logic [LINKS-1:0]      next_bank;
 
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
-      first_read[link]  = ~read_active[link] & ~slot_empty[link] & ~slot_claimed[link];
-      commit_read[link] = read_active[link] & (read_beat[link] == 3'd1) & (read_final[link] != 3'd1);
-      long_final[link]  = read_active[link] & (read_beat[link] == read_final[link]) & (read_final[link] != 3'd1);
-      request[link]     = (read_active[link] | first_read[link]) & room[link] & (~commit_read[link] | commit_room);
-      streaming[link]   = read_active[link] & (slot_empty[link] | ~slot_claimed[link]);
+      first_read[link] = ~read_active[link] & ~slot_empty[link] & ~slot_claimed[link];
+      request[link]    = (read_active[link] | first_read[link]) & room[link];
+      streaming[link]  = read_active[link] & (slot_empty[link] | ~slot_claimed[link]);
       if (read_active[link]) begin
         next_cell[link]  = read_cell[link];
         next_beat[link]  = read_beat[link];
@@ -64,48 +51,72 @@ module ftx_read_sched
         next_beat[link]  = '0;
         next_final[link] = slot_beats[link] == 4'd1;
       end
+      next_bank[link] = next_beat[link][0];
     end
   end
 
-  // round robin, reads for cells already on the link ahead of read-ahead
-  logic [LINKS-1:0] above_last;
-  logic [LINKS-1:0] urgent;
-  logic [LINKS-1:0] urgent_grant;
-  logic [LINKS-1:0] any_grant;
+  // Each bank grants one read a cycle, and a link's next read lies in one bank only, so a link never gets two.
+  // Reads for cells already on their links go first, the one whose gearbox holds the fewest words first, and
+  // ties, first reads and read-ahead go round robin in each bank. Fewest words first is needed when eight links
+  // send at once, because a bank then has no spare cycle for a read taken out of order.
+  logic [1:0][LINKS-1:0] above_last;
+  logic [1:0][LINKS-1:0] bank_request;
+  logic [LINKS-1:0][4:0] urgency;
+  logic [1:0][LINKS-1:0] bank_grant;
 
-  function automatic logic [LINKS-1:0] round_robin(input logic [LINKS-1:0] candidates,
-                                                   input logic [LINKS-1:0] above);
-    logic [LINKS-1:0] masked;
-    logic [LINKS-1:0] pool;
-    masked = candidates & above;
-    pool   = (|masked) ? masked : candidates;
-    return pool & ~(pool - LINKS'(1));
-  endfunction
+  assign bank_request[0] = request & ~next_bank;
+  assign bank_request[1] = request & next_bank;
 
-  assign urgent       = request & streaming;
-  assign urgent_grant = round_robin(urgent, above_last);
-  assign any_grant    = round_robin(request, above_last);
-  assign grant        = (|urgent) ? urgent_grant : any_grant;
+  always_comb begin
+    for (int link = 0; link < LINKS; link++) begin
+      urgency[link] = streaming[link] ? words_held[link] : 5'd31;
+    end
+  end
+
+  // A request is granted when no other request of its bank goes before it, which keeps the compares side by side.
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int link = 0; link < LINKS; link++) begin
+        bank_grant[bank][link] = bank_request[bank][link];
+        for (int other = 0; other < LINKS; other++) begin
+          if (other != link && bank_request[bank][other]) begin
+            if (urgency[other] < urgency[link]) begin
+              bank_grant[bank][link] = 1'b0;
+            end else if (urgency[other] == urgency[link] &&
+                         ((above_last[bank][other] && !above_last[bank][link]) ||
+                          (above_last[bank][other] == above_last[bank][link] && other < link))) begin
+              bank_grant[bank][link] = 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      above_last <= '1;
-    end else if (|grant) begin
-      above_last <= ~((grant << 1) - LINKS'(1));
+    for (int bank = 0; bank < 2; bank++) begin
+      if (rst) begin
+        above_last[bank] <= '1;
+      end else if (|bank_grant[bank]) begin
+        above_last[bank] <= ~((bank_grant[bank] << 1) - LINKS'(1));
+      end
     end
   end
 
-  // read port, driven straight from the grant so that the macros sample it at the next edge
+  assign grant = bank_grant[0] | bank_grant[1];
+
+  // read ports, driven straight from the grants so that the macros sample them at the next edge
   always_comb begin
-    rd_cell = '0;
-    rd_beat = '0;
-    for (int link = 0; link < LINKS; link++) begin
-      rd_cell = rd_cell | ({5{grant[link]}} & next_cell[link]);
-      rd_beat = rd_beat | ({3{grant[link]}} & next_beat[link]);
+    for (int bank = 0; bank < 2; bank++) begin
+      rd_valid[bank] = |bank_grant[bank];
+      rd_cell[bank]  = '0;
+      rd_beat[bank]  = '0;
+      for (int link = 0; link < LINKS; link++) begin
+        rd_cell[bank] = rd_cell[bank] | ({5{bank_grant[bank][link]}} & next_cell[link]);
+        rd_beat[bank] = rd_beat[bank] | ({3{bank_grant[bank][link]}} & next_beat[link]);
+      end
     end
   end
-
-  assign rd_valid = |grant;
 
   // cursor update
   always_ff @(posedge clk) begin
@@ -138,19 +149,9 @@ module ftx_read_sched
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      committed <= '0;
-    end else if (|(grant & commit_read)) begin
-      committed <= committed + 3'd1;
-    end else if (|(grant & long_final)) begin
-      committed <= committed - 3'd1;
-    end
-  end
-
-  // read tags: at the macro, in the buffer register, in the east register
-  logic [LINKS-1:0] at_macro;
-  logic [LINKS-1:0] at_buffer;
+  // read tags of each bank: at the macro, in the buffer register, in the east register
+  logic [1:0][LINKS-1:0] at_macro;
+  logic [1:0][LINKS-1:0] at_buffer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -158,50 +159,46 @@ module ftx_read_sched
       at_buffer    <= '0;
       data_at_east <= '0;
     end else begin
-      at_macro     <= grant;
+      at_macro     <= bank_grant;
       at_buffer    <= at_macro;
       data_at_east <= at_buffer;
     end
   end
 
-  assign data_at_buffer = |at_buffer;
+  assign data_at_buffer[0] = |at_buffer[0];
+  assign data_at_buffer[1] = |at_buffer[1];
 
-  // a cell goes back to the free list once its last read is at the macro
+  // A cell goes back to the free list once its last read is at the macro. Two cells can end in one cycle,
+  // one in each bank.
   always_ff @(posedge clk) begin
     if (rst) begin
-      release_valid <= 1'b0;
+      release_valid <= '0;
     end else begin
-      release_valid <= |(grant & next_final);
+      release_valid[0] <= |(bank_grant[0] & next_final);
+      release_valid[1] <= |(bank_grant[1] & next_final);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|grant) begin
-      release_cell <= rd_cell;
+    for (int bank = 0; bank < 2; bank++) begin
+      if (rd_valid[bank]) begin
+        release_cell[bank] <= rd_cell[bank];
+      end
     end
   end
 
   // invariants
-  one_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    $onehot0(grant));
+  one_grant_per_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $onehot0(bank_grant[0]) && $onehot0(bank_grant[1]));
+
+  one_grant_per_link: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (bank_grant[0] & bank_grant[1]) == '0);
+
+  read_in_own_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (!rd_valid[0] || rd_beat[0][0] == 1'b0) && (!rd_valid[1] || rd_beat[1][0] == 1'b1));
 
   grant_with_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (grant & ~room) == '0);
-
-  function automatic int streams_open(input logic [LINKS-1:0] active, input logic [LINKS-1:0][2:0] beat,
-                                      input logic [LINKS-1:0][2:0] final_beat);
-    int total;
-    total = 0;
-    for (int link = 0; link < LINKS; link++) begin
-      if (active[link] && beat[link] >= 3'd2 && final_beat[link] >= 3'd2) begin
-        total++;
-      end
-    end
-    return total;
-  endfunction
-
-  commit_count: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    committed <= 3'(STREAM_LIMIT) && int'(committed) == streams_open(read_active, read_beat, read_final));
 
   for (genvar link = 0; link < LINKS; link++) begin : g_check
     cursor_in_cell: assert property (@(posedge clk) disable iff (rst !== 1'b0)

@@ -236,6 +236,7 @@ module penistone_ftx
   ftx_reg_file u_reg_file (
     .clk               (clk),
     .rst               (rst),
+    .test_en           (scan_en),
     .bus_req           (bus_req),
     .bus_write         (bus_write),
     .bus_addr          (bus_addr),
@@ -342,6 +343,7 @@ module penistone_ftx
     .clk             (clk),
     .clk_gated       (clk_packer),
     .rst             (rst),
+    .test_en         (scan_en),
     .init_busy       (init_busy),
     .init_addr       (init_addr),
     .block_enable    (block_enable),
@@ -371,14 +373,14 @@ module penistone_ftx
   );
 
   // cell buffer and free list
-  logic         rd_valid;
-  logic [4:0]   rd_cell;
-  logic [2:0]   rd_beat;
-  logic [255:0] rd_data;
-  logic         free_valid;
-  logic [4:0]   free_cell;
-  logic         drop_valid;
-  logic [4:0]   drop_cell;
+  logic [1:0]        rd_valid;
+  logic [1:0][4:0]   rd_cell;
+  logic [1:0][2:0]   rd_beat;
+  logic [1:0][255:0] rd_data;
+  logic [1:0]        free_valid;
+  logic [1:0][4:0]   free_cell;
+  logic              drop_valid;
+  logic [4:0]        drop_cell;
 
   ftx_cell_buffer u_cell_buffer (
     .clk            (clk),
@@ -413,6 +415,7 @@ module penistone_ftx
   ) u_spray (
     .clk               (clk),
     .rst               (rst),
+    .test_en           (scan_en),
     .init_busy         (init_busy),
     .init_addr         (init_addr),
     .close_valid       (close_valid),
