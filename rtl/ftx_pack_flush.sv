@@ -1,6 +1,7 @@
 module ftx_pack_flush (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_en,
   input  logic        init_busy,
   input  logic [15:0] flush_half,
 
@@ -18,7 +19,8 @@ module ftx_pack_flush (
 );
 
   // half-timeout tick, registered because it fans out to every context
-  // A new FLUSH_HALF takes effect at the end of the running period.
+  // A new FLUSH_HALF takes effect at the end of the running period. The counter stays on the free clock even
+  // with no context pending, because a pause would shift the phase of the ticks that age a later write-back.
   logic [15:0] remaining;
   logic        tick;
 
@@ -46,6 +48,9 @@ module ftx_pack_flush (
   logic [255:0] pending;
   logic [255:0] aged;
   logic [255:0] chosen;
+  logic [255:0] pending_next;
+  logic [255:0] aged_next;
+  logic [255:0] chosen_next;
   logic [255:0] read_select;
   logic [255:0] writeback_select;
 
@@ -56,15 +61,50 @@ module ftx_pack_flush (
     writeback_select[writeback_context] = writeback_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pending <= '0;
-      aged    <= '0;
-      chosen  <= '0;
-    end else if (tick | read_valid | writeback_valid) begin
-      pending <= (pending | (writeback_select & {256{writeback_pending}})) & ~read_select;
-      aged    <= (tick ? pending : aged) & ~read_select & ~writeback_select;
-      chosen  <= (chosen | (tick ? (pending & aged) : '0)) & ~read_select;
+  assign pending_next = (pending | (writeback_select & {256{writeback_pending}})) & ~read_select;
+  assign aged_next    = (tick ? pending : aged) & ~read_select & ~writeback_select;
+  assign chosen_next  = (chosen | (tick ? (pending & aged) : '0)) & ~read_select;
+
+  // context clock gates
+  // The three vectors change only at a reset, a tick, a state read or a write-back, so their clock is gated by
+  // exactly that and they load at every edge that passes. Each gate drives one vector's sixteen contexts.
+  logic             context_load;
+  logic [15:0][2:0] clk_context;
+
+  assign context_load = rst | tick | read_valid | writeback_valid;
+
+  for (genvar group = 0; group < 16; group++) begin : g_context
+    for (genvar vector = 0; vector < 3; vector++) begin : g_gate
+      ftx_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (context_load),
+        .test_en  (test_en),
+        .clk_gated(clk_context[group][vector])
+      );
+    end
+
+    always_ff @(posedge clk_context[group][0]) begin
+      if (rst) begin
+        pending[16*group +: 16] <= '0;
+      end else begin
+        pending[16*group +: 16] <= pending_next[16*group +: 16];
+      end
+    end
+
+    always_ff @(posedge clk_context[group][1]) begin
+      if (rst) begin
+        aged[16*group +: 16] <= '0;
+      end else begin
+        aged[16*group +: 16] <= aged_next[16*group +: 16];
+      end
+    end
+
+    always_ff @(posedge clk_context[group][2]) begin
+      if (rst) begin
+        chosen[16*group +: 16] <= '0;
+      end else begin
+        chosen[16*group +: 16] <= chosen_next[16*group +: 16];
+      end
     end
   end
 

@@ -4,6 +4,7 @@ module ftx_packer
   input  logic         clk,
   input  logic         clk_gated,
   input  logic         rst,
+  input  logic         test_en,
   input  logic         init_busy,
   input  logic [7:0]   init_addr,
   input  logic         block_enable,
@@ -532,6 +533,7 @@ module ftx_packer
   ftx_pack_flush u_flush (
     .clk              (clk),
     .rst              (rst),
+    .test_en          (test_en),
     .init_busy        (init_busy),
     .flush_half       (flush_half),
     .read_valid       (s1_read),

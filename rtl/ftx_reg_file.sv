@@ -3,6 +3,7 @@ module ftx_reg_file
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_en,
 
   input  logic                  bus_req,
   input  logic                  bus_write,
@@ -232,45 +233,72 @@ module ftx_reg_file
   assign mask_wdata = access_wdata[7:0];
 
   // event counters
-  logic [LINKS-1:0][31:0] cells_count;
-  logic [31:0]            drops_count;
-  logic [31:0]            flushes_count;
-  logic [31:0]            dest_errors_count;
-  logic [31:0]            credit_errors_count;
+  // Each counter is clocked through gates opened by its own event and the reset, one gate to each 16-bit half.
+  // Saturation stays in the data path, because the all-ones compare would make the gate enable late.
+  localparam int EVENTS = 4;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cells_count <= '0;
-    end else begin
-      for (int link = 0; link < LINKS; link++) begin
-        if (cell_sent[link]) begin
-          cells_count[link] <= cells_count[link] + 32'd1;
-        end
+  logic [LINKS-1:0][31:0]  cells_count;
+  logic [LINKS-1:0][31:0]  cells_next;
+  logic [LINKS-1:0][1:0]   clk_cells;
+  logic [EVENTS-1:0]       event_seen;
+  logic [EVENTS-1:0][31:0] event_count;
+  logic [EVENTS-1:0][31:0] event_next;
+  logic [EVENTS-1:0][1:0]  clk_event;
+  logic [31:0]             drops_count;
+  logic [31:0]             flushes_count;
+  logic [31:0]             dest_errors_count;
+  logic [31:0]             credit_errors_count;
+
+  // cells sent on each link
+  for (genvar link = 0; link < LINKS; link++) begin : g_cells
+    assign cells_next[link] = rst ? 32'd0 : cells_count[link] + 32'd1;
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      ftx_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (rst | cell_sent[link]),
+        .test_en  (test_en),
+        .clk_gated(clk_cells[link][half])
+      );
+
+      always_ff @(posedge clk_cells[link][half]) begin
+        cells_count[link][16*half +: 16] <= cells_next[link][16*half +: 16];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      drops_count         <= '0;
-      flushes_count       <= '0;
-      dest_errors_count   <= '0;
-      credit_errors_count <= '0;
-    end else begin
-      if (drop_event && drops_count != '1) begin
-        drops_count <= drops_count + 32'd1;
+  // drops, flushes, destination errors and credit errors, saturating
+  assign event_seen = {credit_error_event, dest_error_event, flush_event, drop_event};
+
+  for (genvar index = 0; index < EVENTS; index++) begin : g_event
+    always_comb begin
+      if (rst) begin
+        event_next[index] = 32'd0;
+      end else if (event_count[index] != '1) begin
+        event_next[index] = event_count[index] + 32'd1;
+      end else begin
+        event_next[index] = event_count[index];
       end
-      if (flush_event && flushes_count != '1) begin
-        flushes_count <= flushes_count + 32'd1;
-      end
-      if (dest_error_event && dest_errors_count != '1) begin
-        dest_errors_count <= dest_errors_count + 32'd1;
-      end
-      if (credit_error_event && credit_errors_count != '1) begin
-        credit_errors_count <= credit_errors_count + 32'd1;
+    end
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      ftx_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (rst | event_seen[index]),
+        .test_en  (test_en),
+        .clk_gated(clk_event[index][half])
+      );
+
+      always_ff @(posedge clk_event[index][half]) begin
+        event_count[index][16*half +: 16] <= event_next[index][16*half +: 16];
       end
     end
   end
+
+  assign drops_count         = event_count[0];
+  assign flushes_count       = event_count[1];
+  assign dest_errors_count   = event_count[2];
+  assign credit_errors_count = event_count[3];
 
   // read multiplexer
   logic [31:0] read_data;

@@ -5,6 +5,7 @@ module ftx_spray
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_en,
   input  logic                  init_busy,
   input  logic [7:0]            init_addr,
 
@@ -173,9 +174,45 @@ module ftx_spray
     end
   end
 
+  // descriptor clock gates
+  // A descriptor register loads zero in every cycle without a pick, so it can change only while the window
+  // holds an entry or at the edge after. The gates open for both and for the reset. The window's valid bits
+  // come straight from registers, where the pick itself would give the gates a late enable.
+  localparam int DESC_BITS = $bits(cell_desc_t);
+  localparam int DESC_SLICES = 4;
+
+  logic                        window_busy;
+  logic                        window_busy_last;
+  logic                        desc_load;
+  logic [1:0][DESC_SLICES-1:0] clk_desc;
+
+  assign window_busy = |entry_valid;
+  assign desc_load   = rst | window_busy | window_busy_last;
+
   always_ff @(posedge clk) begin
-    first_desc <= first_desc_next;
-    second_desc <= second_desc_next;
+    window_busy_last <= window_busy;
+  end
+
+  for (genvar slice = 0; slice < DESC_SLICES; slice++) begin : g_desc
+    localparam int LOW = 16 * slice;
+    localparam int WIDTH = (slice == DESC_SLICES - 1) ? DESC_BITS - LOW : 16;
+
+    for (genvar order = 0; order < 2; order++) begin : g_gate
+      ftx_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (desc_load),
+        .test_en  (test_en),
+        .clk_gated(clk_desc[order][slice])
+      );
+    end
+
+    always_ff @(posedge clk_desc[0][slice]) begin
+      first_desc[LOW +: WIDTH] <= first_desc_next[LOW +: WIDTH];
+    end
+
+    always_ff @(posedge clk_desc[1][slice]) begin
+      second_desc[LOW +: WIDTH] <= second_desc_next[LOW +: WIDTH];
+    end
   end
 
   for (genvar link = 0; link < LINKS; link++) begin : g_pick_desc
