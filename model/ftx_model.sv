@@ -337,6 +337,7 @@ package ftx_model_pkg;
     int           link_cells[LINKS];
     int           latency_max;
     int           latency_samples;
+    int           packet_latency[int];
     int           beats_accepted;
 
     function new();
@@ -440,6 +441,7 @@ package ftx_model_pkg;
         int latency;
         latency = int'(got.header_cycle - sop_cycle[want.start_packets[i]]);
         sop_cycle.delete(want.start_packets[i]);
+        packet_latency[want.start_packets[i]] = latency;
         latency_samples++;
         if (latency > latency_max) begin
           latency_max = latency;
@@ -473,6 +475,7 @@ package ftx_model_pkg;
         contexts[i].clear();
       end
       sop_cycle.delete();
+      packet_latency.delete();
       foreach (mask[d]) begin
         mask[d]    = '0;
         allowed[d] = '0;

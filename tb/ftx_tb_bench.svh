@@ -149,6 +149,7 @@
   longint  window_cycles;
   longint  window_offered;
   longint  window_taken;
+  longint  window_cells;
 
   // core reset bookkeeping
   int      core_reset_age;
@@ -345,6 +346,9 @@
         end else if (last) begin
           mon_in_cell[n] = 1'b0;
           cells_done[n]++;
+          if (window_open) begin
+            window_cells++;
+          end
           last_word_cycle_of[mon_cell[n].context_id] = cycle;
           if (credit_auto) begin
             credit_owed[n]++;

@@ -297,6 +297,7 @@
     window_cycles  = 0;
     window_offered = 0;
     window_taken   = 0;
+    window_cells   = 0;
     window_open    = 1'b1;
   endtask
 
@@ -423,6 +424,87 @@
     end
   endtask
 
+  // A burst of one context at one beat a cycle keeps the buffer read port busy, and the next packet must still
+  // leave within the bound, whether it continues the burst or starts one in another context.
+  task automatic sweep_point(int burst_id, int follower_id, int burst_length, int follower_length, int links);
+    int     burst_packet;
+    int     follower_packet;
+    int     beats;
+    int     flushes;
+    int     waited;
+    longint first_beat;
+    flushes = model.flush_cells;
+    ready_low_cycles.delete();
+    queue_packet(burst_id, context_dest[burst_id], burst_length);
+    burst_packet = packet_count;
+    queue_packet(follower_id, context_dest[follower_id], follower_length);
+    follower_packet = packet_count;
+    beats = (burst_length + 31) / 32 + (follower_length + 31) / 32;
+    wait_quiet(20);
+
+    // both packets must have been taken at one beat a cycle
+    first_beat = last_taken_cycle - beats + 1;
+    foreach (ready_low_cycles[i]) begin
+      if (ready_low_cycles[i] >= first_beat && ready_low_cycles[i] <= last_taken_cycle) begin
+        fail($sformatf("latency sweep: dq_ready low at cycle %0d inside a %0d-byte burst", ready_low_cycles[i],
+                       burst_length));
+        break;
+      end
+    end
+
+    // a remainder is flushed before the next point, so that no bubble falls inside it
+    if (follower_length % 32 != 0) begin
+      waited = 0;
+      while (model.flush_cells == flushes && waited < 4 * flush_half + 100) begin
+        @(posedge core_clock);
+        waited++;
+      end
+      if (model.flush_cells == flushes) begin
+        fail($sformatf("latency sweep: remainder of context %0d not flushed", follower_id));
+      end
+      rem_shadow[follower_id] = 0;
+      wait_quiet(4);
+    end
+
+    model.service_all(cycle);
+    if (!model.packet_latency.exists(burst_packet) || !model.packet_latency.exists(follower_packet)) begin
+      fail($sformatf("latency sweep: no latency sample for burst %0d, follower %0d", burst_length, follower_length));
+      return;
+    end
+    $display("latency sweep: %0d links, burst %0d bytes, then %0d bytes in the %s context: %0d cycles (burst %0d)",
+             links, burst_length, follower_length, burst_id == follower_id ? "same" : "next",
+             model.packet_latency[follower_packet], model.packet_latency[burst_packet]);
+  endtask
+
+  task automatic sweep_grid(bit [7:0] link_set, int bursts[], int followers[]);
+    int burst_id;
+    int next_id;
+    burst_id = context_pool[13];
+    next_id  = context_pool[14];
+    write_enables(link_set);
+    foreach (bursts[b]) begin
+      foreach (followers[f]) begin
+        sweep_point(burst_id, burst_id, bursts[b], followers[f], $countones(link_set));
+        sweep_point(burst_id, next_id, bursts[b], followers[f], $countones(link_set));
+      end
+    end
+  endtask
+
+  // The grid is sparse to keep the run short. Bursts of whole cells and bursts that end three beats into a cell
+  // (4,192 bytes) place the follower's cell differently against the cells still streaming. Six links give the same
+  // figures as eight, because eight-beat cells leave faster than they are made.
+  task automatic latency_sweep();
+    write_flush_half(8);
+    ready_low_watch = 1'b1;
+    sweep_grid(8'hFF, '{1024}, '{33, 256});
+    sweep_grid(8'hFF, '{4096, 4192}, '{33, 64, 256});
+    sweep_grid(8'hFF, '{9216}, '{256});
+    sweep_grid(8'h3F, '{4096, 4192}, '{64, 256});
+    ready_low_watch = 1'b0;
+    write_enables(8'hFF);
+    write_flush_half(64);
+  endtask
+
   // cells find an idle link with credit; the largest first-word latency is reported
   task automatic test_latency();
     int id;
@@ -465,6 +547,7 @@
     wait_quiet(20);
 
     idle_link_first();
+    latency_sweep();
 
     drain_and_check("latency");
     figure("first_word_latency_cycles", $sformatf("%0d", model.latency_max));
@@ -1204,7 +1287,6 @@
   task automatic test_flush();
     int        target;
     int        flushes;
-    real       rate;
     bit [31:0] value;
     watchdog_ns = 60000.0;
     set_ready(READY_ON);
@@ -1227,11 +1309,10 @@
     core_cycles(20);
     start_window();
     core_cycles(300);
-    rate = close_window("16-byte packets in alternating contexts");
+    void'(close_window("16-byte packets in alternating contexts"));
     generator_stop = 1'b1;
     wait (generator_done);
     generator_stop = 1'b0;
-    figure("alternating_16_byte_beats_per_cycle", $sformatf("%0.4f", rate));
     wait_quiet(16);
 
     // short bursts of three contexts with single idle cycles, so that a burst often reads its context while the
@@ -1300,11 +1381,69 @@
     end
   endtask
 
-  // 64- and 65-byte packets over changing contexts on six links, then 32-byte packets
-  task automatic test_small_packets();
+  // every context takes a dest of the current pool
+  function automatic void spread_dests();
+    for (int id = 0; id < 256; id++) begin
+      context_dest[id] = dest_pool[id % dest_pool.size()];
+    end
+  endfunction
+
+  // One-beat packets, each a burst of its own, from two contexts in turn or from a new context every time. Every
+  // burst costs a state read and a write-back, and every padded cell 72 link bytes. The rate is that of the
+  // input or of the cells sent, whichever is lower, because the buffer can still be filling in a short window.
+  task automatic short_packet_window(string name, int length, bit many, real floor);
+    real input_rate;
+    real output_rate;
     real rate;
     int  first;
     int  second;
+    first  = context_pool[0];
+    second = context_pool[1];
+    fork
+      begin
+        int previous;
+        int id;
+        previous = -1;
+        generator_done = 1'b0;
+        while (!generator_stop) begin
+          keep_queue(16);
+          if (many) begin
+            do begin
+              id = $urandom_range(255);
+            end while (id == previous);
+          end else begin
+            id = previous == first ? second : first;
+          end
+          queue_packet(id, context_dest[id], length);
+          previous = id;
+        end
+        generator_done = 1'b1;
+      end
+    join_none
+    core_cycles(200);
+    start_window();
+    core_cycles(800);
+    input_rate  = close_window(name);
+    output_rate = real'(window_cells) * real'(32 / length) / real'(window_cycles);
+    generator_stop = 1'b1;
+    wait (generator_done);
+    generator_stop = 1'b0;
+    rate = input_rate < output_rate ? input_rate : output_rate;
+    $display("%s: %0.4f beats a cycle taken, %0.4f sent", name, input_rate, output_rate);
+    figure({name, "_beats_per_cycle"}, $sformatf("%0.4f", rate));
+    if (window_offered != window_cycles) begin
+      fail($sformatf("%s: input was not offered in every cycle of the window", name));
+    end
+    if (rate < floor) begin
+      fail($sformatf("%s: %0.4f beats a cycle, below the floor of %0.2f", name, rate, floor));
+    end
+    close_remainders();
+    wait_quiet(32);
+  endtask
+
+  // 64- and 65-byte packets over changing contexts on six links, then one-beat packets
+  task automatic test_small_packets();
+    real rate;
     watchdog_ns = 30000.0;
     set_ready(READY_53_64);
     model.flush_enabled = 1'b0;
@@ -1345,30 +1484,18 @@
     close_remainders();
     wait_quiet(64);
 
-    // 32-byte packets in alternating contexts: a CTX access and a padded cell per beat
-    first  = context_pool[0];
-    second = context_pool[1];
-    fork
-      begin
-        generator_done = 1'b0;
-        while (!generator_stop) begin
-          keep_queue(16);
-          queue_packet(first, context_dest[first], 32);
-          queue_packet(second, context_dest[second], 32);
-        end
-        generator_done = 1'b1;
-      end
-    join_none
-    core_cycles(100);
-    start_window();
-    core_cycles(1500);
-    rate = close_window("32-byte packets in alternating contexts");
-    generator_stop = 1'b1;
-    wait (generator_done);
-    figure("alternating_32_byte_beats_per_cycle", $sformatf("%0.4f", rate));
-    if (window_taken == 0) begin
-      fail("no 32-byte packet was taken");
-    end
+    // one-beat bursts on six links taking 53 of 64 cycles, then on eight links that are always ready
+    spread_dests();
+    short_packet_window("alternating_32_byte_6_links", 32, 1'b0, 0.54);
+    short_packet_window("alternating_16_byte_6_links", 16, 1'b0, 0.54);
+    short_packet_window("new_context_32_byte_6_links", 32, 1'b1, 0.49);
+    set_ready(READY_ON);
+    make_dests(2, 8);
+    write_enables(8'hFF);
+    spread_dests();
+    short_packet_window("alternating_32_byte_8_links", 32, 1'b0, 0.54);
+    short_packet_window("alternating_16_byte_8_links", 16, 1'b0, 0.54);
+    short_packet_window("new_context_32_byte_8_links", 32, 1'b1, 0.49);
     drain_and_check("small packets");
   endtask
 
