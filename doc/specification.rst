@@ -78,8 +78,9 @@ two or more beats therefore fits in one read and one write. Write-backs wait in 
 context in the pipeline or in that queue takes the newest copy from there.
 
 The cell buffer holds 32 cells of 8 beats in two banks of four CB macros. The bank is beat bit 0, the row is
-{cell[4:0], beat[2:1]}, and a 256-bit beat spans the four 64-bit macros of its bank. One beat is written and one is read
-each cycle. Free cells are kept in a 32-bit vector, and the packer takes the lowest free cell.
+{cell[4:0], beat[2:1]}, and a 256-bit beat spans the four 64-bit macros of its bank. One beat is written each cycle,
+and up to two are read, one from each bank. Free cells are kept in a 32-bit vector, and the packer takes the lowest
+free cell.
 
 A closed cell's descriptor (cell, beats, byte count, destination, context, sequence number, first packet offset) reads
 its destination's 8-bit reachability mask from MASK (eight masks a word, row dest[10:3], lane dest[2:0]) and enters the
@@ -90,15 +91,30 @@ PENISTONE-FTX interface, section Spraying. Among the eligible links of an entry,
 come first, in round-robin order. The credit decrement, the round-robin pointer and the removal of up to two entries
 happen in the pick cycle. An entry whose mask, ANDed with the link enables, is empty is dropped and its cell freed.
 
-Each gearbox has a next-cell slot on the ungated clock and, in its gated region, the current cell, a FIFO of three
-beats and the output register. The read scheduler grants one buffer read a cycle to a gearbox with room for a beat,
-counting reads in flight. Reads for cells already on their links come first, and each group is served round robin. A
-cell of three or more beats streams once its second read is granted, and at most four cells stream at once, so a fifth
-waits for its second read. With four, each streaming read is granted within three cycles, inside the five cycles that
-the FIFO covers. Once the current cell's reads are issued the scheduler reads ahead into the slot's cell, so the next
-header word follows the last payload word with no idle cycle. The read data is registered at the buffer
-and again before it fans out along the east column. Headers and the padding of one-beat cells are made in the
-gearboxes. A cell returns to the free list when its last beat read is issued.
+Each gearbox has a next-cell slot on the ungated clock and, in its gated region, the current cell, a FIFO of four
+beats and the output register. The current cell is the one whose header word has been sent. Once the current cell's
+reads are issued the scheduler reads ahead into the slot's cell, so the next header word follows the last payload word
+with no idle cycle. Headers and the padding of one-beat cells are made in the gearboxes.
+
+The read scheduler grants up to two buffer reads a cycle, at most one in each bank and at most one for each gearbox.
+The bank of a gearbox's next read is bit 0 of its next beat, so the reads of a cell alternate between the banks,
+starting in bank 0. A gearbox holds the beats that have been granted and not yet sent in full (in flight, in the FIFO
+and the beat being sent), and it requests its next read while it holds fewer than four. It then has 4 x held - word
+words in hand, where held is the number of beats it holds and word (0 to 3) is the next word of the beat at the FIFO
+head. Each bank grants, in this order:
+
+1. a read of a current cell, the one whose gearbox has the fewest words in hand first,
+2. among equals, and then among first reads and read-ahead, the next requester in round robin, with one pointer for
+   each bank.
+
+Both banks are read in the same cycle. The buffer register and the east register each hold one beat for each bank,
+tagged with its gearbox, so a beat granted in cycle n can be sent from cycle n + 4. Each gearbox loads at most one
+beat a cycle, from the bank that its tag names. A cell returns to the free list when its last beat read is issued. Two
+cells can end in one cycle, one in each bank, and the free list takes both, together with a dropped cell.
+
+The number of cells that send at once is not limited. Two reads a cycle serve eight links sending at full rate
+(Pipeline and latency, Read port), and a limit would let stopped links hold a new cell's second read for as long as
+they stay stopped.
 
 Pipeline and latency
 ====================
@@ -160,14 +176,36 @@ more:
 - Close by age. A beat taken 7 cycles after the cell's first beat still joins the cell, and the cell closes in that
   beat's merge cycle whether or not a beat is there: 7 + 12 = 19 cycles.
 
-Read port. The reads of a new cell yield to reads for cells already on their links. When earlier cells of the same
-burst are still being sent, this adds a cycle to the egress stage, and the latency run measures 20 cycles at most
-(back-to-back 33-byte packets of one context, and a 64-byte packet among short packets of one context), 4 below the
-bound. A burst of one context that runs at one beat a cycle for more than about four cells keeps the read port busy in
-every cycle, since one beat is written and one must be read each cycle, and a new cell then waits for its second read
-until a streaming cell's reads end. This case misses the bound: a 256-byte packet that follows a 4096-byte packet of
-its context back to back, with eight enabled links that have credit and ready, has taken 25 cycles in simulation with
-that traffic added to the latency run. The latency run does not contain the case, and it is open.
+Read port. The two banks give two reads a cycle against one beat written, so a cell's first two reads wait only for
+reads of current cells in the same bank and for other first reads and read-ahead.
+
+Underrun. A gearbox with W words in hand needs its next beat after W more words, and a beat is in the FIFO 4 cycles
+after its grant, so its next read is due W - 4 cycles after it is requested. The header word waits for two beats
+(W = 8), and the next read is requested from W = 12 - word down, so each read can be granted from up to 8 cycles
+before it is due. A gearbox's reads in one bank are 8 words apart. With eight links at one word a cycle, a bank
+therefore has at most L - 1 reads that are both requested and due within any L cycles, and since fewest words first
+grants the read that is due first, no read is late. link<N>_ready low only adds time. The count covers reads requested
+at the four-beat limit. A read requested later, because the gearbox's previous read was granted close to its due
+cycle, has a shorter window, and it is left to an assertion in the gearbox, which fails when a link pauses inside a
+cell and holds in every run.
+
+The FIFO depth follows from eight links that stop together with full FIFOs while their next reads fall in one bank.
+When they start again, eight reads of that bank are requested in the same cycle and one is granted each cycle, so the
+last is granted 7 cycles after the request. A FIFO of four beats gives 8 cycles for it, where one of three beats would
+give 4. The backpressure run makes this case, with every link stopped while the buffer fills and then started
+together.
+
+Latency. Let a cell's first read be granted a cycles after it is first requested, and its second read b cycles after
+the cycle that follows the first grant. By the header rule above, the header word is taken max(a + 5, a + b + 4)
+cycles after the first request instead of 5, which adds a + max(0, b - 1) cycles. The case that sets the worst figure
+is a burst of 1,024 to 9,216 bytes at one beat a cycle followed back to back by a packet of 33 to 256 bytes of the
+same or the next context, with six or eight enabled links that have credit and ready. The cells of the burst close 8
+cycles apart, and a cell reads its last beat at most 16 cycles after its header, so at most two earlier cells still
+read when the packet's cell starts, each at most once in a bank in 8 cycles. The burst's partial last cell, in the
+next-context case, starts just ahead of it. At most three reads of a bank therefore go before each of the two start
+reads, so a and b are at most 3, the egress stage grows by at most 3 + 2 = 5 cycles, and the latency is at most
+19 + 5 = 24 cycles. The latency run measures 20 cycles at most (a 256-byte packet after a burst of 1,024 or 4,096
+bytes).
 
 A packet of 32 bytes or less waits in the remainder until a later beat of its burst completes the beat, which adds the
 cycles up to that beat (one when the next packet follows at once). Alone at the end of its burst it waits for the next
@@ -323,16 +361,76 @@ of n whole beats leaves as ceil(n/8) cells with an 8-byte header each, and a las
 The worst is the 9-beat burst, 37.3 bytes a cycle against 39.75, a margin of 6%. A 33-byte packet alone in its burst
 gives one whole beat in two input cycles, 72 link bytes, or 36 a cycle. A close by age happens only when fewer than 8
 beats arrive in 8 cycles, so it adds at most one header and 32 bytes of padding every 8 cycles and never raises the
-load above the table's. A flush costs 72 link bytes and two input cycles (Flush). The buffer read port moves one real
-beat a cycle and is not a limit for throughput, because headers and padding are made in the gearboxes.
+load above the table's. A flush costs 72 link bytes and two input cycles (Flush). The buffer reads up to two beats a
+cycle, one from each bank, against one written, and headers and padding are made in the gearboxes, so the read port is
+not a limit for throughput.
 
-Short packets. Packets of 32 bytes or less in alternating contexts make a burst of every beat. Each needs a CTX read and
-a write-back on the single-port SRAM, and the write-back rule of Back-pressure then admits a beat in little more than
-every second cycle. Each beat also becomes a padded one-beat cell (72 link bytes), and six links at 53 of 64 cycles
-carry 0.55 beats a cycle of such cells. The rate is measured and reported, not guaranteed: 0.557 beats a cycle for
-32-byte packets over six links at 53 of 64 cycles (small_packets run), and 0.560 for 16-byte packets over eight links
-that are always ready (flush run). The guarantee covers packets of 33 bytes or more, which includes every Ethernet
-frame.
+Short packets. A packet of 32 bytes or less that is followed by a packet of another context is a burst of one beat.
+Every burst needs one state read when it starts and one write-back when it ends, and CTX and the REM pair are
+single-port memories that take at most one access a cycle. When every write-back reaches the memory, the state port
+therefore admits at most 0.5 beats a cycle. A write-back that replaces the queued write-back of its own context (Flush,
+race rules) saves a write, and two contexts in turn reach 5 beats in 9 cycles (0.556), served as 5 reads and 4 writes.
+A context drawn anew for every packet gains almost nothing from this. Each one-beat burst of 32 bytes also becomes a
+padded one-beat cell of 72 link bytes. Six links that take a word in 53 of 64 cycles carry 6 x 8 x 53/64 = 39.75 link
+bytes a cycle, which bounds such packets at 39.75 / 72 = 0.552 beats a cycle, and eight links that are always ready
+carry 64 link bytes a cycle, or 0.889 beats. A 16-byte packet completes a beat only at every second burst of its
+context, so the link bounds for it are twice as high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packets
+     - Links
+     - State port bound
+     - Link bound
+     - Measured
+     - Bound that binds
+   * - 32 bytes, two contexts in turn
+     - six, ready in 53 of 64 cycles
+     - 0.556
+     - 0.552
+     - 0.5525
+     - links
+   * - 16 bytes, two contexts in turn
+     - six, ready in 53 of 64 cycles
+     - 0.556
+     - 1.104
+     - 0.5563
+     - state port
+   * - 32 bytes, a new context each, from 256
+     - six, ready in 53 of 64 cycles
+     - 0.5
+     - 0.552
+     - 0.4975
+     - state port
+   * - 32 bytes, two contexts in turn
+     - eight, always ready
+     - 0.556
+     - 0.889
+     - 0.5563
+     - state port
+   * - 16 bytes, two contexts in turn
+     - eight, always ready
+     - 0.556
+     - 1.778
+     - 0.5550
+     - state port
+   * - 32 bytes, a new context each, from 256
+     - eight, always ready
+     - 0.5
+     - 0.889
+     - 0.5012
+     - state port
+
+The figures are those of the small_packets run with seed 1 in Verilator. Each mix is offered in every cycle and
+measured over 800 cycles after 200 cycles of warm-up, as the lower of the beats taken and the cells sent, because the
+buffer can still be filling in so short a window. Over seeds 1 to 24 every figure stayed within 0.007 of the value
+given. The run fails below 0.54 beats a cycle for two contexts and below 0.49 for a new context each, so that a loss
+of rate is caught.
+
+The requirement asks for one beat a cycle for any packet mix while six reachable links have credit. Packets of 32
+bytes or less in changing contexts miss it by about half, and the miss is listed as open. The sustained rate is
+guaranteed for packets of 33 bytes or more, which includes every Ethernet frame.
 
 Clocks and modes
 ================
@@ -500,7 +598,12 @@ outline is derived from an estimate of 7,500 um2 of standard cells and the SRAM 
 
 The core area is (7,500 + 6,460.6) / 0.52 = 26,847 um2, which at 1.6:1 is 207.3 x 129.5 um. On the ASAP7 grid (rows of
 0.27 um, sites of 0.054 um) this becomes 207.36 x 129.6 um (3,840 sites, 480 rows), 26,874 um2, at 51.9%. Die and core
-coincide. Macros take 24.0% of the core. At RTL freeze the outline is set again from the measured cell area at 52%.
+coincide. Macros take 24.0% of the core.
+
+At RTL freeze the outline was set from the measured 7,363 um2 of standard cells and 6,460.6 um2 of SRAM at 52%, and it
+is fixed from then on: a core of 206.874 x 128.52 um (3,831 sites, 476 rows) inside a margin of 1.08 um, and a die of
+209.034 x 130.68 um (27,316.6 um2). The flow takes these figures from its settings and reports the utilization that
+each netlist gives within them.
 
 Margins. The scan flop (SDFHx1, 0.365 um2) is 25% larger than the plain flop (DFFHQNx1, 0.292 um2), which adds about
 900 um2 for 12,000 flops. The clock trees, hold buffers and timing repair are allowed a further 15%. The cells then come
