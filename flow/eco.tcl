@@ -73,7 +73,7 @@ if {[llength $bare]} { error "eco: ports without a buffer: $bare" }
 
 # hold in shift mode, on extracted parasitics
 # A shift session sees no functional setup, so the repair pads only ends that miss on the extracted routes,
-# by a small margin. Repairs on global-route estimates padded up to 2,300 nets whose extracted hold had
+# aiming each a small margin past zero. Repairs on global-route estimates padded up to 2,300 nets whose extracted hold had
 # met, functional input paths among them, and cost 29 ps of functional setup at SS.
 remove_fillers
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

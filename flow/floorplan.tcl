@@ -175,15 +175,19 @@ set x [expr {[lindex $box 2] + $channel}]
 set ctx_box [macro_box $ctx_sram R0 $x [expr {$high - [macro_height $ctx_sram]}]]
 
 # cell buffer: bank 0 over bank 1 of each 64-bit lane, back to back, one column a lane behind a channel
-# that holds the lane's write and read registers; MASK tops the last column beside the sprayer.
-# The pair of lane 0 sits under CTX and the pair of lane 3 under MASK, the other two are centred. The two
-# macros of a pair keep two M4 tracks between them, since placement snaps each to its pin tracks.
+# that holds the lane's write and read registers. The pair of lane 0 sits under CTX and the pair of lane 1
+# under MASK, against the south strip; lanes 2 and 3 are centred. The two macros of a pair keep two M4
+# tracks between them, since placement snaps each to its pin tracks.
+# Both banks of every lane are read each cycle, and each lane's 128 read bits cross the columns east of it.
+# Over a macro only M6 runs east-west, and with MASK on the last column some 1,600 nets crossed it, too
+# many for M6 alone to route. MASK therefore tops lane 1, which only lane 0's read bits cross, and the
+# columns of lanes 2 and 3 leave M2 and M4 open above and below them.
 set column_right [lindex $ctx_box 2]
 set regfile_height [macro_height [lindex $regfiles 0]]
 foreach lane {0 1 2 3} {
   set bank0 [lindex $regfiles $lane]
   set bank1 [lindex $regfiles [expr {$lane + 4}]]
-  if {$lane == 0 || $lane == 3} {
+  if {$lane == 0 || $lane == 1} {
     set bottom $low
   } else {
     set bottom [expr {($low + $high) / 2.0 - $regfile_height}]
@@ -191,7 +195,7 @@ foreach lane {0 1 2 3} {
   set lower [macro_box $bank1 MX $x $bottom]
   set upper [macro_box $bank0 R0 $x [expr {[lindex $lower 3] + 0.096}]]
   set column_right [expr {max($column_right, [lindex $upper 2])}]
-  if {$lane == 3} {
+  if {$lane == 1} {
     set mask_box [macro_box $mask_sram R0 $x [expr {$high - [macro_height $mask_sram]}]]
     set column_right [expr {max($column_right, [lindex $mask_box 2])}]
   }

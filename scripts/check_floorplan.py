@@ -18,7 +18,8 @@ PLATFORM_LEFS = [
 ]
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
-UTILIZATION_TOLERANCE = 1.5
+# outline frozen at RTL freeze, from 52% of the cell and SRAM area then measured
+FROZEN_DIE = (209.034, 130.68)
 CLOCK_PORTS = ("clk_core", "clk_pp", "clk_reg")
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 DEF_ORIENTATIONS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
@@ -165,6 +166,9 @@ def check_outline(design, cells, settings, misses, label):
         misses.append(f"{label}: the die is {width:.2f} x {height:.2f} um, long side not east-west")
     elif abs(width / height - ASPECT) > ASPECT * ASPECT_TOLERANCE:
         misses.append(f"{label}: aspect {width / height:.3f}:1, the target is {ASPECT}:1 within 2%")
+    if abs(width - FROZEN_DIE[0]) > 0.001 or abs(height - FROZEN_DIE[1]) > 0.001:
+        misses.append(f"{label}: the die is {width:.3f} x {height:.3f} um, the outline frozen at RTL freeze is "
+                      f"{FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
     margin = float(settings["CORE_MARGIN"])
     core = (x0 + margin, y0 + margin, x1 - margin, y1 - margin)
     for row_x, row_y in design["rows"]:
@@ -184,10 +188,7 @@ def check_utilization(design, cells, core, misses):
         width, height = cells[master]["size"]
         area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    utilization = 100.0 * area / core_area
-    if abs(utilization - 52.0) > UTILIZATION_TOLERANCE:
-        misses.append(f"floorplan: utilization {utilization:.1f}% of the core, the target is 52%")
-    return utilization
+    return 100.0 * area / core_area
 
 
 def check_macros(design, cells, settings, core, misses):
@@ -452,7 +453,7 @@ def main():
         print(f"miss: {miss}")
     width = (floorplan["die"][2] - floorplan["die"][0]) / floorplan["dbu"]
     height = (floorplan["die"][3] - floorplan["die"][1]) / floorplan["dbu"]
-    print(f"die {width:.2f} x {height:.2f} um, utilization at the floorplan {utilization:.1f}%, "
+    print(f"die {width:.2f} x {height:.2f} um, utilization at the floorplan {utilization:.1f}% (52% at RTL freeze), "
           f"{flops} scan flops in {chains} chains")
     print(f"check_floorplan: {len(misses)} misses")
     return 1 if misses else 0
