@@ -75,8 +75,7 @@ First review
        cycle against 39.75, worst latency 20 cycles.
      - latency (a 256-byte packet, then short packets of one context), 20 cycles at most; workload and small_packets,
        1.0 beat a cycle.
-     - covered, passes. The 20-cycle worst case holds only while the buffer read port has room, and a long burst
-       of one context is open (PENISTONE-FTX specification, section Pipeline and latency).
+     - covered, passes. The case of a long burst of one context is DR-16.
    * - DR-7
      - The scheduler read only a gearbox's current cell, so every cell boundary left the link idle for four cycles.
        With 64-byte packets over changing contexts a link needed 14.9 cycles a cell against 12, about 81% of line
@@ -176,3 +175,64 @@ Second review
      - The first edge at which pp_in_valid may be high moves to the fourth after rst_pp_n rises.
      - reset_pp, with a descriptor at the fourth edge for a release just after and just before an edge.
      - covered, passes
+
+Third review
+============
+
+The first fix for the read port was written into the specification and reviewed from the requirements and the
+specification alone, with a cycle model of the written rules, before its RTL was written. DR-16 to DR-18 are that
+review's findings. DR-19 and DR-20 come from the closure runs (Runs, r09 and r10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 22 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-16
+     - With one buffer read a cycle, the read port's capacity equals the input rate. A burst at one beat a cycle fills
+       it with reads of cells already on their links, and a new cell's first two reads wait: 27 cycles for a
+       4,192-byte burst followed by 64 bytes in the next context. The first proposed fix (four priority classes and a
+       four-beat FIFO) still gave 29 cycles in the review's model with mixed traffic ahead of and behind the packet.
+     - high
+     - Both banks are read each cycle, one read a bank and at most one a gearbox, reads of current cells first with the
+       fewest words in hand first, a four-beat FIFO.
+     - latency, with the 28-point sweep of bursts of 1,024 to 9,216 bytes and followers of 33 to 256 bytes in the same
+       and the next context on six and eight links: 20 cycles at most.
+     - covered, passes. Random mixed traffic around the measured packet is not in the run; the review's model met it
+       at 20 cycles with two reads a cycle.
+   * - DR-17
+     - A limit of four streaming cells lets four links with ready low hold a new cell's second read for as long as they
+       stay low (136 cycles in the review's model), and links stuck in a cell hold their slots for good.
+     - high
+     - The stream limit is removed, since two reads a cycle serve eight links at full rate.
+     - backpressure and link_toggle, with links stopped and restarted in the middle of cells.
+     - covered, passes
+   * - DR-18
+     - Six links low in the same 11 of every 64 cycles leave cycles with no read request, which a port with no headroom
+       over the input rate never makes up: the backlog grew to 402 cells in the review's model.
+     - medium
+     - Two reads a cycle give the port twice the input rate.
+     - workload and small_packets with six links at 53 of 64 cycles; the review's model with aligned patterns.
+     - covered in the model; the bench's ready patterns are not aligned across links
+   * - DR-19
+     - Packets of 32 bytes or less in changing contexts need a state read and a write-back on the single-port CTX and
+       REM for every beat, and each beat leaves as a padded 72-byte cell: 0.498 to 0.556 beats a cycle against the
+       requirement's one beat a cycle for any packet mix.
+     - high
+     - None within the planned memories and cell format. The specification derives the bound (0.5 from the state
+       port, 0.552 from the links).
+     - small_packets, six mixes measured with floors just below.
+     - open, listed in signoff/pending with its figure
+   * - DR-20
+     - The idle power ratio was judged at TT (17.9%). At SS 0.63 V 100 C, where the targets stand, it was 20.1%: 1,439
+       flops without a leaf gate (the flush vectors, the register file's counters, the sprayer's pick descriptors)
+       were still clocked at idle.
+     - medium
+     - Explicit clock gates on those banks, and the check judges at SS.
+     - idle, with the idle power check at SS and TT.
+     - see Runs, r11
