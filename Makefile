@@ -180,6 +180,8 @@ check_handoff:
 # sign-off
 # Every stage is built again from nothing, the sign-off command runs once with the machine to itself, and
 # the project's own checks follow on the final layout. Only SIGNOFF PASS and every own check passing pass.
+# The whole run writes its figures to runs/signoff.csv; SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := check_floorplan check_reset_x check_trunk check_idle_power check_slvt check_scan_shift check_utilization
 CHECKS := $(FLOW)/checks
 .PHONY: $(OWN_CHECKS)
@@ -189,7 +191,7 @@ signoff:
 	$(MAKE) --no-print-directory handoff
 	@failed=0; \
 	echo "=== signoff run, log in $(FLOW)/logs/signoff.log"; \
-	flock build/signoff.lock signoff run signoff/$(DESIGN_NAME).toml > $(FLOW)/logs/signoff.log 2>&1; \
+	flock build/signoff.lock signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) > $(FLOW)/logs/signoff.log 2>&1; \
 	grep -E '^(SIGNOFF|FAIL|ERROR)' $(FLOW)/logs/signoff.log | tail -40; \
 	if [ "$$(tail -1 $(FLOW)/logs/signoff.log)" != "SIGNOFF PASS" ]; then failed=$$((failed + 1)); fi; \
 	for check in $(OWN_CHECKS); do \
