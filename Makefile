@@ -193,7 +193,7 @@ signoff:
 	echo "=== signoff run, log in $(FLOW)/logs/signoff.log"; \
 	flock build/signoff.lock signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) > $(FLOW)/logs/signoff.log 2>&1; \
 	grep -E '^(SIGNOFF|FAIL|ERROR)' $(FLOW)/logs/signoff.log | tail -40; \
-	if [ "$$(tail -1 $(FLOW)/logs/signoff.log)" != "SIGNOFF PASS" ]; then failed=$$((failed + 1)); fi; \
+	tail -1 $(FLOW)/logs/signoff.log | grep -q '^SIGNOFF PASS ' || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "=== $$check passed"; \

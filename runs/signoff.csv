@@ -1,23 +1,27 @@
 name,figure,value
-penistone_ftx,bench_alternating_16_byte_beats_per_cycle,0.56
-penistone_ftx,bench_alternating_32_byte_beats_per_cycle,0.5567
+penistone_ftx,bench_alternating_16_byte_6_links_beats_per_cycle,0.5563
+penistone_ftx,bench_alternating_16_byte_8_links_beats_per_cycle,0.555
+penistone_ftx,bench_alternating_32_byte_6_links_beats_per_cycle,0.5525
+penistone_ftx,bench_alternating_32_byte_8_links_beats_per_cycle,0.5563
 penistone_ftx,bench_busy_end_ns,5046.5
 penistone_ftx,bench_busy_start_ns,3046.5
 penistone_ftx,bench_first_word_latency_cycles,20
-penistone_ftx,bench_idle_end_ns,7807.5
-penistone_ftx,bench_idle_start_ns,5808
+penistone_ftx,bench_idle_end_ns,7810.5
+penistone_ftx,bench_idle_start_ns,5811
+penistone_ftx,bench_new_context_32_byte_6_links_beats_per_cycle,0.4975
+penistone_ftx,bench_new_context_32_byte_8_links_beats_per_cycle,0.5012
 penistone_ftx,bench_throughput_64_65_beats_per_cycle,1
 penistone_ftx,bench_throughput_beats_per_cycle,1
-penistone_ftx,cell_area_um2,9936.31
+penistone_ftx,cell_area_um2,11358.6
 penistone_ftx,core_area_um2,26587.4
 penistone_ftx,die_area_um2,27316.6
 penistone_ftx,excepted_endpoints,238
 penistone_ftx,exceptions,24
-penistone_ftx,hold_slack_ns,-0.009685
+penistone_ftx,hold_slack_ns,0.002516
 penistone_ftx,max_delays_ns,11.9091
 penistone_ftx,period_ns,1
-penistone_ftx,power_mw,76.138
-penistone_ftx,setup_slack_ns,0.082383
-penistone_ftx,synth_cells,42597
-penistone_ftx,timed_endpoints,67348
-penistone_ftx,wire_length_um,570936
+penistone_ftx,power_mw,75.0713
+penistone_ftx,setup_slack_ns,0.084742
+penistone_ftx,synth_cells,50053
+penistone_ftx,timed_endpoints,78512
+penistone_ftx,wire_length_um,682946
