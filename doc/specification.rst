@@ -608,52 +608,56 @@ each netlist gives within them.
 Margins. The scan flop (SDFHx1, 0.365 um2) is 25% larger than the plain flop (DFFHQNx1, 0.292 um2), which adds about
 900 um2 for 12,000 flops. The clock trees, hold buffers and timing repair are allowed a further 15%. The cells then come
 to about 9,600 um2 and the utilization to 60%, which leaves 40% of the core for the 256-bit buses and the descriptor
-crossing. Pins use at most 21% of the edge tracks (Pins).
+crossing. Pins use at most 21% of the edge tracks (Pins). The second read port added after freeze brought synthesis to
+15,028 um2 of cells, 57.0% of the frozen core at the floorplan, and the final layout of run r12 holds 11,359 um2 of
+placed standard cells, 67.7% of the core with taps and SRAMs.
 
-Placement. Data flows west to east. The dequeue register sits along the west pins. The packer's macros stand in the
-west third in two columns with a channel between them, all three pin edges facing the channel, where the state read,
-the bypass and the byte rotator sit. The cell buffer stands in the middle third as two columns of back-to-back pairs,
-bank 0 to the west and bank 1 to the east, with the write and read registers in the channels that their pins face.
-MASK stands west of the sprayer in the east third. The eight gearboxes form a column along the east edge in link order,
-link 0 at the north, each beside its pins. The read data is registered again at the middle of that column before it
-fans out.
+Placement. Data flows west to east. The dequeue register sits along the west pins. Every macro has its pins on its
+west edge and stands at R0 or mirrored about the x axis (MX), so each column of macros has a channel of logic on its
+west side. The packer's two REM macros stand in the west third, REM0 against the north strip and REM1 against the south
+one, each behind a channel of the aligner. The cell buffer stands in the middle third as four columns, one a 64-bit
+lane, each a back-to-back pair with bank 0 (CB0 to CB3) over bank 1 (CB4 to CB7), behind a channel that holds the
+lane's write register and the read registers of both banks. CTX tops the column of lane 0 and MASK that of lane 1, and
+the pairs of lanes 2 and 3 are centred north-south. Both banks of every lane are read each cycle, and each lane's 128
+read bits cross the columns east of it to the gearboxes. Over a macro only M6 runs east-west, so the last columns
+leave M2 and M4 open above and below them: with MASK on top of the last column, some 1,600 crossing nets left routing
+markers that no further pass cleared. The eight gearboxes form a column along the east edge in link order, link 0 at
+the north, each beside its pins. The read data is registered again at the middle of that column before it fans out.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
-     - Place
+     - Lower-left corner (um)
      - Orientation
-     - Pins face
    * - REM0
-     - west third, west column, flush with the north edge
-     - MY
-     - east, to the channel
-   * - CTX
-     - west third, west column, flush with the south edge
-     - MY
-     - east, to the channel
-   * - REM1
-     - west third, east column, centred north-south
+     - 10.824, 43.44
      - R0
-     - west, to the channel
-   * - CB0 to CB3 (bank 0)
-     - middle third, west column, two back-to-back pairs, centred north-south
-     - R0 (west macro of a pair), MY (east macro)
-     - outward, to the channels each side
-   * - CB4 to CB7 (bank 1)
-     - middle third, east column, two back-to-back pairs, centred north-south
-     - R0 (west macro of a pair), MY (east macro)
-     - outward, to the channels each side
-   * - MASK
-     - east third, west of the sprayer, near mid-height
-     - MY
-     - east, to the sprayer
+   * - REM1
+     - 37.272, 3.24
+     - MX
+   * - CTX (over lane 0)
+     - 63.72, 82.224
+     - R0
+   * - CB0, CB4 (lane 0)
+     - 63.72, 40.224 and 63.72, 6.504
+     - R0, MX
+   * - MASK (over lane 1)
+     - 90.168, 82.224
+     - R0
+   * - CB1, CB5 (lane 1)
+     - 90.168, 40.224 and 90.168, 6.504
+     - R0, MX
+   * - CB2, CB6 (lane 2)
+     - 116.616, 65.472 and 116.616, 31.752
+     - R0, MX
+   * - CB3, CB7 (lane 3)
+     - 134.712, 65.472 and 134.712, 31.752
+     - R0, MX
 
 Macros are placed at R0 or mirrored only. Their signal pins are on the master's west edge and their supply pins are
-M4 stripes across it, and a quarter turn would set both across the M4 routing direction. REM0 and CTX leave 3.6 um between them, which
-carries routing only under a placement blockage. The aligner output passes REM1 north and south of it and over it on M6.
-The space in front of each macro's pin edge leaves room for hold buffers, since the SRAM inputs need 50 ps of hold.
+M4 stripes across it, and a quarter turn would set both across the M4 routing direction. The space in front of each
+macro's pin edge leaves room for hold buffers, since the SRAM inputs need 50 ps of hold.
 
 Pins. Pins on the west and east edges are on M4 and pins on the north and south edges on M5, both at a pitch of
 0.048 um.

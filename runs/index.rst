@@ -84,3 +84,58 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 0 router markers
      - not measured
      - r06_eco.rst
+   * - r07
+     - GDS, sign-off slack, clocks and electrical (commit 9421dcd)
+     - 16
+     - +36.4 (flow), +43.0 (sign-off)
+     - 0
+     - met
+     - +1.0 in functional mode at FF (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - r07_clocks.rst
+   * - r08
+     - patching stage and cell classes on the r07 and r11 layouts
+     - 16
+     - +64.2 before and after the patching stage (flow)
+     - 0
+     - met
+     - +2.7 in shift mode at FF (flow)
+     - 0
+     - 0
+     - see r11
+     - r08_hold_and_cells.rst
+   * - r09
+     - testbench, two reads a cycle (commit 18ef97e)
+     - 16
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 15,033 (synthesis)
+     - r09_latency.rst
+   * - r10
+     - testbench, short-packet mixes
+     - 16
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r10_short_packets.rst
+   * - r11
+     - GDS with two reads a cycle and the idle gates (commit d96c009), own checks
+     - 16
+     - +64.2 (flow)
+     - 0
+     - +123.3 (flow)
+     - +2.7 at FF (flow)
+     - 0
+     - 0
+     - 17,820 (11,359 cells, 6,461 SRAM)
+     - r11_idle_power.rst

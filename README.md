@@ -6,36 +6,36 @@ PENISTONE-FTX is the fabric cell packer and link sprayer of a VOQ line card. It 
 
 ## Targets
 
-Figures from the layout of commit 8307191 (run r05), at SS 0.63 V 100 C with 5% OCV unless a corner is named. SRAM timing and power rest on the typical-only SRAM views and are estimates.
+Figures from the whole sign-off run r12 on the layout of commit 7e25613, built again from nothing by `make signoff`, at SS 0.63 V 100 C with 5% OCV unless a corner is named. SRAM timing and power rest on the typical-only SRAM views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core, functional setup at SS | 1.0 GHz, 30 ps uncertainty | +82.4 ps | sign-off slack, r05 |
-| clk_pp, functional setup at SS | 1.1 GHz, 27.27 ps uncertainty | met | sign-off slack, r05 |
-| hold, functional mode, SS/TT/FF | 10 ps uncertainty | met | sign-off slack, r05 |
-| hold, shift mode, FF and TT | 10 ps uncertainty | missed in r05 (-9.7 ps on 18 scan inputs at FF); met after the ECO stage | sign-off slack, r05 and r06 |
-| port buffers | a buffer at every switching port | missed in r05 at link2_ready, whose buffer a repair removed; met after the ECO stage | sign-off electrical, r05 and r06 |
-| clock pin slew at TT | 60 ps | missed: 94 ps on 124 pins behind the dequeue beat register's gates | sign-off clocks, r05; open |
-| clk_pp port registers near the mean arrival | 5% of the period | missed: pp_out_valid and stage1_valid 124 ps early at SS | sign-off clocks, r05; open |
-| clk_core insertion, all flops and SRAM pins | 350 ps | 320.6 ps (SS), 209.3 ps (FF) | trunk report, r05 |
-| clk_core skew, all flops and SRAM pins | 80 ps | 40.8 ps (SS), 33.7 ps (FF) | trunk report, r05 |
-| clk_pp insertion | 350 ps | 290.8 ps (SS) | trunk report, r05 |
-| idle standard-cell power | 18% of full load | 17.9% (5.085 of 28.372 mW, TT) | idle power script, r05 |
-| SLVT share | 35% of cells | 4.12% | SLVT script, r05 |
-| static IR drop | 3% per rail, 1 mW per SRAM | 1.99% (VDD), 2.03% (VSS), TT, fed over the M9 pin straps | sign-off ir, r05 |
-| throughput | 1.0 beat a cycle | 1.0000 | testbench workload run |
-| first-word latency | 24 cycles | 20 | testbench latency run |
-| placed cells | about 50,000 | 58,598 standard cells besides 5,882 taps (queue depth 16, the lowest accepted) | utilization script, r05 |
-| scan | 24 chains of at most 1,000 | 24 chains, 67 to 671 flops, all shift | scan shift script, r05 |
-| DRC and LVS | clean | DRC: no marker beyond the rules that stock blocks break (59 of 294 windows checked); LVS: clean | sign-off drc and lvs, r05 |
-
+| clk_core, functional setup | 1.0 GHz, 30 ps uncertainty | +84.7 ps (TT +182.9, FF +229.6) | sign-off slack, r12 |
+| clk_pp, functional setup | 1.1 GHz, 27.27 ps uncertainty | met | sign-off slack, r12 |
+| hold, functional mode, SS/TT/FF | 10 ps uncertainty | +17.1 / +9.6 / +2.5 ps | sign-off slack, r12 |
+| setup and hold, shift mode, SS/TT/FF | 10 ns, 300 ps and 10 ps uncertainty | setup over 5.18 ns; hold +17.1 / +9.6 / +2.5 ps | sign-off slack, r12 |
+| port buffers, slew, capacitance | a buffer at every switching port; Liberty limits | met | sign-off electrical, r12 |
+| clock-pin slew at TT | 60 ps | 42.7 ps | sign-off clocks, r12 |
+| port registers near the mean arrival | 5% of the period | clk_core 17.7 ps, clk_pp 22.0 ps | sign-off clocks, r12 |
+| clk_core insertion, all flops and SRAM pins | 350 ps | 321.7 ps (SS), 212.1 ps (FF); shift mode 321.6 / 211.8 ps | trunk report, r12 |
+| clk_core skew, all flops and SRAM pins | 80 ps | 39.3 ps (SS), 33.7 ps (FF), the same in shift mode | trunk report, r12 |
+| clk_pp insertion | 350 ps | 300.3 ps (SS), 301.2 ps in shift mode | trunk report, r12 |
+| idle standard-cell power | 18% of full load, at SS | 16.1% (3.761 of 23.379 mW); 12.2% at TT | idle power check, r12 |
+| SLVT share | 35% of cells | 5.52% | SLVT check, r12 |
+| static IR drop | 3% per rail, 1 mW per SRAM | 2.13% (VDD), 2.39% (VSS), TT | sign-off ir, r12 |
+| throughput, packets of 33 bytes or more | 1.0 beat a cycle | 1.0 | sign-off goals (workload run), r12 |
+| throughput, any packet mix | 1.0 beat a cycle | **missed**: 0.498 to 0.556 for one-beat packets in changing contexts | small_packets run; open |
+| first-word latency | 24 cycles | 20 (sweep of long bursts and followers included) | sign-off goals (latency run), r12 |
+| die area | 27,320 um2 (frozen outline) | 27,317 um2, 209.034 x 130.68 um | sign-off goals, r12 |
+| cells | about 50,000 placed (estimate) | 50,053 at synthesis; 64,840 in the final layout besides taps and fill (queue depth 16, the lowest accepted) | cell classes script, r12 |
+| scan | 24 chains of at most 1,000 | 24 chains, all shift | scan shift check, r12 |
+| DRC and LVS | clean | clean | sign-off drc and lvs, r12 |
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run (r05) ended SIGNOFF FAIL, with 25 checks passed and three failed (slack, clocks, electrical); its misses and every other open item stand in [signoff/pending](signoff/pending) with their figures. Since that run, a scripted ECO stage on the routed layout buffers every port that reached logic directly and repairs shift-mode hold on extracted wires. Sign-off's slack and electrical checks then passed on its layout (r06), but no whole sign-off has run on it yet. The clock slew and clk_pp port-register misses are not fixed.
+The sign-off command gave **SIGNOFF PASS** on the layout of commit 7e25613 (run r12, `make signoff` from an empty build folder, 28 checks passed), and every own check passed. One target of the requirements is missed and stays open in [signoff/pending](signoff/pending): one beat a cycle for any packet mix. Packets of 32 bytes or less in changing contexts need a state read and a write-back of the single-port context memories for every beat, and each beat leaves as a padded 72-byte cell, which bounds them at 0.5 and 0.552 beats a cycle (specification, section Throughput). The command does not judge that target, so it does not show in its verdict.
 
-Known limits of the design, all in the specification: packets of 32 bytes or less in alternating contexts run at about half rate (0.557 beats a cycle measured), outside the throughput guarantee; a packet that starts a cell late in a long burst of its own context, with the buffer read port busy with earlier cells of that burst, can exceed the 24-cycle bound (25 cycles seen), which the specification counts as read-port contention.
-
+The release run and the release tag are described in [runs/r13_release.rst](runs/r13_release.rst).
 
 ## Building
 
@@ -45,8 +45,9 @@ The project needs the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, O
 |---|---|
 | `make ci` | The test command: the front-end sign-off checks (lock, design, testbench, mutants), the flow through placement with its constraint and supply checks, the equivalence check of the placed netlist against the RTL, the early sign-off on the placed layout, and the floorplan and scan check. It ends with a line of passed and failed counts. |
 | `make finish` | Synthesis, floorplan, placement, clock tree, routing and the final layout with its GDS, in `build/flow/` |
-| `make handoff` | The hand-off views in `build/handoff/`: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for both modes, trunk report |
-| `make signoff` | Every result again from nothing, then the whole sign-off run and the project's own checks |
+| `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty and SPEF for each corner, netlist, SDC for both modes, a note on the shift mode, and the trunk reports of both modes at SS and FF |
+| `make check_handoff` | Each view against the block: the abstract against the GDS, each corner's timing model against the flat netlist, and the integration notes' pin tables against the abstract; each comparison also runs on copies with known faults, which must fail |
+| `make signoff` | Every result again from nothing, then the whole sign-off run, which writes its figures to runs/signoff.csv, and the project's own checks |
 | `make model` | The Murphi models of the packer pipeline and of the messages (outside CI) |
 | `make -f tools/sim.mk bench` | The twelve testbench runs in Verilator; the other targets of tools/sim.mk run them in the four-state simulator and at queue depths 16 and 32 |
 
