@@ -139,3 +139,25 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 0
      - 17,820 (11,359 cells, 6,461 SRAM)
      - r11_idle_power.rst
+   * - r12
+     - whole sign-off from an empty build folder (make signoff), commit 7e25613
+     - 16
+     - +84.7 (sign-off)
+     - 0
+     - met
+     - +2.5 at FF (sign-off, both modes)
+     - 0
+     - 0
+     - 17,820 (11,359 cells, 6,461 SRAM)
+     - r12_signoff.rst
+   * - r13
+     - sign-off with the release bars on the r12 build
+     - 16
+     - +84.7 (sign-off)
+     - 0
+     - met
+     - +2.5 at FF (sign-off)
+     - 0
+     - 0
+     - 17,820
+     - r13_release.rst

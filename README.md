@@ -33,9 +33,9 @@ Figures from the whole sign-off run r12 on the layout of commit 7e25613, built a
 
 ## Status
 
-The sign-off command gave **SIGNOFF PASS** on the layout of commit 7e25613 (run r12, `make signoff` from an empty build folder, 28 checks passed), and every own check passed. One target of the requirements is missed and stays open in [signoff/pending](signoff/pending): one beat a cycle for any packet mix. Packets of 32 bytes or less in changing contexts need a state read and a write-back of the single-port context memories for every beat, and each beat leaves as a padded 72-byte cell, which bounds them at 0.5 and 0.552 beats a cycle (specification, section Throughput). The command does not judge that target, so it does not show in its verdict.
+Release 1.0 is the commit tagged `v1.0`, whose layout is that of commit 7e25613. The sign-off command gave **SIGNOFF PASS** on it twice: in the whole run of `make signoff` from an empty build folder (run r12, 28 checks passed, every own check passed) and with the release bars (run r13, 29 checks passed); see [runs/r12_signoff.rst](runs/r12_signoff.rst) and [runs/r13_release.rst](runs/r13_release.rst).
 
-The release run and the release tag are described in [runs/r13_release.rst](runs/r13_release.rst).
+The block is nevertheless **not signed off against every target of the requirements**. One target is missed and stays open in [signoff/pending](signoff/pending): one beat a cycle for any packet mix. Packets of 32 bytes or less in changing contexts need a state read and a write-back of the single-port context memories for every beat, and each beat leaves as a padded 72-byte cell, which bounds them at 0.5 and 0.552 beats a cycle (specification, section Throughput); 0.498 to 0.556 were measured. The sign-off command does not judge that target, so it does not show in its verdicts. Packets of 33 bytes or more, every Ethernet frame among them, keep one beat a cycle.
 
 ## Building
 
