@@ -35,3 +35,6 @@ cycle, r10), a target that the sign-off command does not judge and that stays in
 The hand-off files are those of build/handoff from r12: penistone_ftx.gds, penistone_ftx.lef, penistone_ftx.v,
 penistone_ftx_SS.lib, _TT.lib, _FF.lib, penistone_ftx_SS.spef, _TT.spef, _FF.spef, penistone_ftx_func.sdc,
 penistone_ftx_shift.sdc, penistone_ftx_shift.txt and the four trunk reports (func and shift at SS and FF).
+
+The test command of the README, make ci, passed in a fresh clone with an empty HOME after the release (5 passed, 0
+failed) in 21 minutes 28 seconds, of which about the first ten ran beside the end of the release run.
