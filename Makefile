@@ -241,7 +241,11 @@ check_floorplan: place
 	  --settings flow/settings.mk
 
 # continuous integration: each check counts once, and the last line gives the counts
-CI_CHECKS := signoff_front place equiv early check_floorplan
+# The front-end sign-off checks run beside the layout checks, which wait for placement in turn, since the two
+# share no file; each check's output is printed whole once it ends.
+CI_FRONT := signoff_front
+CI_LAYOUT := place equiv early check_floorplan
+CI_LOGS := build/ci
 
 signoff_front:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,mutants,coverage --out build/signoff_front
@@ -249,10 +253,18 @@ signoff_front:
 # A check that fails while signoff/pending lists it under its own name is open work: it is printed as open,
 # counted as skipped, and does not fail the run.
 ci:
-	@passed=0; failed=0; open=0; \
-	for check in $(CI_CHECKS); do \
-	  echo "=== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "=== $$check passed"; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS); \
+	for check in $(CI_FRONT); do \
+	  ( $(MAKE) --no-print-directory $$check > $(CI_LOGS)/$$check.log 2>&1; echo $$? > $(CI_LOGS)/$$check.rc ) & \
+	done; \
+	for check in $(CI_LAYOUT); do \
+	  $(MAKE) --no-print-directory $$check > $(CI_LOGS)/$$check.log 2>&1; echo $$? > $(CI_LOGS)/$$check.rc; \
+	done; \
+	wait; \
+	passed=0; failed=0; open=0; \
+	for check in $(CI_FRONT) $(CI_LAYOUT); do \
+	  echo "=== $$check"; cat $(CI_LOGS)/$$check.log; \
+	  if [ "$$(cat $(CI_LOGS)/$$check.rc 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); echo "=== $$check passed"; \
 	  elif grep -q "^$$check[[:space:]]" signoff/pending 2>/dev/null; then open=$$((open + 1)); \
 	    echo "=== $$check open: $$(grep "^$$check[[:space:]]" signoff/pending)"; \
 	  else failed=$$((failed + 1)); echo "=== $$check FAILED"; fi; \
