@@ -140,7 +140,7 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 17,820 (11,359 cells, 6,461 SRAM)
      - r11_idle_power.rst
    * - r12
-     - whole sign-off from an empty build folder (make signoff), commit 7e25613
+     - whole sign-off from an empty build folder (make signoff), commit 394bc25
      - 16
      - +84.7 (sign-off)
      - 0

@@ -3,7 +3,7 @@ r12: whole sign-off from a clean build
 =====================================
 
 make signoff emptied build/flow and build/handoff, built every stage again from the committed files of commit
-7e25613 (with the record flag that commit ace8836 adds to make signoff), wrote the hand-off views, ran the sign-off
+394bc25 (the layout inputs of 7e25613, and the record flag of make signoff), wrote the hand-off views, ran the sign-off
 command once with the machine to itself, and then the project's own checks on the final layout.
 
 ::

@@ -6,7 +6,7 @@ PENISTONE-FTX is the fabric cell packer and link sprayer of a VOQ line card. It 
 
 ## Targets
 
-Figures from the whole sign-off run r12 on the layout of commit 7e25613, built again from nothing by `make signoff`, at SS 0.63 V 100 C with 5% OCV unless a corner is named. SRAM timing and power rest on the typical-only SRAM views and are estimates.
+Figures from the whole sign-off run r12 on the layout of commit 394bc25, built again from nothing by `make signoff`, at SS 0.63 V 100 C with 5% OCV unless a corner is named. SRAM timing and power rest on the typical-only SRAM views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -33,7 +33,7 @@ Figures from the whole sign-off run r12 on the layout of commit 7e25613, built a
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`, whose layout is that of commit 7e25613. The sign-off command gave **SIGNOFF PASS** on it twice: in the whole run of `make signoff` from an empty build folder (run r12, 28 checks passed, every own check passed) and with the release bars (run r13, 29 checks passed); see [runs/r12_signoff.rst](runs/r12_signoff.rst) and [runs/r13_release.rst](runs/r13_release.rst).
+Release 1.0 is the commit tagged `v1.0`, whose layout is that of commit 394bc25, built by `make signoff` in run r12. The sign-off command gave **SIGNOFF PASS** on it twice: in the whole run of `make signoff` from an empty build folder (run r12, 28 checks passed, every own check passed) and with the release bars (run r13, 29 checks passed); see [runs/r12_signoff.rst](runs/r12_signoff.rst) and [runs/r13_release.rst](runs/r13_release.rst).
 
 The block is nevertheless **not signed off against every target of the requirements**. One target is missed and stays open in [signoff/pending](signoff/pending): one beat a cycle for any packet mix. Packets of 32 bytes or less in changing contexts need a state read and a write-back of the single-port context memories for every beat, and each beat leaves as a padded 72-byte cell, which bounds them at 0.5 and 0.552 beats a cycle (specification, section Throughput); 0.498 to 0.556 were measured. The sign-off command does not judge that target, so it does not show in its verdicts. Packets of 33 bytes or more, every Ethernet frame among them, keep one beat a cycle.
 
