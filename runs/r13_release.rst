@@ -29,12 +29,14 @@ flat block, pin tables of the integration notes).
    * - r13, signoff run --release
      - SIGNOFF PASS, 29 passed
 
-The release is commit tagged v1.0. It is not signed off against every target of the requirements: one beat a
+The release is the commit tagged v1.0; its layout is that of commit 394bc25, built in r12. It is not signed off against every target of the requirements: one beat a
 cycle for any packet mix is missed for packets of 32 bytes or less in changing contexts (0.498 to 0.556 beats a
 cycle, r10), a target that the sign-off command does not judge and that stays in signoff/pending with its cause.
 The hand-off files are those of build/handoff from r12: penistone_ftx.gds, penistone_ftx.lef, penistone_ftx.v,
 penistone_ftx_SS.lib, _TT.lib, _FF.lib, penistone_ftx_SS.spef, _TT.spef, _FF.spef, penistone_ftx_func.sdc,
 penistone_ftx_shift.sdc, penistone_ftx_shift.txt and the four trunk reports (func and shift at SS and FF).
 
-The test command of the README, make ci, passed in a fresh clone with an empty HOME after the release (5 passed, 0
-failed) in 21 minutes 28 seconds, of which about the first ten ran beside the end of the release run.
+The test command of the README, make ci, passed in fresh clones with an empty HOME after the release (5 passed, 0
+failed each time): 21 minutes 28 seconds with about its first ten beside the end of the release run, and 22 minutes
+20 seconds on a quiet machine with every check in turn. With the front-end sign-off checks run beside the layout
+checks (commit 33e6a15), it passed in 13 minutes 43 seconds on the quiet machine.
