@@ -86,7 +86,7 @@ ROUTE_SCRIPTS := flow/libraries.tcl flow/route_repair.tcl flow/route.tcl constra
 ECO_SCRIPTS := flow/libraries.tcl flow/eco.tcl constraints/shift.sdc $(PNR_HOOKS)
 FINISH_SCRIPTS := flow/libraries.tcl flow/finish.tcl flow/gds_merge.py flow/picture.tcl
 HANDOFF_SCRIPTS := flow/libraries.tcl flow/handoff.tcl scripts/load_layout.tcl scripts/trunk_report.tcl \
-  scripts/gate_netlist.py scripts/scan_trace.py scripts/shift_note.py
+  scripts/gate_netlist.py scripts/scan_trace.py scripts/shift_note.py scripts/handoff_sdc.tcl
 MACRO_NAMES := fakeram_256x64 fakeram_256x128 fakeregfile_128x64
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -135,7 +135,9 @@ finish: eco
 
 # Each timing model is written in a session with its corner alone, from a copy of the functional SDC
 # without set_driving_cell, since the top adds its own drivers. The trunk report runs in both modes, and a
-# shift report that names no scan_clk came from a script that ignored MODE, so it stops the stage.
+# shift report that names no scan_clk came from a script that ignored MODE, so it stops the stage. The SDC
+# of each mode is handed off once for each corner, with its port delays as numbers on the final layout, so
+# that it reads without the sign-off tool's helper.
 handoff: finish
 	$(call stage,handoff,$(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gds $(FINAL)/$(DESIGN_NAME).v \
 	  $(FLOW)/scan_stitch/chains.txt constraints/shift.sdc $(COMMON_INPUTS) $(HANDOFF_SCRIPTS),\
@@ -158,14 +160,20 @@ handoff: finish
 	  python3 scripts/shift_note.py --trace $(FLOW)/handoff/chains.tsv --stitch $(FLOW)/scan_stitch/chains.txt \
 	    --netlist $(FINAL)/$(DESIGN_NAME).v --design $(DESIGN_NAME) --out $(HANDOFF)/$(DESIGN_NAME)_shift.txt && \
 	  cp $(FINAL)/$(DESIGN_NAME).gds $(FINAL)/$(DESIGN_NAME).v $(HANDOFF)/ && \
-	  cp $(FUNC_SDC) $(HANDOFF)/$(DESIGN_NAME)_func.sdc && cp constraints/shift.sdc $(HANDOFF)/$(DESIGN_NAME)_shift.sdc,\
+	  for mode in func shift; do \
+	    for corner in SS TT FF; do \
+	      MODE=$$mode CORNER=$$corner LAYOUT=$(FINAL)/$(DESIGN_NAME).odb SPEF=$(HANDOFF)/$(DESIGN_NAME)_$$corner.spef \
+	        OUTPUT=$(HANDOFF)/$(DESIGN_NAME)_$${mode}_$$corner.sdc $(STAGE_TIMEOUT) $(PNR) scripts/handoff_sdc.tcl || exit 1; \
+	    done; \
+	  done,\
 	  $(call pnr_unmatched,$(FLOW)/logs/handoff.log))
 	@ls $(HANDOFF)
 
-# Each hand-off view against the block: the abstract against the GDS, and each corner's timing model against
-# the flat netlist with the SDC that the model was written from and the same SPEF. Every comparison also
-# runs on a copy with known faults, which must fail, and the pin tables of the integration notes must agree
-# with the abstract.
+# Each hand-off view against the block: the abstract against the GDS, each corner's timing model against
+# the flat netlist with the SDC that the model was written from and the same SPEF, and each hand-off SDC
+# against its mode's own SDC on the final layout. Every comparison also runs on a copy with known faults,
+# which must fail (the SDC once, in the functional mode at SS), and the pin tables of the integration notes
+# must agree with the abstract.
 check_handoff:
 	python3 scripts/compare_lef_gds.py --lef $(HANDOFF)/$(DESIGN_NAME).lef --gds $(HANDOFF)/$(DESIGN_NAME).gds \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN_NAME) --doctor
@@ -173,6 +181,15 @@ check_handoff:
 	  PNR="$(PNR)" python3 scripts/compare_models.py --corner $$corner --netlist $(HANDOFF)/$(DESIGN_NAME).v \
 	    --spef $(HANDOFF)/$(DESIGN_NAME)_$$corner.spef --sdc $(MODEL_SDC) --liberty $(HANDOFF)/$(DESIGN_NAME)_$$corner.lib \
 	    --out $(FLOW)/checks/models --doctor dq_valid --doctor link0_valid || exit 1; \
+	done
+	@for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    doctor=; [ $$mode$$corner != funcSS ] || doctor="--doctor dq_ready"; \
+	    PNR="$(PNR)" python3 scripts/compare_sdc.py --mode $$mode --corner $$corner --layout $(FINAL)/$(DESIGN_NAME).odb \
+	      --spef $(HANDOFF)/$(DESIGN_NAME)_$$corner.spef --sdc constraints/$$mode.sdc \
+	      --handoff-sdc $(HANDOFF)/$(DESIGN_NAME)_$${mode}_$$corner.sdc --out $(FLOW)/checks/sdc $$doctor || exit 1; \
+	    $(call pnr_unmatched,$(FLOW)/checks/sdc/handoff_$${mode}_$$corner.log) || exit 1; \
+	  done; \
 	done
 	python3 scripts/pin_table.py --lef $(HANDOFF)/$(DESIGN_NAME).lef --source $(HANDOFF)/$(DESIGN_NAME).lef \
 	  --check doc/integration.rst
