@@ -1,9 +1,10 @@
-# hold repair on a routed layout, for the patching stage
+# timing repair on a routed layout, for the patching stage
 # The router's own routed repair extracts, repairs, routes the changes and extracts again, and undoes a round
-# that made timing worse. Only the ends under the threshold are repaired, each aimed the margin past it: with
-# a plain hold margin, 2 missing ends became 1,477 hold buffers on every end within 3 ps, functional input
-# paths among them. Slew and capacitance are left to the routing stage.
-proc repair_hold_on_routes {threshold margin rules} {
-  repair_routed_timing -skip_design -hold_margin $threshold -rounds 2 \
+# that made timing worse. Only the hold ends under the threshold are repaired, each aimed the margin past it:
+# with a plain hold margin, 2 missing ends became 1,477 hold buffers on every end within 3 ps, functional
+# input paths among them. Setup is repaired to the setup margin. Slew and capacitance are left to the routing
+# stage.
+proc repair_hold_on_routes {threshold margin rules {setup_margin 0}} {
+  repair_routed_timing -skip_design -hold_margin $threshold -setup_margin $setup_margin -rounds 2 \
     -hold_args [list -hold_missed_only -hold_beyond $margin] -extract_args [list -ext_model_file $rules]
 }
