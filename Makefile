@@ -13,8 +13,8 @@ export RESULTS := $(FLOW)
 export REPORTS := $(FLOW)/reports
 
 FLOORPLAN_SCRIPTS := flow/libraries.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/reports.tcl
-CTS_SCRIPTS := flow/cts.tcl flow/cts_repair.tcl flow/cts_reports.tcl flow/reports.tcl scripts/load_layout.tcl scripts/trunk_report.tcl
+PLACE_SCRIPTS := flow/libraries.tcl flow/place.tcl flow/tie_share.tcl flow/scan_stitch.tcl flow/checks.tcl flow/reports.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/scan_order.tcl flow/cts_repair.tcl flow/hold_cells.tcl flow/port_delay.tcl flow/unbuffer.tcl flow/cts_reports.tcl flow/reports.tcl scripts/load_layout.tcl scripts/trunk_report.tcl
 COMMON_INPUTS := tools/tools.mk flow/settings.mk $(FUNC_SDC)
 
 PLACED_DEF := $(FLOW)/detailed_place/$(DESIGN_NAME).def
@@ -82,7 +82,7 @@ ROUTE_TIMEOUT := timeout 7200
 FINAL := $(FLOW)/final
 HANDOFF := build/handoff
 MODEL_SDC := $(FLOW)/handoff/$(DESIGN_NAME)_model.sdc
-ROUTE_SCRIPTS := flow/libraries.tcl flow/route_repair.tcl flow/route.tcl constraints/shift.sdc
+ROUTE_SCRIPTS := flow/libraries.tcl flow/hold_cells.tcl flow/route_repair.tcl flow/route.tcl constraints/shift.sdc
 ECO_SCRIPTS := flow/libraries.tcl flow/eco.tcl constraints/shift.sdc $(PNR_HOOKS)
 FINISH_SCRIPTS := flow/libraries.tcl flow/finish.tcl flow/gds_merge.py flow/picture.tcl
 HANDOFF_SCRIPTS := flow/libraries.tcl flow/handoff.tcl scripts/load_layout.tcl scripts/trunk_report.tcl \
@@ -102,12 +102,16 @@ route: cts
 	  $(call pnr_unmatched,$(FLOW)/logs/route.log))
 	@grep -h '^route:' $(FLOW)/logs/route.log
 
-# Port buffers and shift-mode hold at FF, patched on the routed layout. Functional setup at SS and hold at
-# FF are then extracted on the routed and the patched layout, one corner a session.
+# Port buffers, and hold in both modes at FF and then at SS, patched on the routed layout. Functional setup at
+# SS and hold at FF are then extracted on the routed and the patched layout, one corner a session.
 eco: route
 	$(call stage,eco,$(FLOW)/route/$(DESIGN_NAME).odb $(COMMON_INPUTS) $(ECO_SCRIPTS),\
 	  rm -rf $(FLOW)/eco $(REPORTS)/eco && \
-	  CORNER=FF $(ROUTE_TIMEOUT) $(PNR) flow/eco.tcl && \
+	  for corner in FF SS; do \
+	    for mode in shift func; do \
+	      ECO_MODE=$$mode CORNER=$$corner $(ROUTE_TIMEOUT) $(PNR) flow/eco.tcl || exit 1; \
+	    done; \
+	  done && \
 	  for corner in SS FF; do \
 	    for layout in route eco; do \
 	      CORNER=$$corner ECO_CHECK=$$layout $(STAGE_TIMEOUT) $(PNR) flow/eco.tcl || exit 1; \
@@ -140,7 +144,7 @@ finish: eco
 # that it reads without the sign-off tool's helper.
 handoff: finish
 	$(call stage,handoff,$(FINAL)/$(DESIGN_NAME).odb $(FINAL)/$(DESIGN_NAME).gds $(FINAL)/$(DESIGN_NAME).v \
-	  $(FLOW)/scan_stitch/chains.txt constraints/shift.sdc $(COMMON_INPUTS) $(HANDOFF_SCRIPTS),\
+	  $(FLOW)/cts/chains.txt constraints/shift.sdc $(COMMON_INPUTS) $(HANDOFF_SCRIPTS),\
 	  rm -rf $(HANDOFF) $(FLOW)/handoff && mkdir -p $(HANDOFF) $(FLOW)/handoff || exit 1; \
 	  sed '/^[[:space:]]*set_driving_cell/d' $(FUNC_SDC) > $(MODEL_SDC) || exit 1; \
 	  ! grep -q set_driving_cell $(MODEL_SDC) || exit 1; \
@@ -157,7 +161,7 @@ handoff: finish
 	    done; \
 	  done; \
 	  python3 scripts/scan_trace.py $(FINAL)/$(DESIGN_NAME).v --out $(FLOW)/handoff/chains.tsv && \
-	  python3 scripts/shift_note.py --trace $(FLOW)/handoff/chains.tsv --stitch $(FLOW)/scan_stitch/chains.txt \
+	  python3 scripts/shift_note.py --trace $(FLOW)/handoff/chains.tsv --stitch $(FLOW)/cts/chains.txt \
 	    --netlist $(FINAL)/$(DESIGN_NAME).v --design $(DESIGN_NAME) --out $(HANDOFF)/$(DESIGN_NAME)_shift.txt && \
 	  cp $(FINAL)/$(DESIGN_NAME).gds $(FINAL)/$(DESIGN_NAME).v $(HANDOFF)/ && \
 	  for mode in func shift; do \
@@ -199,7 +203,8 @@ check_handoff:
 # the project's own checks follow on the final layout. Only SIGNOFF PASS and every own check passing pass.
 # The whole run writes its figures to runs/signoff.csv; SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?= --record
-OWN_CHECKS := check_floorplan check_reset_x check_trunk check_idle_power check_slvt check_scan_shift check_utilization
+OWN_CHECKS := check_floorplan check_reset_x check_trunk check_idle_power check_slvt check_scan_shift check_utilization \
+  check_cells
 CHECKS := $(FLOW)/checks
 .PHONY: $(OWN_CHECKS)
 
@@ -240,10 +245,15 @@ check_slvt:
 	python3 scripts/slvt_share.py $(FINAL)/$(DESIGN_NAME).def
 
 check_scan_shift:
-	bash scripts/scan_shift.sh $(FINAL)/$(DESIGN_NAME).v --chains $(FLOW)/scan_stitch/chains.txt --out $(CHECKS)/scan_shift
+	bash scripts/scan_shift.sh $(FINAL)/$(DESIGN_NAME).v --chains $(FLOW)/cts/chains.txt --out $(CHECKS)/scan_shift
 
 check_utilization:
 	python3 scripts/utilization.py $(FINAL)/$(DESIGN_NAME).def
+
+# placed standard cells besides taps, fill and decap, against the project's goal for release 1.1
+MAX_PLACED_CELLS := 58000
+check_cells:
+	python3 scripts/cell_classes.py final=$(FINAL)/$(DESIGN_NAME).def --max $(MAX_PLACED_CELLS)
 
 # the placed netlist against the RTL
 equiv: place

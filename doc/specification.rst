@@ -789,8 +789,10 @@ There are 24 chains, each within one clock domain:
 
 Chains hold at most 1,000 flops, and their length is set from the flop count at RTL freeze. The clk_pp chains hold the
 1,090 descriptor flops and the second synchronizer stage. The 21 clk_core chains hold up to 21,000 flops against the
-11,000 to 13,000 expected. Chains are stitched by location after global placement. Every clock gate takes scan_en on its
-test enable, so every region shifts. The scan ports stand in the RTL with the outputs tied low until stitching.
+11,000 to 13,000 expected. Chains are stitched by location after global placement and ordered again once the clock
+tree stands: each chain keeps its flops and is taken by nearest neighbour, and a hop into another leaf whose clock
+arrives later is avoided, since it needs hold delay in both modes. Every clock gate takes scan_en on its test enable,
+so every region shifts. The scan ports stand in the RTL with the outputs tied low until stitching.
 
 Budgets
 =======

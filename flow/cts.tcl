@@ -724,6 +724,8 @@ foreach driver $sram_drivers {
   puts [format "cts: SRAM %s driven by %s, arrival %.1f ps" $pin $master [mean_arrival $pins]]
 }
 
+source flow/scan_order.tcl
+
 # A gate or trunk buffer that the sizing widened can reach over its fixed neighbour, so the fixed clock cells
 # are legalized once more with the rest and fixed again.
 set held_cells {}

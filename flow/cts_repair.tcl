@@ -20,7 +20,11 @@ foreach {corner name} {ss SS ff FF} {
 read_db $::env(RESULTS)/cts/tree.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+# estimates follow the extraction rules, as in the routing stage, so that hold is padded for the wires that
+# extraction will find
+set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use $::env(DONT_USE_CELLS)
+source flow/hold_cells.tcl
 set results $::env(RESULTS)/cts
 
 proc save_step {name} {
@@ -44,14 +48,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 estimate_parasitics -placement
 repair_timing -setup
+
+source flow/unbuffer.tcl
+remove_slack_buffers $::env(UNBUFFER_SLACK)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
 save_step repair_setup
 
 # hold at both corners
-# The fakeram inputs ask about 50 ps of hold at every corner. Input ports count from a reference register
-# whose early arrival meets the capturing register's late one without reconvergence credit, so every
-# pp_in and dq input needs buffers as well.
+# The fakeram inputs ask about 50 ps of hold at every corner. The inputs' own port buffers take the delay
+# that their budgets ask (flow/port_delay.tcl), and repair pads what is left.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5.0
+source flow/port_delay.tcl
+port_delay_cells $::env(HOLD_SLACK_MARGIN) 100.0 200.0
+repair_hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 save_step repair_hold
 
 # The link_ready inputs have hold buffers and a setup budget of 450 ps on one path, so setup is mended last.

@@ -36,10 +36,13 @@ if {[info exists ::env(ECO_CHECK)]} {
   exit
 }
 
-# routed layout in shift mode, fast corner
-read_db $::env(RESULTS)/route/$::env(DESIGN_NAME).odb
+# routed layout, one mode and corner a session, each on the result of the one before
+# The first session, shift mode at FF, reads the routed layout.
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "shift"}]
+set first [expr {$mode eq "shift" && $corner eq "FF"}]
+read_db $::env(RESULTS)/[expr {$first ? "route" : "eco"}]/$::env(DESIGN_NAME).odb
 set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
+read_sdc [expr {$mode eq "shift" ? "constraints/shift.sdc" : $::env(SDC_FILE)}]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 # Without the extraction rules, global-route estimates read shift hold 17 ps better than extraction.
@@ -71,17 +74,31 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $bare]} { error "eco: ports without a buffer: $bare" }
 
-# hold in shift mode, on extracted parasitics
+# hold on extracted parasitics
 # A shift session sees no functional setup, so the repair pads only ends that miss on the extracted routes,
 # aiming each a small margin past zero. Repairs on global-route estimates padded up to 2,300 nets whose extracted hold had
-# met, functional input paths among them, and cost 29 ps of functional setup at SS.
+# met, functional input paths among them, and cost 29 ps of functional setup at SS. The functional session
+# then does the same for the functional ends, which the routing stage repaired on estimates.
 remove_fillers
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/shift_FF_routed.spef
-read_spef $reports/shift_FF_routed.spef
-puts [format "eco: shift hold at FF extracted before the edits %.1f ps" [sta::worst_slack -min]]
+write_spef $reports/${mode}_${corner}_routed.spef
+read_spef $reports/${mode}_${corner}_routed.spef
+puts [format "eco: %s hold at %s extracted before the edits %.1f ps" $mode $corner [sta::worst_slack -min]]
 source $::env(ROUTED_REPAIR_HOOK)
-repair_hold_on_routes $::env(SHIFT_HOLD_MARGIN) $platform/rcx_patterns.rules
+# the delay cells serve hold repair alone, as in the earlier stages (flow/hold_cells.tcl)
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+# The last session, functional mode at SS, also restores setup. Shift-mode hold at FF takes delay on the
+# link_ready inputs, whose functional budget is the tightest (setup +67.0 before, +33.6 after, on one layout),
+# and its hold cells stay while setup is repaired around them.
+set setup_margin 0
+if {$mode eq "func" && $corner eq "SS"} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} { $inst setDoNotTouch 1 }
+  }
+}
+repair_hold_on_routes $::env(ECO_HOLD_THRESHOLD) $::env(ECO_HOLD_MARGIN) $platform/rcx_patterns.rules $setup_margin
+set_dont_use $::env(HOLD_DELAY_CELLS)
 
 # detailed route
 # The repair routes its own changes. One more call on the routed layout works on any markers left and
@@ -112,9 +129,9 @@ if {$violations > 0 || $antennas > 0} {
   error "eco: $violations routing violations and $antennas antenna violations left, see $reports/drc.rpt"
 }
 
-# shift hold on the extracted routes
+# hold on the extracted routes
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(RESULTS)/eco/$::env(DESIGN_NAME)_FF_shift.spef
-read_spef $::env(RESULTS)/eco/$::env(DESIGN_NAME)_FF_shift.spef
-report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $reports/shift_FF_hold.rpt
-puts [format "eco: shift hold at FF extracted %.1f ps" [sta::worst_slack -min]]
+write_spef $::env(RESULTS)/eco/$::env(DESIGN_NAME)_${corner}_$mode.spef
+read_spef $::env(RESULTS)/eco/$::env(DESIGN_NAME)_${corner}_$mode.spef
+report_checks -path_delay min -group_path_count 5 -format end -digits 1 > $reports/${mode}_${corner}_hold.rpt
+puts [format "eco: %s hold at %s extracted %.1f ps" $mode $corner [sta::worst_slack -min]]

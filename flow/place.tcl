@@ -42,6 +42,7 @@ foreach port {scan_en scan_mode} {
 # design rules
 estimate_parasitics -placement
 repair_design
+source flow/tie_share.tcl
 save_stage repair_design
 
 # legal placement

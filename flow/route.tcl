@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+source flow/hold_cells.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set reports $::env(REPORTS)
@@ -80,6 +81,7 @@ proc route_until_clear {} {
 dict for {layer value} $adjustment {
   set_global_routing_layer_adjustment $layer [format %.2f $value]
 }
+
 set crowded {}
 set table [route_until_clear]
 
@@ -111,8 +113,9 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 if {[sta::worst_slack -max] < $::env(SETUP_SLACK_MARGIN)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 }
-if {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# hold at SS is mended only where setup repair broke it, since the patching stage repairs FF on the routes
+if {[sta::worst_slack -min] < 0} {
+  repair_hold -hold_margin 0
 }
 detailed_placement
 check_placement
@@ -138,7 +141,7 @@ if {$antennas > 0} {
 }
 
 # detailed route
-# A call on a routed design keeps its sound wires and works on the markers alone. Up to three more calls
+# A call on a routed design keeps its sound wires and works on the markers alone. Up to seven more calls
 # clear the markers, a few hundred at most, that a first route can leave stuck beside the SRAM pins and in
 # pin-dense clusters; a call that clears none means pins without room, which another call does not mend.
 proc route_in_detail {} {
@@ -150,26 +153,44 @@ proc route_in_detail {} {
 }
 set violations [route_in_detail]
 set before [expr {$violations + 1}]
-for {set call 2} {$violations > 0 && $violations < 500 && $violations < $before && $call <= 4} {incr call} {
+for {set call 2} {$violations > 0 && $violations < 500 && $violations < $before && $call <= 8} {incr call} {
   puts "detailed route: $violations violations, call $call"
   set before $violations
   set violations [route_in_detail]
 }
-# Markers that stay put sit where a net's wire hugs a supply strap at an SRAM pin. Those nets lose their
+# Markers that stay put sit where a net's wire hugs a supply pin in a cell buffer's pin column. Those nets,
+# and the nets of the same macro's pins within a reach of a marker that grows a micron each round, lose their
 # wires and are routed again from their guides, which the router then plans afresh.
-proc marker_nets {} {
+proc marker_nets {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set file [open $::reports/route_drc.rpt]
-  set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $file]]]
+  set text [read $file]
   close $file
   set nets {}
-  foreach name $names {
-    set net [[ord::get_db_block] findNet [string range $name 4 end]]
-    if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+  foreach name [lsort -unique [regexp -all -inline {net:[^ \t\n]+} $text]] {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
   }
-  return $nets
+  foreach {marker sources x0 y0 x1 y1} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    foreach name [regexp -all -inline {inst:[^ \t\n]+} $sources] {
+      set inst [$block findInst [string range $name 5 end]]
+      if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set box [$iterm getBBox]
+        if {[$box xMax] < ($x0 - $reach) * $dbu || [$box xMin] > ($x1 + $reach) * $dbu} continue
+        if {[$box yMax] < ($y0 - $reach) * $dbu || [$box yMin] > ($y1 + $reach) * $dbu} continue
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
 }
-for {set call 1} {$violations > 0 && $violations < 100 && $call <= 2} {incr call} {
-  set nets [marker_nets]
+for {set call 1} {$violations > 0 && $violations < 100 && $call <= 5} {incr call} {
+  set nets [marker_nets [expr {double($call)}]]
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

@@ -19,6 +19,7 @@ source $platform/setRC.tcl
 # estimates follow the extraction rules.
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use $::env(DONT_USE_CELLS)
+source flow/hold_cells.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Setup repair may take out any buffer, and took one port's buffer that sign-off asks for, so the nets at
@@ -34,11 +35,8 @@ puts [format "%s %s on global routes: setup %.1f ps, hold %.1f ps" $mode $corner
 if {$mode eq "func" && $corner eq "SS"} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-} elseif {$mode eq "shift"} {
-  # A shift session sees no functional setup, so it pads only ends that miss its own smaller margin.
-  repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 } else {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 }
 detailed_placement
 check_placement

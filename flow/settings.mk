@@ -32,19 +32,45 @@ export SCAN_MAX_LENGTH = 1000
 
 # placement
 export PLACE_DENSITY = 0.62
+# Cells that no step may use, each pattern for its reason:
+#   *x1p*_ASAP7* *xp*_ASAP7*  fractional drives, as in the platform's own list: they crowd pin access on the
+#                             router's M1 and M2; the pattern also holds the delay cells HB1xp67 to HB4xp67
+#   DFFHQx4_*                 has no scan twin of the same polarity (DFFHQN swaps for SDFH)
+#   DFFLQ*                    negative-edge flops: every register takes the rising edge
+#   DFFASRHQN*                set and reset flops: no scan flop of the kit has them
+#   DHL* DLL*                 latches: the design has none, and each scan chain keeps to one clock
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+# Hold repair alone may take the kit's delay cells, in the slowest threshold voltage (flow/hold_cells.tcl).
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# macro pins tied to a constant share a tie cell in groups of this many neighbours (flow/tie_share.tcl)
+export TIE_GROUP = 64
+
+# clock tree
+# Buffers that placement added on paths with this much setup slack (ps) or more are taken out once the tree
+# stands (flow/unbuffer.tcl).
+export UNBUFFER_SLACK = 150
 
 # routing
 export GLOBAL_ROUTE_LAYER_FILL = 40
 # Repairs on global routes aim past zero by these margins, in ps. Sign-off's own extraction read the worst
 # setup at SS of the first routed layout 24 ps below the flow's reports, mostly on the clock trunk's wires.
-# Hold keeps a smaller margin, since each further ps at FF cost about 600 buffers there, and the estimates
-# on global routes follow the extraction rules.
+# Hold is repaired at the clock tree with a margin, on estimates that follow the extraction rules.
 export SETUP_SLACK_MARGIN = 30
-export HOLD_SLACK_MARGIN = 5
-# Shift-mode hold is repaired in a session that cannot see functional setup, and at 10 ps its padding
-# reached functional input paths, so shift mode keeps 3 ps, which the extraction-grade estimates allow.
-export SHIFT_HOLD_MARGIN = 3
+export HOLD_SLACK_MARGIN = 3
+# Hold on global routes is repaired only where it misses by more than 1 ps: with a 5 ps margin, 58 missing
+# ends at FF became 1,844 hold buffers, and at 0 the repair still padded the ends that had met narrowly (83
+# ends, 1,777 buffers). A shift session also cannot see functional setup, and wider padding there reached
+# functional input paths.
+export ROUTE_HOLD_MARGIN = -1
+# The patching stage repairs, on its own extraction and in each mode at FF and SS, the ends under the
+# threshold, and aims them the margin past it. Sign-off's extraction read hold up to 3 ps below the flow's on
+# the SRAM write data.
+export ECO_HOLD_THRESHOLD = 3
+export ECO_HOLD_MARGIN = 2
+# Functional setup at SS that the patching restores, in ps on the flow's extraction, which read 20 ps below
+# sign-off's on release 1.0.
+export ECO_SETUP_MARGIN = 45
 # design rule margins, in percent of each limit
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10

@@ -54,6 +54,7 @@ def classify(name, master):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("defs", nargs="+", help="STAGE=FILE.def")
+    parser.add_argument("--max", type=int, help="fail if the last DEF holds more standard cells than this")
     args = parser.parse_args()
     labels = ["synthesis netlist"] + [label for label, _ in CLASSES]
     table = {}
@@ -80,6 +81,12 @@ def main():
         logic = sum(count for label, count in table[stage].items()
                     if label not in ("taps and row ends", "fill and decap"))
         print(f"{stage}: {logic} standard cells besides taps, fill and decap")
+    if args.max is not None:
+        if logic > args.max:
+            print(f"CELL COUNT FAIL: {stages[-1]} holds {logic} standard cells, over {args.max}")
+            return 1
+        print(f"CELL COUNT PASS: {stages[-1]} holds {logic} standard cells, at most {args.max}")
+    return 0
 
 
 if __name__ == "__main__":

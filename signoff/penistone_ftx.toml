@@ -26,6 +26,20 @@ model = ["macros/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# goals of release 1.1, tighter than the specification's: less cell area and power than release 1.0 (11,358.6 um2,
+# 75.07 mW), with functional setup kept at 50 ps or more
+[[goal]]
+figure = "cell_area_um2"
+max = 11358
+
+[[goal]]
+figure = "power_mw"
+max = 75.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.050
+
 # scan flops are swapped and stitched after the floorplan; the RTL ties scan_out low
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
