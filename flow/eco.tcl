@@ -74,6 +74,14 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $bare]} { error "eco: ports without a buffer: $bare" }
 
+# Hold repair sized the scan_in port buffers into delay cells, whose long nets then broke the slew limit at
+# sign-off (427 ps against 320), so the port buffers keep their cells and hold cells go after them.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 1 }
+}
+
 # hold on extracted parasitics
 # A shift session sees no functional setup, so the repair pads only ends that miss on the extracted routes,
 # aiming each a small margin past zero. Repairs on global-route estimates padded up to 2,300 nets whose extracted hold had
