@@ -609,8 +609,9 @@ Margins. The scan flop (SDFHx1, 0.365 um2) is 25% larger than the plain flop (DF
 900 um2 for 12,000 flops. The clock trees, hold buffers and timing repair are allowed a further 15%. The cells then come
 to about 9,600 um2 and the utilization to 60%, which leaves 40% of the core for the 256-bit buses and the descriptor
 crossing. Pins use at most 21% of the edge tracks (Pins). The second read port added after freeze brought synthesis to
-15,028 um2 of cells, 57.0% of the frozen core at the floorplan, and the final layout of run r12 holds 11,359 um2 of
-placed standard cells, 67.7% of the core with taps and SRAMs.
+15,028 um2 of cells, 57.0% of the frozen core at the floorplan. The final layout of release 1.0 (run r12) held
+11,359 um2 of placed standard cells, 67.7% of the core with taps and SRAMs, and that of release 1.1 (run r15) holds
+10,819 um2, 65.6%.
 
 Placement. Data flows west to east. The dequeue register sits along the west pins. Every macro has its pins on its
 west edge and stands at R0 or mirrored about the x axis (MX), so each column of macros has a channel of logic on its
