@@ -161,3 +161,37 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 0
      - 17,820
      - r13_release.rst
+   * - r14
+     - GDS, the layouts of the area recovery (A to Q in its record), each in a build folder of its own; sign-off
+       slack and electrical on four of them
+     - 16
+     - +45.9 (flow, Q)
+     - 0
+     - met (Q)
+     - +3.9 at FF (flow, Q)
+     - 0
+     - 0 (Q; three layouts left markers)
+     - 17,280 (10,819 cells, 6,461 SRAM; Q)
+     - r14_area_recovery.rst
+   * - r15
+     - release 1.1, whole sign-off from an empty build folder in a clean checkout (make signoff), commit 77a97e4
+     - 16
+     - +57.7 (sign-off)
+     - 0
+     - met
+     - +1.5 at FF (sign-off, both modes)
+     - 0
+     - 0
+     - 17,280 (10,819 cells, 6,461 SRAM)
+     - r15_signoff.rst
+   * - r16
+     - sign-off with the release bars on the r15 build
+     - 16
+     - +57.7 (sign-off)
+     - 0
+     - met
+     - +1.5 at FF (sign-off)
+     - 0
+     - 0
+     - 17,280
+     - r16_release.rst

@@ -111,8 +111,9 @@ Changes
 Tried and dropped
 =================
 
-- set_opt_config -spend_slack 1 before placement. Placement kept 4,021 buffers against 3,905, and the tree stage's
-  trunk estimate reached 358.9 ps at SS against 350.
+- The router's setting that gives slack beyond the target to area and power, in placement and every later setup
+  repair. Placement kept 4,021 buffers against 3,905, and the tree stage's trunk estimate reached 358.9 ps at SS
+  against 350.
 - Timing-driven placement without its repair (keep_resize_below_overflow 0), then design and setup repair on the
   placement. Placement ended with 54,887 cells against 56,713, but design repair then took 2,086 slew buffers, the
   final layout held 60,493 cells with functional setup at +53.0 ps (flow), and functional hold at FF ended at
@@ -121,7 +122,7 @@ Tried and dropped
   kept 3 tracks of overflow on M3.
 - The SRAM clocks were left where they were. The write clocks of the cell buffers already take the largest SLVT
   buffer at their leaves and reach 306 to 329 ps at SS, while the -20 ps aim of release 1.0 asks 310; an earlier write
-  clock needs a tap higher in the tree, which the regional gates forbid, since the write clock is gated with its
+  clock needs a tap higher in the tree, which would take it above the regional gate that it shares with its
   region. The SRAM ends keep the model's 50 ps of hold, and take one delay cell each where release 1.0 took two to
   three buffers.
 
