@@ -12,7 +12,8 @@ PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
 
 # hooks that layout scripts source for steps of the router's own
 export ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
-PNR_HOOKS = $(ROUTED_REPAIR_HOOK)
+export ESTIMATE_HOOK = tools/estimates.tcl
+PNR_HOOKS = $(ROUTED_REPAIR_HOOK) $(ESTIMATE_HOOK)
 
 # A constraint that matches nothing is only a warning of the timer; these are its codes.
 PNR_UNMATCHED = STA-0349|STA-0363|STA-0366|STA-0367|STA-0368|STA-0471
