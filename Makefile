@@ -14,7 +14,7 @@ export REPORTS := $(FLOW)/reports
 
 FLOORPLAN_SCRIPTS := flow/libraries.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/libraries.tcl flow/place.tcl flow/tie_share.tcl flow/scan_stitch.tcl flow/checks.tcl flow/reports.tcl
-CTS_SCRIPTS := flow/cts.tcl flow/scan_order.tcl flow/cts_repair.tcl flow/hold_cells.tcl flow/port_delay.tcl flow/unbuffer.tcl flow/cts_reports.tcl flow/reports.tcl scripts/load_layout.tcl scripts/trunk_report.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/scan_order.tcl flow/cts_repair.tcl flow/hold_cells.tcl flow/port_delay.tcl flow/unbuffer.tcl $(ESTIMATE_HOOK) flow/cts_reports.tcl flow/reports.tcl scripts/load_layout.tcl scripts/trunk_report.tcl
 COMMON_INPUTS := tools/tools.mk flow/settings.mk $(FUNC_SDC)
 
 PLACED_DEF := $(FLOW)/detailed_place/$(DESIGN_NAME).def
@@ -82,7 +82,7 @@ ROUTE_TIMEOUT := timeout 7200
 FINAL := $(FLOW)/final
 HANDOFF := build/handoff
 MODEL_SDC := $(FLOW)/handoff/$(DESIGN_NAME)_model.sdc
-ROUTE_SCRIPTS := flow/libraries.tcl flow/hold_cells.tcl flow/route_repair.tcl flow/route.tcl constraints/shift.sdc
+ROUTE_SCRIPTS := flow/libraries.tcl flow/hold_cells.tcl flow/route_repair.tcl flow/route.tcl constraints/shift.sdc $(ESTIMATE_HOOK)
 ECO_SCRIPTS := flow/libraries.tcl flow/eco.tcl constraints/shift.sdc $(PNR_HOOKS)
 FINISH_SCRIPTS := flow/libraries.tcl flow/finish.tcl flow/gds_merge.py flow/picture.tcl
 HANDOFF_SCRIPTS := flow/libraries.tcl flow/handoff.tcl scripts/load_layout.tcl scripts/trunk_report.tcl \

@@ -22,7 +22,8 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 # estimates follow the extraction rules, as in the routing stage, so that hold is padded for the wires that
 # extraction will find
-set_extraction_rules_file $platform/rcx_patterns.rules
+source $::env(ESTIMATE_HOOK)
+estimate_like_extraction $platform/rcx_patterns.rules
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/hold_cells.tcl
 set results $::env(RESULTS)/cts

@@ -46,7 +46,8 @@ read_sdc [expr {$mode eq "shift" ? "constraints/shift.sdc" : $::env(SDC_FILE)}]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 # Without the extraction rules, global-route estimates read shift hold 17 ps better than extraction.
-set_extraction_rules_file $platform/rcx_patterns.rules
+source $::env(ESTIMATE_HOOK)
+estimate_like_extraction $platform/rcx_patterns.rules
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -17,7 +17,8 @@ read_sdc [expr {$mode eq "shift" ? "constraints/shift.sdc" : $::env(SDC_FILE)}]
 source $platform/setRC.tcl
 # Global-route estimates alone read shift hold 17 ps better than extraction of the routed layout, so the
 # estimates follow the extraction rules.
-set_extraction_rules_file $platform/rcx_patterns.rules
+source $::env(ESTIMATE_HOOK)
+estimate_like_extraction $platform/rcx_patterns.rules
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/hold_cells.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
