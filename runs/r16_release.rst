@@ -22,6 +22,9 @@ After this run the router's command that makes estimates follow the extraction r
 into a hook under tools/. The flow of that commit, built again through GDS in a build folder of its own, gave a final
 DEF and netlist identical byte for byte to r15's.
 
+make ci, the README's test command, passed in a fresh clone of commit 77a97e4 through .ci/run with an empty HOME:
+5 passed, 0 failed, in 875 s, with the front-end sign-off checks beside the layout checks.
+
 Release 1.0 against release 1.1
 ===============================
 
