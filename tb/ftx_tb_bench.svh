@@ -150,6 +150,8 @@
   longint  window_offered;
   longint  window_taken;
   longint  window_cells;
+  longint  window_bytes_taken;
+  longint  window_bytes_sent;
 
   // core reset bookkeeping
   int      core_reset_age;
@@ -183,6 +185,7 @@
       end
       if (taken != null) begin
         window_taken++;
+        window_bytes_taken += taken.bytes;
       end
     end
   endtask
@@ -348,6 +351,7 @@
           cells_done[n]++;
           if (window_open) begin
             window_cells++;
+            window_bytes_sent += mon_cell[n].count;
           end
           last_word_cycle_of[mon_cell[n].context_id] = cycle;
           if (credit_auto) begin

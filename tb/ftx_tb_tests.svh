@@ -298,6 +298,8 @@
     window_offered = 0;
     window_taken   = 0;
     window_cells   = 0;
+    window_bytes_taken = 0;
+    window_bytes_sent  = 0;
     window_open    = 1'b1;
   endtask
 
@@ -1441,6 +1443,52 @@
     wait_quiet(32);
   endtask
 
+  // Packets of 1 to 32 bytes, each from a context of a pool of 16 other than the one before, so that every packet is
+  // a burst of its own. Cells carry several packets here, so the output side is counted in bytes, and the rate is
+  // that of the input or of the bytes sent at the input's bytes a beat, whichever is lower.
+  task automatic random_short_window(string name, real floor);
+    real input_rate;
+    real output_rate;
+    real rate;
+    fork
+      begin
+        int previous;
+        int id;
+        previous = -1;
+        generator_done = 1'b0;
+        while (!generator_stop) begin
+          keep_queue(16);
+          do begin
+            id = context_pool[$urandom_range(15)];
+          end while (id == previous);
+          queue_packet(id, context_dest[id], $urandom_range(32, 1));
+          previous = id;
+        end
+        generator_done = 1'b1;
+      end
+    join_none
+    core_cycles(200);
+    start_window();
+    core_cycles(1600);
+    input_rate  = close_window(name);
+    output_rate = real'(window_bytes_sent) * real'(window_taken) / real'(window_bytes_taken) / real'(window_cycles);
+    generator_stop = 1'b1;
+    wait (generator_done);
+    generator_stop = 1'b0;
+    rate = input_rate < output_rate ? input_rate : output_rate;
+    $display("%s: %0.4f beats a cycle taken, %0.4f sent (%0d of %0d bytes)", name, input_rate, output_rate,
+             window_bytes_sent, window_bytes_taken);
+    figure({name, "_beats_per_cycle"}, $sformatf("%0.4f", rate));
+    if (window_offered != window_cycles) begin
+      fail($sformatf("%s: input was not offered in every cycle of the window", name));
+    end
+    if (rate < floor) begin
+      fail($sformatf("%s: %0.4f beats a cycle, below the floor of %0.2f", name, rate, floor));
+    end
+    close_remainders();
+    wait_quiet(32);
+  endtask
+
   // 64- and 65-byte packets over changing contexts on six links, then one-beat packets
   task automatic test_small_packets();
     real rate;
@@ -1489,6 +1537,7 @@
     short_packet_window("alternating_32_byte_6_links", 32, 1'b0, 0.54);
     short_packet_window("alternating_16_byte_6_links", 16, 1'b0, 0.54);
     short_packet_window("new_context_32_byte_6_links", 32, 1'b1, 0.49);
+    random_short_window("random_short_6_links", 0.49);
     set_ready(READY_ON);
     make_dests(2, 8);
     write_enables(8'hFF);
@@ -1496,6 +1545,7 @@
     short_packet_window("alternating_32_byte_8_links", 32, 1'b0, 0.54);
     short_packet_window("alternating_16_byte_8_links", 16, 1'b0, 0.54);
     short_packet_window("new_context_32_byte_8_links", 32, 1'b1, 0.49);
+    random_short_window("random_short_8_links", 0.49);
     drain_and_check("small packets");
   endtask
 
