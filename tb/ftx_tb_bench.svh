@@ -390,6 +390,31 @@
     link_credit[n] = credit;
   endtask
 
+  // no pause inside a cell, from the ports alone
+  // A core reset abandons the cell on every link, so the cell is forgotten at the first edge that samples
+  // rst_core_n low. Nothing else may stop a cell: a disabled link still finishes its current and slot cells.
+  logic [LINK_COUNT-1:0] port_in_cell = '0;
+
+  always @(posedge core_clock) begin
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      if (rst_core_n !== 1'b1) begin
+        port_in_cell[n] <= 1'b0;
+      end else if (link_valid[n] === 1'b1 && link_ready[n] === 1'b1) begin
+        if (link_last[n] === 1'b1) begin
+          port_in_cell[n] <= 1'b0;
+        end else if (link_first[n] === 1'b1) begin
+          port_in_cell[n] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar n = 0; n < LINK_COUNT; n++) begin : g_port_cell
+    no_pause_in_cell: assert property (@(posedge core_clock)
+      port_in_cell[n] && rst_core_n === 1'b1 |-> link_valid[n] === 1'b1)
+      else fail($sformatf("link%0d_valid low inside a cell, after its header and before its last word", n));
+  end
+
   function automatic bit links_idle();
     return link_valid == '0 && offered == null && beat_queue.size() == 0;
   endfunction
