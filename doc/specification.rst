@@ -179,15 +179,41 @@ more:
 Read port. The two banks give two reads a cycle against one beat written, so a cell's first two reads wait only for
 reads of current cells in the same bank and for other first reads and read-ahead.
 
-Underrun. A gearbox with W words in hand needs its next beat after W more words, and a beat is in the FIFO 4 cycles
-after its grant, so its next read is due W - 4 cycles after it is requested. The header word waits for two beats
-(W = 8), and the next read is requested from W = 12 - word down, so each read can be granted from up to 8 cycles
-before it is due. A gearbox's reads in one bank are 8 words apart. With eight links at one word a cycle, a bank
-therefore has at most L - 1 reads that are both requested and due within any L cycles, and since fewest words first
-grants the read that is due first, no read is late. link<N>_ready low only adds time. The count covers reads requested
-at the four-beat limit. A read requested later, because the gearbox's previous read was granted close to its due
-cycle, has a shorter window, and it is left to an assertion in the gearbox, which fails when a link pauses inside a
-cell and holds in every run.
+Underrun. A gearbox with W words in hand that sends a word every cycle needs its next beat W cycles later, and a
+beat is in the FIFO 4 cycles after its grant. A read of the current cell is therefore on time when it is granted in a
+cycle t with W of at least 4, and t + W - 4 is its due cycle. While a read waits, W falls by at most one a cycle, so
+its due cycle never moves earlier, and link<N>_ready low only moves it later. Fewest words first grants, in each bank,
+the current read that is due first, and the round robin among equals does not change the count below.
+
+Reads that never belong to a current cell cannot be late. The header waits for the cell's first beat in the FIFO and
+its second read, so one-beat and two-beat cells have no current reads, and the gearbox makes the padding words. First
+reads and read-ahead go after every current read and only delay the next header, which is not a pause inside a cell.
+A current read is requested in one of three ways:
+
+- at the four-beat limit, when a beat leaves the FIFO with four held, and it is due 8 cycles later,
+- in the cycle after the gearbox's previous read was granted in the other bank, and it is due at least 4 cycles
+  after that grant if that grant was on time, however close to its own due cycle it came,
+- when the header is taken in cycle t0, for the cell's later reads. With two beats held the third read (bank 0) is
+  due at t0 + 5 and the fourth (bank 1) at t0 + 9.
+
+A gearbox's reads in one bank are due at least 8 cycles apart, 8 words within a cell and more across a header.
+
+Let d be the earliest due cycle of a late read, in bank b, and let t1 be the last cycle before d in which bank b did
+not grant a current read due by d. The bank granted one in each of the L = d - t1 cycles after t1, so L + 1 current
+reads due by d were requested, or became current, after t1. Let e be the due cycle of a gearbox's first read among
+them. The gearbox has at most (d - e) / 8 + 1 of them, rounded down, and if for every k no more than k gearboxes have
+e at or before t1 + k, the eight gearboxes have at most L of them, which is a contradiction. At t1 a gearbox that held
+four beats has e of at least t1 + 9. One whose read waited in bank b is due after d and has none. One whose read
+waited in the other bank has e of at least g + 4, where g is that read's grant cycle, on time because it is due before
+d. The cycles g differ between gearboxes, because a bank grants once a cycle. A gearbox with no current read at t1 has
+reads only from a cell taken at t0 of at least t1. If that cell's second read was granted at g of at least t1, then e
+is at least g + 6 and the gearbox joins the previous group. In bank 1 its e is at least t0 + 9. At most k - 3
+gearboxes therefore have e at or before t1 + k, with one exception. A cell taken at t0 whose third read (bank 0) has
+waited as read-ahead since before t1 has e = t0 + 5, and a late read needs at least four such cells taken between t1
+and t1 + 2. The count does not exclude that case. It is held by the gearbox's assertion no_underrun_in_cell and by the
+testbench's assertion no_pause_in_cell on the link ports, which run in every bench run. A search that stops links at
+chosen words and starts them together (Runs, r19: gearbox underrun) found at most four such takes in one cycle and no
+current read granted with fewer than 5 words in hand.
 
 The FIFO depth follows from eight links that stop together with full FIFOs while their next reads fall in one bank.
 When they start again, eight reads of that bank are requested in the same cycle and one is granted each cycle, so the
