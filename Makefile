@@ -21,7 +21,7 @@ PLACED_DEF := $(FLOW)/detailed_place/$(DESIGN_NAME).def
 PLACED_NETLIST := $(FLOW)/detailed_place/$(DESIGN_NAME).v
 CTS_DB := $(FLOW)/cts/$(DESIGN_NAME).odb
 
-.PHONY: synth floorplan place cts route eco finish handoff check_handoff signoff equiv early check_floorplan ci model
+.PHONY: synth floorplan place cts route eco finish handoff check_handoff signoff equiv early check_floorplan ci model underrun_search
 
 # stage NAME, INPUTS, COMMAND, CHECK
 # A stage runs again only when the content of one of its inputs changed since its last good run, whatever
@@ -298,6 +298,13 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed, $$open skipped"; \
 	[ $$failed -eq 0 ]
+
+# Search for a gearbox underrun on ftx_egress alone, outside CI. UNDERRUN_RTL can name a patched copy.
+UNDERRUN_SEEDS := 400
+UNDERRUN_CYCLES := 100000
+UNDERRUN_RTL := rtl/ftx_pkg.sv rtl/ftx_read_sched.sv rtl/ftx_gearbox.sv rtl/ftx_egress.sv
+underrun_search:
+	bash scripts/underrun_search.sh build/underrun_search $(UNDERRUN_SEEDS) $(UNDERRUN_CYCLES) $(UNDERRUN_RTL)
 
 # Murphi models of the packer pipeline and of the messages, outside CI
 model:
