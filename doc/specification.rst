@@ -208,12 +208,22 @@ waited in the other bank has e of at least g + 4, where g is that read's grant c
 d. The cycles g differ between gearboxes, because a bank grants once a cycle. A gearbox with no current read at t1 has
 reads only from a cell taken at t0 of at least t1. If that cell's second read was granted at g of at least t1, then e
 is at least g + 6 and the gearbox joins the previous group. In bank 1 its e is at least t0 + 9. At most k - 3
-gearboxes therefore have e at or before t1 + k, with one exception. A cell taken at t0 whose third read (bank 0) has
-waited as read-ahead since before t1 has e = t0 + 5, and a late read needs at least four such cells taken between t1
-and t1 + 2. The count does not exclude that case. It is held by the gearbox's assertion no_underrun_in_cell and by the
-testbench's assertion no_pause_in_cell on the link ports, which run in every bench run. A search that stops links at
-chosen words and starts them together (Runs, r19: gearbox underrun) found at most four such takes in one cycle and no
-current read granted with fewer than 5 words in hand.
+gearboxes therefore have e at or before t1 + k, except for cells taken at a t0 from t1 to t1 + 2 whose third read
+(bank 0) was requested before the take and still waits at t0. Such a read has e = t0 + 5, and a late read needs at
+least four of them. Their second reads were granted in different cycles before t1, and from t1 - 2 on the previous
+cell holds at most one beat, so at least three of these third reads request in t1 - 1 and two in t1 - 2. In each of
+the cycles t1 - 2, t1 - 1 and t1, bank 0 therefore grants another gearbox, whose next current read in bank 0 is then
+due at least 8 cycles after that grant. A gearbox granted in bank 0 is last in the round robin in the next cycle,
+where its read in bank 0 can only be a first read, so no gearbox is granted in two of these cycles in a row. When the
+three grants go to three gearboxes, the count leaves at most L reads. When they go to two and there are four such
+cells, the two other gearboxes must have had reads in bank 1 granted at t1 and t1 + 1 on their due cycles. Bank 1
+then grants in t1 - 1 a current read due by t1 + 1, which only the gearbox granted in t1 - 2 and t1 can have, and
+its read of t1 - 2 would be late. The count does not yet exclude five or six such cells taken in the same cycle
+t1 with d - t1 equal to 5 modulo 8. The claim is held by the gearbox's assertion no_underrun_in_cell and by the
+testbench's assertion no_pause_in_cell on the link ports, which run in every bench run. The underrun search
+(``make underrun_search``, Runs, r19: gearbox underrun) holds links at such headers and starts them together. In 400
+seeds it took at most five such headers in one cycle and granted no current read with fewer than 4 words in hand,
+so the case is reached and leaves no margin.
 
 The FIFO depth follows from eight links that stop together with full FIFOs while their next reads fall in one bank.
 When they start again, eight reads of that bank are requested in the same cycle and one is granted each cycle, so the
