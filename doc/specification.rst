@@ -306,6 +306,12 @@ The reserve is |reserve|. A beat admitted by the new value of dq_ready needs one
 needs 5 free cells and 6 free queue entries. A flush starts only under the same rules. The close stage never stalls,
 and every close finds a queue entry.
 
+Both reserves can be used up to the last cell and the last entry at once. Every stopped link holds a cell being sent
+and a slot cell, and 10 cells wait in the queue, so 26 cells are in use with 6 free cells and 6 free queue entries.
+A burst of nine whole beats followed at once by four one-beat bursts of alternating contexts is still admitted: the
+burst's two cells and the four one-beat cells take the last 6 cells and the last 6 entries, so all 32 cells are in
+use. The backpressure run makes this case.
+
 Queue depth
 ===========
 

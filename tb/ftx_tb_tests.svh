@@ -613,6 +613,38 @@
     core_cycles(2);
   endtask
 
+  // Two cells wait for links 0 and 1, which get credit in one cycle, as the first traffic after a core reset.
+  // Both are picked in that cycle, so both first reads meet in bank 0 before any read has been granted.
+  task automatic paired_start_after_reset();
+    bit [10:0] dest;
+    int        waited;
+    dest = 11'h6A3;
+    write_mask(dest, 8'h03);
+    write_enables(8'h03);
+    enable_block();
+    queue_packet(0, dest, 32);
+    queue_packet(1, dest, 32);
+    pair_settle();
+    credit_owed[0] += 1;
+    credit_owed[1] += 1;
+    waited = 0;
+    while ((cells_done[0] == 0 || cells_done[1] == 0) && waited < 100) begin
+      @(posedge core_clock);
+      waited++;
+    end
+    if (cells_done[0] != 1 || cells_done[1] != 1) begin
+      fail($sformatf("cells picked for links 0 and 1 in one cycle after a core reset: %0d and %0d sent in %0d cycles",
+                     cells_done[0], cells_done[1], waited));
+    end
+    wait_quiet(32);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      credit_owed[n] = 0;
+    end
+    core_cycles(4);
+    write_enables(8'h00);
+    links_quiet = 1'b1;
+  endtask
+
   task automatic test_reset_core();
     bit [10:0] lost_dest;
     bit [10:0] first_dest;
@@ -708,6 +740,22 @@
     core_cycles(300);
     wait (!reg_busy);
     reg_expect(REG_LINK_ENABLE, 32'h0, "LINK_ENABLE after the second core reset");
+
+    // a reset held far beyond its minimum, with a read waiting: the sweep still takes 256 cycles after the release
+    fork
+      begin
+        reg_expect(REG_ID, BLOCK_ID, "read held in the bridge over a long core reset");
+        $display("read over a long core reset done %0d cycles after the release", cycle - core_release_cycle);
+        if (cycle - core_release_cycle < 256) begin
+          fail($sformatf("register read acknowledged %0d cycles after a 128-cycle core reset, inside the sweep",
+                         cycle - core_release_cycle));
+        end
+      end
+    join_none
+    core_reset_pulse(128);
+    core_cycles(300);
+    wait (!reg_busy);
+    paired_start_after_reset();
     make_dests(6, 3);
     configure(8'hFF, 8, 64, 4'h3);
     model.flush_enabled = 1'b1;
@@ -935,6 +983,7 @@
       end
     end
     fill_buffer();
+    fill_every_cell();
     paired_picks();
     drain_and_check("backpressure");
   endtask
@@ -1037,10 +1086,7 @@
     end
   endtask
 
-  // Every MAC stops taking words while the links have credit. Four cells stream at most, so four links hold a
-  // cell being sent and a slot cell and the other four a slot cell, and the queue fills behind them. The most cells
-  // that can be in use is then 31 (one open, two in the close stage, 16 queued, 8 in slots, 4 being sent), and
-  // the queue reserve stops the input well before that.
+  // Every MAC stops taking words while the links have credit, and the input stops at one of the reserves.
   task automatic fill_buffer();
     bit [31:0] status;
     longint    taken;
@@ -1065,6 +1111,59 @@
     if (status[21:16] > 5 && status[13:8] > 4) begin
       fail($sformatf("input stopped with %0d free cells and %0d free queue entries, above both reserves",
                      status[13:8], status[21:16]));
+    end
+    set_ready(READY_ON);
+    wait_quiet(64);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      credit_owed[n] = 0;
+    end
+    core_cycles(4);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      load_credit(n, 0);
+    end
+  endtask
+
+  // Every link holds a cell being sent and a slot cell and 10 cells are queued, so 26 cells are in use and both
+  // counts stand one above their reserves. A burst of nine beats and four one-beat bursts right behind it are
+  // still admitted, and they take the last free cell and the last queue entry.
+  task automatic fill_every_cell();
+    bit [10:0] dest;
+    bit [31:0] status;
+    longint    taken;
+    if (queue_depth != 16) begin
+      fail($sformatf("the last-cell case is set for a 16-entry queue, not %0d", queue_depth));
+      return;
+    end
+    dest = 11'h5F1;
+    write_mask(dest, 8'hFF);
+    core_cycles(2 * flush_half + 40);
+    wait_quiet(64);
+    set_ready(READY_OFF);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      load_credit(n, 8);
+    end
+    for (int i = 0; i < 26; i++) begin
+      queue_packet(i % 2, dest, 256);
+    end
+    pair_settle();
+    reg_read_value(REG_STATUS, status);
+    if (status[13:8] != 6'd6 || status[21:16] != 6'd6) begin
+      fail($sformatf("26 cells held: %0d free cells and %0d free queue entries, expected 6 and 6",
+                     status[13:8], status[21:16]));
+    end
+
+    taken = model.beats_accepted;
+    queue_packet(0, dest, 288);
+    for (int i = 0; i < 4; i++) begin
+      queue_packet(1 - i % 2, dest, 32);
+    end
+    pair_settle();
+    reg_read_value(REG_STATUS, status);
+    $display("last cell: %0d beats taken, %0d free cells, %0d free queue entries", model.beats_accepted - taken,
+             status[13:8], status[21:16]);
+    if (model.beats_accepted - taken != 13 || status[13:8] != 6'd0 || status[21:16] != 6'd0) begin
+      fail($sformatf("last cell: %0d of 13 beats taken, %0d free cells and %0d free queue entries left",
+                     model.beats_accepted - taken, status[13:8], status[21:16]));
     end
     set_ready(READY_ON);
     wait_quiet(64);
