@@ -1157,7 +1157,7 @@
     for (int i = 0; i < 4; i++) begin
       queue_packet(1 - i % 2, dest, 32);
     end
-    pair_settle();
+    core_cycles(60);
     reg_read_value(REG_STATUS, status);
     $display("last cell: %0d beats taken, %0d free cells, %0d free queue entries", model.beats_accepted - taken,
              status[13:8], status[21:16]);
