@@ -1,0 +1,206 @@
+==============================================
+r17: the six mutants that survived release 1.1
+==============================================
+
+The mutant check of r15 caught 26 of 30 mutants over all modules and 18 of 20 in control logic. The sign-off
+command's proof gave no answer on the six survivors within its time limit, so each was taken up by hand: what it
+changes at the block's ports, and either a test that fails on it or the reason why no input sequence can make a port
+differ. The RTL is unchanged. Each mutant was made again as a patch on a scratch copy of the RTL (the patches are in
+r17_mutants/, applied with ``git apply``) and run through all twelve testbench runs in Verilator, assertions
+included. The three tests were also run on the sign-off command's own mutated netlist of r15, selected by its mutant
+number, where assertions are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Before
+     - Test or argument
+     - After, by patch
+   * - 1
+     - ftx_read_sched, bank 1: link 0 yields to link 1 whenever link 1 is above the last grant
+     - survived
+     - argument A, no port can differ
+     - passes every run
+   * - 11
+     - ftx_cell_buffer: allocating cell 30 does not clear its free bit
+     - survived
+     - backpressure, the last-cell case
+     - backpressure fails
+   * - 12
+     - region gate of link 7: the enable pin of the clock gate stuck at 1
+     - survived
+     - argument B, no port can differ
+     - passes every run
+   * - 24
+     - packer region gate: work stuck at 1
+     - survived
+     - argument B, no port can differ
+     - passes every run
+   * - 108
+     - ftx_reg_file: init_addr loses its reset and keeps counting through the reset
+     - survived
+     - reset_core, a 128-cycle core reset with a read waiting
+     - reset_core fails
+   * - 110
+     - ftx_pack_writeback: busy stuck at 1, so the packer's work is always high
+     - survived
+     - argument B, no port can differ
+     - passes every run
+
+Tests
+=====
+
+Mutant 11. With lowest-first allocation, cell 31 is taken only when cells 0 to 30 are all in use, and a mutant that
+never clears cell 30's bit then hands out cell 30 a second time. The question was whether 32 cells can be in use at
+once. The reserves (Back-pressure) admit a beat at 5 free cells and 6 free queue entries, and up to five more items
+can take a cell after the counts stop the input. Every stopped link holds two cells, so 16 are in the gearboxes and
+16 more can sit in the queue and the close stage. The case that uses both reserves to the end is 26 cells in use with
+10 of them queued, then a nine-beat burst followed at once by four one-beat bursts of alternating contexts. The
+nine-beat burst keeps the state port to one read and one write, so all four bursts behind it pass the write-back
+rule, and the full close of its first cell is not yet counted in queue_free when the last beat is admitted. The new
+step of the backpressure run builds this case and reads STATUS::
+
+   last cell: 13 beats taken, 0 free cells, 0 free queue entries
+
+On the mutated netlist the run then fails on the cell whose buffer space was taken twice::
+
+   BENCH FAIL: cell ctx 1 seq 14 dest 1521 bytes 32 start 1/0 link 0 differs (seen/expected): byte 0 11/b6
+
+On the patched RTL the assertion count_matches_map fails first. The specification's Back-pressure section now states
+that both reserves can be used up at once. The comment of the existing fill_buffer step, which said that at most 31
+cells could be in use because four cells stream at most, was wrong on both counts and now only says what the step does.
+
+Mutant 108. The sweep writes CTX and MASK at init_addr in every cycle of the reset too, so every row is still
+cleared, and masks and sequence numbers cannot tell the mutant. What changes is the length of the sweep after the
+release: it ends 256 cycles after the release only if init_addr starts at 0, and the mutant has counted once for each
+reset cycle. reset_core now holds rst_core_n low for 128 cycles with a register read waiting in the bridge, and the
+read must not complete within 256 cycles of the release (Resets, Init sweep)::
+
+   design:    read over a long core reset done 311 cycles after the release
+   mutant:    BENCH FAIL: ... register read acknowledged 191 cycles after a 128-cycle core reset, inside the sweep
+
+A first attempt that checked MASK rows 0 to 3 after a 6-cycle reset passed on the mutant, for the reason above, and
+was not kept.
+
+Mutant 1, bank 0. Before the netlist was traced, the mutant was taken to be in bank 0, and reset_core gained a step
+that makes two cells the first traffic after a core reset, picked in one cycle for links 0 and 1, and checks that both
+are sent within 100 cycles. The same change in bank 0 (r17_mutants/1-bank0.patch) stalls both links for good and fails
+that step. The sign-off mutant is in bank 1, where the step cannot reach it (argument A), but the step stays, because
+it checks a start-up case that no run had made before.
+
+Arguments
+=========
+
+A. Mutant 1. The changed term decides between link 0 and link 1 in bank 1 when both request with equal urgency, and it
+differs from the design only while bit 0 of that bank's above_last is set. A grant sets above_last to the links above
+the granted one, so bit 0 is set only from a core reset to the first bank 1 grant after it. In that window a read
+scheduler holds only reads of beat 0, since beat 1 is the first read in bank 1. A link asks for its first bank 1 read
+in the cycle after the bank 0 grant of a cell of two beats or more, with read_active set and room, because the link
+then holds at most two beats: that cell's beat 0 and the beat of at most one earlier one-beat cell. Bank 0 grants
+one read a cycle, so no two links ask for their first bank 1 read in the same cycle, and the first such request is
+alone and is granted at once. The window therefore closes at its first request, and two bank 1 requests never meet in
+it. A reset clears the read cursors, held and the slots together with above_last, so the same holds after a reset in
+mid-traffic. With room as a free input, as in a proof of the read scheduler alone, the mutant can differ: link 0 is
+granted beat 0, has no room for a cycle while link 1 is granted its beat 0, and both then ask for beat 1 together.
+
+B. Mutants 12, 24 and 110. All three leave a regional clock gate open when the design closes it (24 and 110 both make
+the packer's work always high). The gate's enable flop loads work at one edge and opens the region for the next, so
+the design skips edge n + 1 only when work was low in cycle n. The mutants only add such edges, so they are equivalent
+if no flop of the region would change at one of them:
+
+- Link 7's gearbox. Work low means no pick, an empty slot, no current cell, an empty FIFO, no beats held or in flight,
+  no read active and link_valid low. The FIFO is written only three cycles after a grant, counted in held, so
+  fifo_write is low. No header is ready, so take, advance and pop are low. The output register still loads when
+  link_valid is low, but it loads zeros that it already holds, because link_first and link_last are only ever set
+  together with link_valid. The gearbox's own assertion gate_open_for_change, which holds in every run, checks the
+  same condition from the gated side.
+- The packer. Work low means no beat in the input register or stages 2 and 3, no flush stage, no running burst, no
+  open cell, no buffer write, close or event pending and an empty write-back queue. No beat enters in the next cycle,
+  because the dequeue handshake is part of work, and no flush enters, because a flush is injected only after two
+  bubble cycles in which flush_busy is high. Every register with an enable then holds. The registers that load at
+  every edge (the stage valids, active_count, the write-back queue's entry_valid, staged_select and entry_select, the
+  event flags) load the values they already hold. CTX, REM0, REM1 and the CB write ports see no enable. At an extra
+  edge the SRAM model drives unknown read data, which is used only in the cycle after a read.
+
+A reset opens every gate, so the region that the design resets one edge later is reset at once in the mutants. It is
+idle at that edge (link_valid already low), and its state agrees again one edge later.
+
+Backing checks
+==============
+
+A scratch copy of the testbench, not committed because it reaches inside the design, ran every one of the twelve runs
+with two more instances of the block beside the design: one with the packer's gate always open and one with link 7's
+gate always open. At every clk_core edge it compared every output port of the three, and also the packer's outputs
+to the ungated logic (accept_allowed, the close and buffer write ports, cell_alloc). It also counted bank 1 requests
+before the first bank 1 grant after each reset, and the fewest free cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, over the twelve runs (160,142 clk_core edges)
+     - Count
+   * - cycles in which a port or a packer output differs, packer gate always open
+     - 0
+   * - cycles in which a port differs, link 7's gate always open
+     - 0
+   * - cycles with the packer's gate closed in the design
+     - 98,611
+   * - cycles with link 7's gate closed in the design
+     - 127,090
+   * - cycles with a bank 1 request before the first bank 1 grant after a reset
+     - 14, each with a single request
+   * - fewest free cells (backpressure; every other run keeps 13 or more)
+     - 0
+
+The comparison was seen to fail on a copy in which the same instances hold the gates closed instead.
+
+Sign-off mutant check
+=====================
+
+The sign-off command ran lock, design, bench and mutants on commit 9066b8d, which holds the three tests. The draw
+took the same 50 mutants as in r15::
+
+   PASS  mutants      2 of 2 items passed, 1016 s
+           note: survivor 1 (all): rtl/ftx_read_sched.sv:86: '!above_last[bank][link]' stuck at 1, ...
+           note: survivor 12 (all): rtl/ftx_clock_gate.sv:8: g_link_gate[7].u_gate_link.enable_q stuck at 1 ...
+           note: survivor 24 (all): rtl/penistone_ftx.sv:283: u_packer.work stuck at 1 in 'dq_handshake | packer_work' ...
+           note: survivor 105 (control): rtl/ftx_egress.sv:67: u_egress.u_read_sched.data_at_buffer[1] stuck at 1 ...
+           note: survivor 110 (control): rtl/ftx_pack_writeback.sv:167: u_packer.u_writeback.staged_valid stuck at 1 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - r15
+     - r17
+   * - all modules (bar 85%)
+     - 26 of 30, survivors 1, 11, 12, 24
+     - 27 of 30, survivors 1, 12, 24
+   * - control logic (bar 70%)
+     - 18 of 20, survivors 108, 110, with 95 and 105 proved equivalent
+     - 18 of 20, survivors 105, 110, with 95 proved equivalent
+
+Mutant 11 is caught by backpressure and mutant 108 by reset_core. Mutant 105, which loads the bank 1 east register in
+every cycle instead of only when a beat is at the buffer register, was proved equivalent in r15, and in this run its
+proof ended without an answer, so it counts as a survivor again. The RTL and the proof are the same in both runs, so
+the bench changes did not cause this. A gearbox writes its FIFO from the east register only in a cycle whose tag was
+loaded at the same edge as the register, so the extra loads are never read. The bench runs took 5.8 s in Verilator
+against 4.9 s in r15 (reset_core 16,597 cycles against 15,627, backpressure 22,357 against 20,117).
+
+After that run, the last-cell step was changed to wait a fixed 60 cycles for its 13 beats instead of waiting for the
+input to drain, so that a design that stops early fails with its count instead of at the watchdog. On a copy with a
+cell reserve of 5 it reports ``last cell: 5 of 13 beats taken, 5 free cells and 5 free queue entries left``. The twelve
+runs pass with this change on the design, mutant 11 still fails backpressure on the sign-off command's mutated
+netlist, and mutant 108 still fails reset_core; the sign-off command itself was not run again on it.
+
+Not checked
+===========
+
+No formal proof was made for arguments A and B. The sign-off command's own proof gave no answer within its limit, and a
+proof of the read scheduler or a gearbox alone fails on inputs that the rest of the block never gives, so a proof would
+have to take in the egress or the packer with their data paths. The lockstep comparison covers only the stimulus of
+the twelve runs. Four-state and gate-level behaviour of the mutants were not run. The patches and the scratch
+comparison were built with -O0; the twelve runs passed on the design in both those builds and in the sign-off run's
+own.
