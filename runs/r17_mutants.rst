@@ -193,7 +193,8 @@ After that run, the last-cell step was changed to wait a fixed 60 cycles for its
 input to drain, so that a design that stops early fails with its count instead of at the watchdog. On a copy with a
 cell reserve of 5 it reports ``last cell: 5 of 13 beats taken, 5 free cells and 5 free queue entries left``. The twelve
 runs pass with this change on the design, mutant 11 still fails backpressure on the sign-off command's mutated
-netlist, and mutant 108 still fails reset_core; the sign-off command itself was not run again on it.
+netlist, and mutant 108 still fails reset_core. On that commit the sign-off command's lock, design and bench checks
+passed again (18 of 18 bench items); its mutant check was not run again.
 
 Not checked
 ===========
