@@ -236,6 +236,7 @@
   bit       credit_noise;
   bit       links_quiet;
   int       cells_done[LINK_COUNT];
+  longint   link_words[LINK_COUNT];
   int       after_disable[LINK_COUNT];
   bit [7:0] disable_watch;
   longint   link_busy_cycle;
@@ -300,6 +301,7 @@
     end
 
     if (valid && ready) begin
+      link_words[n]++;
       if (first) begin
         if (mon_in_cell[n]) begin
           fail($sformatf("link%0d header inside a cell", n));

@@ -492,6 +492,20 @@
     end
   endtask
 
+  // A follower of one or two beats in the next context starts one or two cycles behind the burst's partial last
+  // cell, whose first four reads come back to back and meet the follower's first two.
+  task automatic partial_grid(bit [7:0] link_set);
+    int burst_id;
+    int next_id;
+    burst_id = context_pool[13];
+    next_id  = context_pool[14];
+    write_enables(link_set);
+    for (int partial = 3; partial <= 7; partial++) begin
+      sweep_point(burst_id, next_id, 4096 + 32 * partial, 33, $countones(link_set));
+      sweep_point(burst_id, next_id, 4096 + 32 * partial, 64, $countones(link_set));
+    end
+  endtask
+
   // The grid is sparse to keep the run short. Bursts of whole cells and bursts that end three beats into a cell
   // (4,192 bytes) place the follower's cell differently against the cells still streaming. Six links give the same
   // figures as eight, because eight-beat cells leave faster than they are made.
@@ -502,6 +516,8 @@
     sweep_grid(8'hFF, '{4096, 4192}, '{33, 64, 256});
     sweep_grid(8'hFF, '{9216}, '{256});
     sweep_grid(8'h3F, '{4096, 4192}, '{64, 256});
+    partial_grid(8'hFF);
+    partial_grid(8'h3F);
     ready_low_watch = 1'b0;
     write_enables(8'hFF);
     write_flush_half(64);
@@ -937,6 +953,9 @@
       end
     end
     fill_buffer();
+    drain_backlog(3, 120);
+    drain_backlog(5, 80);
+    drain_backlog(7, 60);
     paired_picks();
     drain_and_check("backpressure");
   endtask
@@ -1070,6 +1089,97 @@
     end
     set_ready(READY_ON);
     wait_quiet(64);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      credit_owed[n] = 0;
+    end
+    core_cycles(4);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      load_credit(n, 0);
+    end
+  endtask
+
+  // Every MAC stops while the links have credit, a backlog of cells of one length fills the buffer, and all eight
+  // links start again together. A cell of B beats makes (B + 1) / 2 of its reads in bank 0, and bank 0 grants a
+  // read in every cycle in which one waits, so the links get at least (4B + 1) / (8 x ((B + 1) / 2)) of line rate
+  // while every link has cells waiting. The drain lasts while the block holds at least two cells for each link. The
+  // link monitor fails any idle cycle inside a cell.
+  task automatic drain_backlog(int beats, int packets);
+    bit [31:0] status;
+    int        cells_before;
+    int        beats_before;
+    int        sent;
+    int        held;
+    int        window;
+    longint    words_before[LINK_COUNT];
+    longint    words;
+    longint    fewest;
+    real       rate;
+    real       floor;
+    set_ready(READY_OFF);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      load_credit(n, 8);
+    end
+    beats_before = model.beats_accepted;
+    cells_before = 0;
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      cells_before += cells_done[n];
+    end
+    for (int i = 0; i < packets; i++) begin
+      queue_packet(context_pool[i % 8], context_dest[context_pool[i % 8]], 32 * beats);
+    end
+    core_cycles(300);
+    reg_read_value(REG_STATUS, status);
+
+    // restart every link in one cycle
+    @(posedge core_clock);
+    #(core_period * 0.5);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      words_before[n] = link_words[n];
+    end
+    set_ready(READY_ON);
+
+    // Cells are counted by packets. A packet that dq_ready stops in mid-cell can leave as two cells by age.
+    window = 0;
+    do begin
+      @(posedge core_clock);
+      #(core_period * 0.5);
+      sent = -cells_before;
+      for (int n = 0; n < LINK_COUNT; n++) begin
+        sent += cells_done[n];
+      end
+      held = (model.beats_accepted - beats_before) / beats - sent;
+      window++;
+    end while (held >= 2 * LINK_COUNT && window < 1000);
+
+    words  = 0;
+    fewest = link_words[0] - words_before[0];
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      words += link_words[n] - words_before[n];
+      if (link_words[n] - words_before[n] < fewest) begin
+        fewest = link_words[n] - words_before[n];
+      end
+    end
+    rate  = real'(words) / real'(LINK_COUNT * window);
+    floor = real'(4 * beats + 1) / real'(LINK_COUNT * ((beats + 1) / 2));
+    $display("drain of %0d-beat cells: %0d cells in use at the restart, %0.4f words a cycle a link over %0d cycles, %0.4f on the slowest link, floor %0.4f",
+             beats, 32 - status[13:8], rate, window, real'(fewest) / real'(window), floor);
+    if (window <= 2 * (4 * beats + 1)) begin
+      fail($sformatf("drain of %0d-beat cells: the backlog lasted %0d cycles, no longer than the two cells a link held",
+                     beats, window));
+    end
+    if (rate < floor) begin
+      fail($sformatf("drain of %0d-beat cells: %0.4f words a cycle a link, below the floor of %0.4f", beats, rate,
+                     floor));
+    end
+
+    // every cell made from the backlog sent and matched
+    wait_quiet(64);
+    model.service_all(cycle);
+    foreach (context_pool[i]) begin
+      if (model.contexts[context_pool[i]].expected.size() > 0 || model.contexts[context_pool[i]].log.size() > 0) begin
+        fail($sformatf("drain of %0d-beat cells: cells of context %0d not sent", beats, context_pool[i]));
+      end
+    end
     for (int n = 0; n < LINK_COUNT; n++) begin
       credit_owed[n] = 0;
     end
