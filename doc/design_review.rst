@@ -236,3 +236,89 @@ review's findings. DR-19 and DR-20 come from the closure runs (Runs, r09 and r10
      - Explicit clock gates on those banks, and the check judges at SS.
      - idle, with the idle power check at SS and TT.
      - see Runs, r11
+
+Fourth review
+=============
+
+The two-bank read as built (Data flow, and Pipeline and latency) was reviewed from the requirements and the
+specification alone, with a cycle model of the written rules: eight gearboxes with the four-beat hold limit and one
+request each, one grant a bank a cycle with the stated order, data 4 cycles after the grant and the header rule. The
+model ran about 16,000 random and searched cases with cells of 1 to 8 beats and found no late word inside a cell and
+no high-severity fault. DR-21 to DR-24 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 22 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-21
+     - Every cell starts in bank 0, so a cell of B beats makes ceil(B/2) of its reads there. Eight links restarted
+       together with a backlog of 3-beat cells (96-byte packets in changing contexts) need 8 x 2 / 13 = 1.23 reads of
+       bank 0 a cycle, and on one link beat 2 of a cell and beat 0 of the next are only 5 words apart. The review's
+       model drained 3-, 5- and 7-beat cells at 81.2%, 87.2% and 90.6% of line rate. Two reads a cycle therefore do not
+       serve eight links at full rate, the 8-word spacing of a gearbox's reads in one bank does not hold between cells,
+       and the read port is not a limit only for the sustained rate.
+     - medium
+     - The architecture is kept. Data flow states the bank-0 limit while a backlog of odd cells lasts, with the floor
+       (4B + 1) / (8 x ceil(B/2)) of line rate and the loss between cells only, and Throughput limits its claim to
+       the sustained rate. The spacing in Underrun is corrected with DR-23.
+     - backpressure, with a buffer of 3-, 5- and 7-beat cells filled while every link is stopped with credit and all
+       eight restarted together, checking the drain rate against the floor, every cell sent and matched, and no idle
+       cycle inside a cell.
+     - covered, passes: 0.972, 0.905 and 0.965 words a cycle a link against floors of 0.813, 0.875 and 0.906 (seed
+       1). The reserves hold the backlog to three or four cells a link, so the drain stays above the review's model.
+   * - DR-22
+     - The gearbox of an 8-beat cell holds four beats until the last word of beat 3 leaves, 16 cycles after the header,
+       so beat 7 is requested 17 cycles after the header, not within 16. A cell's first four reads come on consecutive
+       cycles, bank 0 serving beats 0 and 2 two cycles apart, so "at most once in a bank in 8 cycles" fails while a
+       cell starts. The burst's partial last cell is in that phase when a short packet of the next context starts
+       just behind it.
+     - medium
+     - Pipeline and latency uses 17 cycles, states that the earlier reads were granted when requested, and counts a
+       cell's first four reads apart from its later reads. The count keeps 24 cycles for a packet that closes 4 or
+       more cycles after the partial cell. For a shorter packet the bound rests on the latency run and the review's
+       model (23 cycles at worst over the sweep, every round-robin start).
+     - latency, with followers of 33 and 64 bytes in the next context after partial last cells of 3 to 7 beats, on
+       six and eight links, and the 24-cycle check on every sample.
+     - covered, passes: 16 cycles at most on these points, 20 over the run (seed 1)
+   * - DR-23
+     - The underrun argument covers only reads requested at the four-beat limit. Eight links with 8-beat cells,
+       stopped with full FIFOs and their next reads in bank 0, restart together. Bank 0 grants the eight beat-4 reads
+       over 8 cycles, gearboxes 4 to 7 then request beat 5 late, and gearbox 7's beat-5 read has a window of 4 cycles
+       instead of 8. It is granted with 1 cycle of slack. The same shorter window applies to a beat 2 still waiting as
+       read-ahead when its header goes out.
+     - low
+     - Underrun is argued from due cycles rather than requests, or states the minimum slack with the runs that
+       establish it. The gearbox's no-pause assertion stays.
+     - the no-gap check on every link in every run, and backpressure
+     - backpressure passes on the current RTL, whose fill case stops every link with 8-beat cells and restarts all
+       eight together, with the gearbox's no-pause assertion on
+   * - DR-24
+     - A one-beat cell's only read is granted in cycle n and the cell is released at its last read. The packer can take
+       it again and write its beat 0 into the same row. The read is safe only because the macro takes the read address
+       at the edge that ends the grant cycle, which the specification did not state. A register added between the
+       grant and the macro address would move the read toward the next owner's first write.
+     - low
+     - Data flow states that a read reaches the macros at the edge that ends its grant cycle, and that the next
+       owner's first write reaches them three edges later (release registered at that edge, the cell free from the
+       next, the write registered in the packer's merge cycle). The RTL is unchanged.
+     - the cell buffer's assertions alloc_from_free, read_held_cell, write_held_cell and release_once in every run
+     - open. These assertions hold in every run, but they check only that reads and writes address cells that are not
+       free, not which owner reads. A read by the old owner after the cell was taken again, at the edge of the new
+       owner's write, passes all four. An assertion at the buffer ports that a read and a write of one bank never
+       address one row at one edge is not yet in the RTL.
+
+Checked without fault: eight links stopped with full FIFOs and their next reads in one bank are granted over 7 cycles
+against a window of 8 (1 cycle of slack in the model), eight links at full rate with cells of an even number of beats or
+one beat need at most 0.97 reads a cycle of a bank, one- and two-beat cells finish their reads before their header, a
+gearbox never receives two beats in one cycle, read-ahead starts only after the current cell's reads are issued, two
+cells ending together with a dropped cell are freed in one edge and cannot be taken in the same cycle, the formula
+a + max(0, b - 1) follows from the header rule, the header rule meets the pipeline with no gap after the header, a link
+disabled or a core reset in the middle of a cell frees every cell and leaves no gearbox with a beat on its way, reads of
+current cells leave first reads and read-ahead at least 17% of each bank at full rate, neither bank's sustained demand
+exceeds the beat written each cycle, and the credit and spray pick are not changed by the two-bank read.

@@ -112,9 +112,25 @@ tagged with its gearbox, so a beat granted in cycle n can be sent from cycle n +
 beat a cycle, from the bank that its tag names. A cell returns to the free list when its last beat read is issued. Two
 cells can end in one cycle, one in each bank, and the free list takes both, together with a dropped cell.
 
-The number of cells that send at once is not limited. Two reads a cycle serve eight links sending at full rate
-(Pipeline and latency, Read port), and a limit would let stopped links hold a new cell's second read for as long as
-they stay stopped.
+A granted read reaches the macros at the edge that ends its grant cycle. The release is registered at that edge and
+the packer sees the cell free from the next one, so the first write of the cell by its next owner reaches the macros
+three edges after the last read. A register added between the grant and the macro address takes one of these edges.
+
+The number of cells that send at once is not limited, because a limit would let stopped links hold a new cell's second
+read for as long as they stay stopped. Two reads a cycle serve eight links sending at full rate when cells have one
+beat or an even number of beats. Every cell starts in bank 0, so a cell of B beats makes ceil(B/2) of its reads there,
+and for odd B eight links at full rate would need 8 x ceil(B/2) / (4B + 1) reads of bank 0 a cycle (1.23, 1.14 and
+1.10 for 3, 5 and 7 beats). While every link has such cells waiting, bank 0 sets the rate. It grants a read in every
+cycle in which one waits, so each of eight links gets (4B + 1) / (8 x ceil(B/2)) of line rate at least (13/16, 7/8 and
+29/32). Reads of current cells keep their priority, so the loss falls on read-ahead, as idle cycles between cells, and
+never inside a cell.
+
+The buffer holds too few cells for such a backlog to last. A stopped gearbox already holds four beats of its current
+and slot cells, and the reserves stop the input with 21 to 28 cells in use, so the links start again with three or
+four cells each. The backpressure run fills the buffer with 3-, 5- and 7-beat cells while every link is stopped with
+credit and restarts all eight together. Over the drain, while the block holds two cells for each link, it measures
+0.972, 0.905 and 0.965 words a cycle a link on average (seed 1), against the floors above. The sustained rate is not
+affected (Throughput).
 
 Pipeline and latency
 ====================
@@ -199,12 +215,26 @@ Latency. Let a cell's first read be granted a cycles after it is first requested
 the cycle that follows the first grant. By the header rule above, the header word is taken max(a + 5, a + b + 4)
 cycles after the first request instead of 5, which adds a + max(0, b - 1) cycles. The case that sets the worst figure
 is a burst of 1,024 to 9,216 bytes at one beat a cycle followed back to back by a packet of 33 to 256 bytes of the
-same or the next context, with six or eight enabled links that have credit and ready. The cells of the burst close 8
-cycles apart, and a cell reads its last beat at most 16 cycles after its header, so at most two earlier cells still
-read when the packet's cell starts, each at most once in a bank in 8 cycles. The burst's partial last cell, in the
-next-context case, starts just ahead of it. At most three reads of a bank therefore go before each of the two start
-reads, so a and b are at most 3, the egress stage grows by at most 3 + 2 = 5 cycles, and the latency is at most
-19 + 5 = 24 cycles. The latency run measures 20 cycles at most (a 256-byte packet after a burst of 1,024 or 4,096
+same or the next context, with six or eight enabled links that have credit and ready.
+
+The cells of the burst close 8 cycles apart. A cell's first four reads are requested on consecutive cycles before its
+header, so bank 0 serves its beats 0 and 2 two cycles apart. Its later reads follow the words sent, one in a bank every
+8 cycles. The gearbox of an 8-beat cell holds four beats until the last word of beat 3 leaves, 16 cycles after the
+header, so beat 7 is requested 17 cycles after the header, if the earlier reads were granted when requested. The last
+read of the third earlier cell then comes 2 cycles before the packet's first request. Two earlier cells still read when
+the packet's cell starts, each with at most one read in a bank before each start read, and their reads go first as
+reads of current cells. In the next-context case the burst's partial last cell starts just ahead. When the packet's
+cell closes 4 or more cycles after it, the partial cell's first four reads are over and it reads like a third earlier
+cell. At most three reads of a bank then go before each of the two start reads, so a and b are at most 3, the egress
+stage grows by at most 3 + 2 = 5 cycles, and the latency is at most 19 + 5 = 24 cycles.
+
+A packet of 3 whole beats or less can close sooner, while the partial cell's first four reads still run. These can put
+two more reads of a bank before a start read, so the count alone no longer gives the bound for this case. Such a packet
+is taken 13 to 15 cycles after its first beat without contention, which leaves 9 cycles for the reads ahead of its
+start reads. The latency run measures followers of 33 and 64 bytes after partial last cells of 3 to 7 beats, on six and
+eight links, at 16 cycles at most, and the design review's cycle model gives 23 cycles at worst over the whole sweep
+(PENISTONE-FTX design review, section Fourth review). The bound for this case rests on these figures and not on the
+count. The latency run measures 20 cycles at most (a 256-byte packet after a burst of 1,024 or 4,096
 bytes).
 
 A packet of 32 bytes or less waits in the remainder until a later beat of its burst completes the beat, which adds the
@@ -362,8 +392,10 @@ The worst is the 9-beat burst, 37.3 bytes a cycle against 39.75, a margin of 6%.
 gives one whole beat in two input cycles, 72 link bytes, or 36 a cycle. A close by age happens only when fewer than 8
 beats arrive in 8 cycles, so it adds at most one header and 32 bytes of padding every 8 cycles and never raises the
 load above the table's. A flush costs 72 link bytes and two input cycles (Flush). The buffer reads up to two beats a
-cycle, one from each bank, against one written, and headers and padding are made in the gearboxes, so the read port is
-not a limit for throughput.
+cycle, one from each bank, against one written, and headers and padding are made in the gearboxes. A cell of B beats
+makes ceil(B/2) reads in bank 0 and floor(B/2) in bank 1, never more than the B beats written for it, so neither bank
+limits the sustained rate. Bank 0 limits only the drain of a backlog of cells of an odd number of beats to eight links
+(Data flow).
 
 Short packets. A packet of 32 bytes or less that is followed by a packet of another context is a burst of one beat.
 Every burst needs one state read when it starts and one write-back when it ends, and CTX and the REM pair are
