@@ -21,7 +21,8 @@ PLACED_DEF := $(FLOW)/detailed_place/$(DESIGN_NAME).def
 PLACED_NETLIST := $(FLOW)/detailed_place/$(DESIGN_NAME).v
 CTS_DB := $(FLOW)/cts/$(DESIGN_NAME).odb
 
-.PHONY: synth floorplan place cts route eco finish handoff check_handoff signoff equiv early check_floorplan ci model
+.PHONY: synth floorplan place cts route eco finish handoff check_handoff signoff equiv early check_floorplan ci model \
+  latency_seeds
 
 # stage NAME, INPUTS, COMMAND, CHECK
 # A stage runs again only when the content of one of its inputs changed since its last good run, whatever
@@ -302,3 +303,8 @@ ci:
 # Murphi models of the packer pipeline and of the messages, outside CI
 model:
 	bash formal/run_models.sh
+
+# the latency run over seeds 1 to LATENCY_SEEDS, outside CI
+LATENCY_SEEDS ?= 200
+latency_seeds:
+	python3 scripts/latency_seeds.py --seeds $(LATENCY_SEEDS) --out build/latency_seeds

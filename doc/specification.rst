@@ -204,8 +204,20 @@ cycles apart, and a cell reads its last beat at most 16 cycles after its header,
 read when the packet's cell starts, each at most once in a bank in 8 cycles. The burst's partial last cell, in the
 next-context case, starts just ahead of it. At most three reads of a bank therefore go before each of the two start
 reads, so a and b are at most 3, the egress stage grows by at most 3 + 2 = 5 cycles, and the latency is at most
-19 + 5 = 24 cycles. The latency run measures 20 cycles at most (a 256-byte packet after a burst of 1,024 or 4,096
-bytes).
+19 + 5 = 24 cycles. The latency run measures 20 cycles at most in this case (a 256-byte packet after a burst of 1,024
+or 4,096 bytes).
+
+The count above takes only the cells of the packet's own burst. Cells of other contexts that stream, start or read
+ahead on the other links read the same two banks, and the Read port rule above lets each of them go before a start
+read, so with seven busy links a and b are not bounded by 3. The bound is therefore missed under the stated
+conditions when the other links are busy. The latency run times packets of 33 bytes or more inside random traffic
+of 1 to 9,216 bytes in other contexts, whose destinations reach only the other links, with the measured packet's links
+idle, enabled, with credit and always ready, a beat taken in every cycle of the packet's window and the flush timer
+stopped. Over seeds 1 to 200 (make latency_seeds, Verilator bench), 20,198 packets met these conditions and 7 took
+more than 24 cycles, at most 27 (seed 1, link 4 alone, the other seven links ready in 53 of 64 cycles). In that
+case the start reads waited a = 4 and b = 5 cycles, behind five current-cell reads and four first reads or read-ahead
+of other links. The second start read is not yet a current-cell read, because the header word has not been sent, so it
+takes its turn in round robin (Runs, r18).
 
 A packet of 32 bytes or less waits in the remainder until a later beat of its burst completes the beat, which adds the
 cycles up to that beat (one when the next packet follows at once). Alone at the end of its burst it waits for the next

@@ -338,6 +338,8 @@ package ftx_model_pkg;
     int           latency_max;
     int           latency_samples;
     int           packet_latency[int];
+    int           packet_link[int];
+    bit           latency_exempt[int];
     int           beats_accepted;
 
     function new();
@@ -437,11 +439,19 @@ package ftx_model_pkg;
         error($sformatf("cell %s differs (seen/expected):%s", want.describe(), diff));
       end
 
+      // packets of contended traffic are timed but kept out of the bound
       foreach (want.start_packets[i]) begin
+        int packet;
         int latency;
-        latency = int'(got.header_cycle - sop_cycle[want.start_packets[i]]);
-        sop_cycle.delete(want.start_packets[i]);
-        packet_latency[want.start_packets[i]] = latency;
+        packet = want.start_packets[i];
+        latency = int'(got.header_cycle - sop_cycle[packet]);
+        sop_cycle.delete(packet);
+        packet_latency[packet] = latency;
+        packet_link[packet] = got.link;
+        if (latency_exempt.exists(packet)) begin
+          latency_exempt.delete(packet);
+          continue;
+        end
         latency_samples++;
         if (latency > latency_max) begin
           latency_max = latency;
@@ -476,6 +486,8 @@ package ftx_model_pkg;
       end
       sop_cycle.delete();
       packet_latency.delete();
+      packet_link.delete();
+      latency_exempt.delete();
       foreach (mask[d]) begin
         mask[d]    = '0;
         allowed[d] = '0;

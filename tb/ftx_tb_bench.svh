@@ -145,6 +145,13 @@
   bit      ready_low_watch;
   longint  ready_low_cycles[$];
 
+  // uncontended packets timed inside random traffic
+  bit       gap_watch;
+  longint   gap_cycles[$];
+  bit [7:0] measured_links_of[int];
+  longint   measured_sop_cycle[int];
+  longint   link_valid_cycle[LINK_COUNT];
+
   bit      window_open;
   longint  window_cycles;
   longint  window_offered;
@@ -176,6 +183,17 @@
       end
     end
     model.step(cycle, taken);
+    if (gap_watch && last_taken_cycle != cycle) begin
+      gap_cycles.push_back(cycle);
+    end
+    if (taken != null && taken.sop && measured_links_of.exists(taken.packet)) begin
+      measured_sop_cycle[taken.packet] = cycle;
+      for (int n = 0; n < LINK_COUNT; n++) begin
+        if (measured_links_of[taken.packet][n] && (link_valid[n] !== 1'b0 || cycle - link_valid_cycle[n] < 8)) begin
+          fail($sformatf("latency random: link%0d busy when packet %0d started", n, taken.packet));
+        end
+      end
+    end
     if (window_open) begin
       window_cycles++;
       if (dq_valid) begin
@@ -281,6 +299,7 @@
     end
     if (valid) begin
       link_busy_cycle = cycle;
+      link_valid_cycle[n] = cycle;
     end
     // the reset may act on any of the first three edges
     if (core_reset_age > 0 && mon_in_cell[n] && !valid) begin

@@ -505,12 +505,343 @@
     write_flush_half(64);
   endtask
 
+  // random traffic around uncontended packets
+
+  typedef struct {
+    int       packet;
+    int       length;
+    int       context_id;
+    int       pending;
+    int       lead;
+    int       follower;
+    int       before_length;
+    int       before_context;
+    int       after_length;
+    int       after_context;
+    bit [7:0] links;
+    int       ready;
+  } latency_trial_t;
+
+  latency_trial_t trials[$];
+  int             measured_contexts[2];
+  int             background_contexts[16];
+  bit             random_dest_used[int];
+  int             random_trials;
+  int             random_max;
+  string          random_max_case;
+  int             background_max;
+  int             random_bubbled;
+  int             bubbled_max;
+  bit             random_verbose;
+
+  function automatic int background_length();
+    int pick;
+    pick = $urandom_range(99);
+    if (pick < 25) return $urandom_range(32, 1);
+    if (pick < 35) return $urandom_range(64, 33);
+    if (pick < 55) return $urandom_range(256, 65);
+    if (pick < 75) return $urandom_range(1518, 257);
+    if (pick < 92) return $urandom_range(4096, 1519);
+    if (pick < 98) return $urandom_range(9215, 4097);
+    return 9216;
+  endfunction
+
+  // A measured packet makes no more cells than its links hold at once (a cell being sent and one in the slot),
+  // because further cells would wait in the spray queue and stop the background cells behind them.
+  function automatic int measured_length(int links, int pending);
+    int pick;
+    int longest;
+    longest = 2 * 256 * links - pending - 32;
+    pick = $urandom_range(99);
+    if (pick < 15) return 33;
+    if (pick < 40) return $urandom_range(64, 34);
+    if (pick < 70) return $urandom_range(288, 65);
+    return $urandom_range(longest, 289);
+  endfunction
+
+  function automatic string ready_name(int mode);
+    case (mode)
+      READY_ON:    return "always";
+      READY_53_64: return "53 of 64 cycles";
+      default:     return "at random";
+    endcase
+  endfunction
+
+  function automatic string trial_case(latency_trial_t trial);
+    string text;
+    text = $sformatf("%0d-byte packet of context %0d behind %0d pending bytes", trial.length, trial.context_id,
+                     trial.pending);
+    if (trial.lead > 0) begin
+      text = {text, $sformatf(" (%0d of them a packet of its burst)", trial.lead)};
+    end
+    text = {text, $sformatf(", links %02x, after %0d bytes of context %0d", trial.links, trial.before_length,
+                            trial.before_context)};
+    if (trial.follower > 0) begin
+      text = {text, $sformatf(", followed by %0d bytes of its context", trial.follower)};
+    end
+    text = {text, $sformatf(", then %0d bytes of context %0d, other links ready %s", trial.after_length,
+                            trial.after_context, ready_name(trial.ready))};
+    return text;
+  endfunction
+
+  function automatic void queue_background(int context_id, int length);
+    queue_packet(context_id, context_dest[context_id], length);
+    model.latency_exempt[packet_count] = 1'b1;
+  endfunction
+
+  // Background cells reach only the links outside the measured set, so the measured packet finds its links idle,
+  // with credit and ready, while every background cell still reads the same two buffer banks. No two one-beat bursts
+  // of different contexts follow each other, and the flush timer is stopped, so that back-pressure stays rare.
+  task automatic random_phase(bit [7:0] links, int background_ready, int cycles);
+    bit [10:0] measured_dests[2];
+    bit [10:0] background_dests[$];
+    longint    start_cycle;
+    longint    stop_cycle;
+    longint    measured_clear;
+    int        gaps;
+    int        ready_lows;
+    int        previous_id;
+    int        previous_length;
+    int        first_trial;
+    int        after_pending;
+
+    // destinations of this phase
+    wait_quiet(20);
+    for (int i = 0; i < 8; i++) begin
+      bit [10:0] dest;
+      bit [7:0]  value;
+      do begin
+        dest = 11'($urandom_range(2047));
+      end while (random_dest_used.exists(dest) || dest inside {dest_pool});
+      random_dest_used[dest] = 1'b1;
+      if (i < 2) begin
+        measured_dests[i] = dest;
+        write_mask(dest, links);
+      end else begin
+        value = ~links;
+        if ($countones(value) > 6 && $urandom_range(1)) begin
+          int drop;
+          do begin
+            drop = $urandom_range(7);
+          end while (!value[drop]);
+          value[drop] = 1'b0;
+        end
+        background_dests.push_back(dest);
+        write_mask(dest, value);
+      end
+    end
+    foreach (measured_contexts[i]) begin
+      context_dest[measured_contexts[i]] = measured_dests[i];
+    end
+    foreach (background_contexts[i]) begin
+      context_dest[background_contexts[i]] = background_dests[$urandom_range(background_dests.size() - 1)];
+    end
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      ready_mode[n]  = links[n] ? READY_ON : background_ready;
+      ready_phase[n] = 8 * n;
+      ready_pct[n]   = 85;
+    end
+
+    // traffic
+    gap_cycles.delete();
+    ready_low_cycles.delete();
+    gap_watch       = 1'b1;
+    ready_low_watch = 1'b1;
+    start_cycle     = cycle;
+    first_trial     = trials.size();
+    after_pending   = -1;
+    previous_id     = -1;
+    previous_length = 64;
+    stop_cycle      = cycle + cycles;
+    measured_clear  = cycle + 32;
+    while (cycle < stop_cycle) begin
+      bit links_idle;
+      int id;
+      int length;
+      keep_queue(8);
+      links_idle = cycle >= measured_clear;
+      for (int n = 0; n < LINK_COUNT; n++) begin
+        if (links[n] && cycle - link_valid_cycle[n] < 32) begin
+          links_idle = 1'b0;
+        end
+      end
+
+      if (links_idle) begin
+        latency_trial_t trial;
+        id = measured_contexts[$urandom_range(1)];
+        trial.context_id     = id;
+        trial.links          = links;
+        trial.ready          = background_ready;
+        trial.before_length  = previous_length;
+        trial.before_context = previous_id;
+        trial.after_context  = -1;
+        trial.lead           = 0;
+        trial.follower       = 0;
+        // a short packet ahead in the same burst, which closes no cell of its own
+        if ($urandom_range(2) == 0 && rem_shadow[id] < 31) begin
+          trial.lead = $urandom_range(31 - rem_shadow[id], 1);
+          queue_background(id, trial.lead);
+        end
+        trial.pending = rem_shadow[id];
+        trial.length  = measured_length($countones(links), trial.pending);
+        queue_packet(id, context_dest[id], trial.length);
+        trial.packet = packet_count;
+        measured_links_of[packet_count] = links;
+        model.latency_exempt[packet_count] = 1'b1;
+        if ($urandom_range(3) == 0 && trial.length < 256) begin
+          trial.follower = $urandom_range(256 - trial.length, 1);
+          queue_background(id, trial.follower);
+        end
+        trials.push_back(trial);
+        after_pending   = trials.size() - 1;
+        measured_clear  = cycle + beat_queue.size() + 32;
+        previous_id     = id;
+        previous_length = trial.follower > 0 ? trial.follower : trial.length;
+        continue;
+      end
+
+      id = background_contexts[$urandom_range(15)];
+      length = background_length();
+      if (previous_length <= 32 && length <= 32 && id != previous_id) begin
+        length = $urandom_range(288, 33);
+      end
+      queue_background(id, length);
+      if (after_pending >= 0) begin
+        trials[after_pending].after_length  = length;
+        trials[after_pending].after_context = id;
+        after_pending = -1;
+      end
+      previous_id     = id;
+      previous_length = length;
+    end
+
+    // every remainder back to zero before the destinations change
+    foreach (measured_contexts[i]) begin
+      if (rem_shadow[measured_contexts[i]] != 0) begin
+        queue_background(measured_contexts[i], 64 - rem_shadow[measured_contexts[i]]);
+      end
+    end
+    foreach (background_contexts[i]) begin
+      if (rem_shadow[background_contexts[i]] != 0) begin
+        queue_background(background_contexts[i], 64 - rem_shadow[background_contexts[i]]);
+      end
+    end
+    wait_quiet(30);
+    gap_watch       = 1'b0;
+    ready_low_watch = 1'b0;
+    model.service_all(cycle);
+
+    // each measured packet against the bound
+    for (int i = first_trial; i < trials.size(); i++) begin
+      latency_trial_t trial;
+      int             latency;
+      longint         first;
+      bit             bubble;
+      trial = trials[i];
+      if (!model.packet_latency.exists(trial.packet) || !measured_sop_cycle.exists(trial.packet)) begin
+        fail($sformatf("latency random: no latency sample for the %s", trial_case(trial)));
+        continue;
+      end
+      latency = model.packet_latency[trial.packet];
+      first   = measured_sop_cycle[trial.packet];
+      bubble  = 1'b0;
+      foreach (gap_cycles[g]) begin
+        if (gap_cycles[g] >= first && gap_cycles[g] <= first + latency) begin
+          bubble = 1'b1;
+        end
+      end
+      if (random_verbose) begin
+        $display("latency random: %0d cycles%s, %s, on link %0d, first beat at cycle %0d", latency,
+                 bubble ? " with an input bubble" : "", trial_case(trial), model.packet_link[trial.packet], first);
+      end
+
+      // back-pressure inside the window puts the packet outside the bound's conditions
+      if (bubble) begin
+        random_bubbled++;
+        if (latency > bubbled_max) begin
+          bubbled_max = latency;
+        end
+        continue;
+      end
+      random_trials++;
+      if (latency > random_max) begin
+        random_max      = latency;
+        random_max_case = $sformatf("%s, on link %0d, first beat at cycle %0d", trial_case(trial),
+                                    model.packet_link[trial.packet], first);
+      end
+      if (latency > 24) begin
+        fail($sformatf("latency random: first-word latency %0d cycles, above 24, for the %s, on link %0d, first beat at cycle %0d",
+                       latency, trial_case(trial), model.packet_link[trial.packet], first));
+      end
+    end
+    foreach (model.packet_latency[packet]) begin
+      if (!measured_links_of.exists(packet) && model.packet_latency[packet] > background_max) begin
+        background_max = model.packet_latency[packet];
+      end
+    end
+    gaps = 0;
+    foreach (gap_cycles[g]) begin
+      if (gap_cycles[g] < stop_cycle) gaps++;
+    end
+    ready_lows = 0;
+    foreach (ready_low_cycles[g]) begin
+      if (ready_low_cycles[g] < stop_cycle) ready_lows++;
+    end
+    $display("latency random: links %02x, other links ready %s, %0d packets timed, %0d of %0d cycles without a beat (%0d with dq_ready low)",
+             links, ready_name(background_ready), trials.size() - first_trial, gaps, stop_cycle - start_cycle, ready_lows);
+  endtask
+
+  task automatic latency_random();
+    int pool[$];
+    while (pool.size() < 18) begin
+      int id;
+      id = $urandom_range(255, 2);
+      if (!(id inside {context_pool}) && !(id inside {pool})) begin
+        pool.push_back(id);
+      end
+    end
+    foreach (measured_contexts[i]) begin
+      measured_contexts[i] = pool[i];
+    end
+    foreach (background_contexts[i]) begin
+      background_contexts[i] = pool[i + 2];
+    end
+    random_max     = -1;
+    background_max = -1;
+    bubbled_max    = -1;
+    random_verbose = $test$plusargs("latency_trials");
+
+    // the timer stops at the end of its running period, after any flush it chose
+    write_flush_half(0);
+    core_cycles(200);
+
+    random_phase(8'h03, READY_ON, 3000);
+    random_phase(8'hC0, READY_53_64, 3000);
+    random_phase(8'h08, READY_ON, 3000);
+    random_phase(8'h24, READY_RANDOM, 3000);
+    random_phase(8'h10, READY_53_64, 3000);
+    random_phase(8'h80, READY_ON, 3000);
+
+    set_ready(READY_ON);
+    write_flush_half(64);
+    figure("random_first_word_latency_cycles", $sformatf("%0d", random_max));
+    $display("latency random: %0d packets timed, largest %0d cycles: %s", random_trials, random_max,
+             random_max_case);
+    $display("latency random: %0d more packets met back-pressure in their window, largest %0d cycles, not bounded",
+             random_bubbled, bubbled_max);
+    $display("latency random: largest background latency %0d cycles, not bounded", background_max);
+    if (random_trials < 80) begin
+      fail($sformatf("latency random: only %0d packets timed", random_trials));
+    end
+  endtask
+
   // cells find an idle link with credit; the largest first-word latency is reported
   task automatic test_latency();
     int id;
+    int latency_max;
     int lengths[] = '{33, 64, 65, 100, 255, 256, 257, 288, 512, 1000};
     int short_lengths[] = '{40, 33, 64, 20, 48, 100, 36};
-    watchdog_ns = 30000.0;
+    watchdog_ns = 80000.0;
     set_ready(READY_ON);
     bring_up(8'hFF, 16, 64, 4'h1, 4, 8);
     make_contexts(16, 4);
@@ -548,14 +879,16 @@
 
     idle_link_first();
     latency_sweep();
+    latency_random();
 
     drain_and_check("latency");
-    figure("first_word_latency_cycles", $sformatf("%0d", model.latency_max));
+    latency_max = model.latency_max > random_max ? model.latency_max : random_max;
+    figure("first_word_latency_cycles", $sformatf("%0d", latency_max));
     if (model.latency_samples < 40) begin
       fail($sformatf("only %0d latency samples", model.latency_samples));
     end
-    if (model.latency_max > 24) begin
-      fail($sformatf("first-word latency %0d cycles, above 24", model.latency_max));
+    if (latency_max > 24) begin
+      fail($sformatf("first-word latency %0d cycles, above 24", latency_max));
     end
   endtask
 
