@@ -67,9 +67,38 @@ module ftx_read_sched
   assign bank_request[0] = request & ~next_bank;
   assign bank_request[1] = request & next_bank;
 
+  // A cell that starts on a gearbox with no word in hand leaves its link idle until its header, which waits for
+  // its first two reads. Those two reads rank with reads of current cells that hold START_WORDS words, so that
+  // other links' reads with more words in hand do not hold back a start on an idle link.
+  localparam logic [4:0] START_WORDS = 5'd8;
+
+  logic [LINKS-1:0] idle_start;
+  logic [LINKS-1:0] starting;
+
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
-      urgency[link] = streaming[link] ? words_held[link] : 5'd31;
+      starting[link] = (first_read[link] & (words_held[link] == 5'd0)) |
+                       (read_active[link] & ~streaming[link] & idle_start[link]);
+      if (streaming[link]) begin
+        urgency[link] = words_held[link];
+      end else if (starting[link]) begin
+        urgency[link] = START_WORDS;
+      end else begin
+        urgency[link] = 5'd31;
+      end
+    end
+  end
+
+  // set by a first read into an idle gearbox, for the cell's second read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_start <= '0;
+    end else begin
+      for (int link = 0; link < LINKS; link++) begin
+        if (grant[link]) begin
+          idle_start[link] <= first_read[link] & (words_held[link] == 5'd0) & ~next_final[link];
+        end
+      end
     end
   end
 
