@@ -101,11 +101,13 @@ The bank of a gearbox's next read is bit 0 of its next beat, so the reads of a c
 starting in bank 0. A gearbox holds the beats that have been granted and not yet sent in full (in flight, in the FIFO
 and the beat being sent), and it requests its next read while it holds fewer than four. It then has 4 x held - word
 words in hand, where held is the number of beats it holds and word (0 to 3) is the next word of the beat at the FIFO
-head. Each bank grants, in this order:
+head. A cell's first read, when its gearbox has no word in hand, and that cell's second read are start reads. They
+decide when an idle link's next header goes out, and they rank as a current read with 8 words in hand. Each bank
+grants, in this order:
 
-1. a read of a current cell, the one whose gearbox has the fewest words in hand first,
-2. among equals, and then among first reads and read-ahead, the next requester in round robin, with one pointer for
-   each bank.
+1. a read of a current cell or a start read, the one with the fewest words in hand first,
+2. among equals, and then among other first reads and read-ahead, the next requester in round robin, with one pointer
+   for each bank.
 
 Both banks are read in the same cycle. The buffer register and the east register each hold one beat for each bank,
 tagged with its gearbox, so a beat granted in cycle n can be sent from cycle n + 4. Each gearbox loads at most one
@@ -192,8 +194,9 @@ more:
 - Close by age. A beat taken 7 cycles after the cell's first beat still joins the cell, and the cell closes in that
   beat's merge cycle whether or not a beat is there: 7 + 12 = 19 cycles.
 
-Read port. The two banks give two reads a cycle against one beat written, so a cell's first two reads wait only for
-reads of current cells in the same bank and for other first reads and read-ahead.
+Read port. The two banks give two reads a cycle against one beat written. On an idle link a cell's two start reads
+wait only for reads of current cells in the same bank that hold 8 words or fewer, and for other start reads. On a busy
+link the new cell's reads are read-ahead, and its header follows the current cell's last word.
 
 Underrun. A gearbox with W words in hand that sends a word every cycle needs its next beat W cycles later, and a
 beat is in the FIFO 4 cycles after its grant. A read of the current cell is therefore on time when it is granted in a
@@ -203,7 +206,9 @@ the current read that is due first, and the round robin among equals does not ch
 
 Reads that never belong to a current cell cannot be late. The header waits for the cell's first beat in the FIFO and
 its second read, so one-beat and two-beat cells have no current reads, and the gearbox makes the padding words. First
-reads and read-ahead go after every current read and only delay the next header, which is not a pause inside a cell.
+reads and read-ahead other than start reads go after every current read and only delay the next header, which is not
+a pause inside a cell. Start reads go before current reads that hold more than 8 words, and the count below takes
+them as current reads.
 A current read is requested in one of three ways:
 
 - at the four-beat limit, when a beat leaves the FIFO with four held, and it is due 8 cycles later,
@@ -241,6 +246,15 @@ testbench's assertion no_pause_in_cell on the link ports, which run in every ben
 seeds it took at most five such headers in one cycle and granted no current read with fewer than 4 words in hand,
 so the case is reached and leaves no margin.
 
+A start read granted in cycle g ranks as a current read due at g + 4. None waits at t1, because the bank would have
+granted it there before any read that is not due by d, so its e is at least t1 + 5, as for a read requested after t1.
+Its gearbox takes the cell's header at g + 5 at the earliest after the first start read and at g + 3 after the second,
+and the cell's third read (bank 0) is due 5 cycles after the header and its fourth (bank 1) 9 cycles after it. In
+bank 1 a gearbox's reads therefore stay at least 8 cycles apart, start reads included, but in bank 0 the third read
+can be due 6 cycles after the first start read's g + 4. The count above has not been redone for that spacing. The
+underrun search runs the scheduler with start reads and gives the figures above, with idle links taking new cells
+among busy ones in every pattern.
+
 The FIFO depth follows from eight links that stop together with full FIFOs while their next reads fall in one bank.
 When they start again, eight reads of that bank are requested in the same cycle and one is granted each cycle, so the
 last is granted 7 cycles after the request. A FIFO of four beats gives 8 cycles for it, where one of three beats would
@@ -273,17 +287,15 @@ eight links, at 16 cycles at most, and the design review's cycle model gives 23 
 count. The latency run measures 20 cycles at most (a 256-byte packet after a burst of 1,024 or 4,096
 bytes).
 
-The count above takes only the cells of the packet's own burst. Cells of other contexts that stream, start or read
-ahead on the other links read the same two banks, and the Read port rule above lets each of them go before a start
-read, so with seven busy links a and b are not bounded by 3. The bound is therefore missed under the stated
-conditions when the other links are busy. The latency run times packets of 33 bytes or more inside random traffic
-of 1 to 9,216 bytes in other contexts, whose destinations reach only the other links, with the measured packet's links
-idle, enabled, with credit and always ready, a beat taken in every cycle of the packet's window and the flush timer
-stopped. Over seeds 1 to 200 (make latency_seeds, Verilator bench), 20,198 packets met these conditions and 7 took
-more than 24 cycles, at most 27 (seed 1, link 4 alone, the other seven links ready in 53 of 64 cycles). In that
-case the start reads waited a = 4 and b = 5 cycles, behind five current-cell reads and four first reads or read-ahead
-of other links. The second start read is not yet a current-cell read, because the header word has not been sent, so it
-takes its turn in round robin (Runs, r18).
+The count above takes only the cells of the packet's own burst. Cells of other contexts on the other links read the
+same two banks. Before the start reads were ranked (release 1.1), their reads of current cells went first and their
+first reads and read-ahead shared the round robin, and the latency run with random traffic on the other links took up
+to 27 cycles (Runs, r18). The start reads now wait only for current reads with 8 words in hand or fewer, which are due
+within 4 cycles, and for other links' start reads. The count does not bound these under any traffic of the other
+links, so the bound under such traffic rests on the latency run. It times packets of 33 bytes or more inside random
+traffic of 1 to 9,216 bytes in other contexts, whose destinations reach only the other links, with the measured
+packet's links idle, enabled, with credit and always ready, a beat taken in every cycle of the packet's window and the
+flush timer stopped. Over seeds 1 to 200 (make latency_seeds) the largest latency was 20 cycles.
 
 A packet of 32 bytes or less waits in the remainder until a later beat of its burst completes the beat, which adds the
 cycles up to that beat (one when the next packet follows at once). Alone at the end of its burst it waits for the next
