@@ -203,8 +203,8 @@ review's findings. DR-19 and DR-20 come from the closure runs (Runs, r09 and r10
        fewest words in hand first, a four-beat FIFO.
      - latency, with the 28-point sweep of bursts of 1,024 to 9,216 bytes and followers of 33 to 256 bytes in the same
        and the next context on six and eight links: 20 cycles at most.
-     - covered, passes. Random mixed traffic around the measured packet is not in the run; the review's model met it
-       at 20 cycles with two reads a cycle.
+     - covered, passes. Random traffic on the other links around the measured packet was added later and found the
+       miss of DR-25.
    * - DR-17
      - A limit of four streaming cells lets four links with ready low hold a new cell's second read for as long as they
        stay low (136 cycles in the review's model), and links stuck in a cell hold their slots for good.
@@ -295,9 +295,11 @@ no high-severity fault. DR-21 to DR-24 are its findings.
      - low
      - Underrun is argued from due cycles rather than requests, or states the minimum slack with the runs that
        establish it. The gearbox's no-pause assertion stays.
-     - the no-gap check on every link in every run, and backpressure
-     - backpressure passes on the current RTL, whose fill case stops every link with 8-beat cells and restarts all
-       eight together, with the gearbox's no-pause assertion on
+     - the testbench's no_pause_in_cell check on every link in every run, the gearbox's no_underrun_in_cell
+       assertion, backpressure, and make underrun_search (400 seeds on the egress alone)
+     - partly open. Underrun argues from due cycles and closes every case but five or six headers taken in one cycle
+       with their third reads waiting, and the spacing of a bank-0 read after a start read (DR-25). Every run passes,
+       and the search finds no underrun, with 4 words in hand at the closest grant.
    * - DR-24
      - A one-beat cell's only read is granted in cycle n and the cell is released at its last read. The packer can take
        it again and write its beat 0 into the same row. The read is safe only because the macro takes the read address

@@ -8,10 +8,17 @@ proc port_delay_cells {hold_margin setup_margin slew_limit} {
   set block [ord::get_db_block]
   set swapped 0
   set short 0
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-    # scan_in and the resets keep no hold check in this mode
+    # scan ports and the resets keep no hold check in this mode
     if {[string match scan_* [$bterm getName]] || [string match rst_* [$bterm getName]]} continue
+    # A clock port's buffer is the root of its tree and stays a buffer. In one layout a hold check through
+    # it made the clk_pp port buffer a delay cell, which put 75 ps on every clk_pp sink.
+    if {[$bterm getName] in $clock_ports} continue
     set loads [[$bterm getNet] getITerms]
     if {[llength $loads] != 1} continue
     set buffer [[lindex $loads 0] getInst]
