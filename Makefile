@@ -21,7 +21,8 @@ PLACED_DEF := $(FLOW)/detailed_place/$(DESIGN_NAME).def
 PLACED_NETLIST := $(FLOW)/detailed_place/$(DESIGN_NAME).v
 CTS_DB := $(FLOW)/cts/$(DESIGN_NAME).odb
 
-.PHONY: synth floorplan place cts route eco finish handoff check_handoff signoff equiv early check_floorplan ci model underrun_search
+.PHONY: synth floorplan place cts route eco finish handoff check_handoff signoff equiv early check_floorplan ci model underrun_search \
+  buffer_owner_check
 
 # stage NAME, INPUTS, COMMAND, CHECK
 # A stage runs again only when the content of one of its inputs changed since its last good run, whatever
@@ -305,6 +306,11 @@ UNDERRUN_CYCLES := 100000
 UNDERRUN_RTL := rtl/ftx_pkg.sv rtl/ftx_read_sched.sv rtl/ftx_gearbox.sv rtl/ftx_egress.sv
 underrun_search:
 	bash scripts/underrun_search.sh build/underrun_search $(UNDERRUN_SEEDS) $(UNDERRUN_CYCLES) $(UNDERRUN_RTL)
+
+# Ownership of the cell buffer's rows in every bench run, outside CI. OWNER_RTL can name a patched copy of rtl/.
+OWNER_RTL := rtl
+buffer_owner_check:
+	bash scripts/buffer_owner_check.sh build/buffer_owner_check $(OWNER_RTL)
 
 # Murphi models of the packer pipeline and of the messages, outside CI
 model:
