@@ -307,11 +307,15 @@ no high-severity fault. DR-21 to DR-24 are its findings.
      - Data flow states that a read reaches the macros at the edge that ends its grant cycle, and that the next
        owner's first write reaches them three edges later (release registered at that edge, the cell free from the
        next, the write registered in the packer's merge cycle). The RTL is unchanged.
-     - the cell buffer's assertions alloc_from_free, read_held_cell, write_held_cell and release_once in every run
-     - open. These assertions hold in every run, but they check only that reads and writes address cells that are not
-       free, not which owner reads. A read by the old owner after the cell was taken again, at the edge of the new
-       owner's write, passes all four. An assertion at the buffer ports that a read and a write of one bank never
-       address one row at one edge is not yet in the RTL.
+     - the cell buffer's assertions alloc_from_free, read_held_cell, write_held_cell and release_once in every run,
+       and make buffer_owner_check, which binds an ownership check into the cell buffer for the twelve bench runs. It
+       fails a read at or after the edge where the free list takes its cell back, a read of a beat that the cell's
+       owner has not yet written or has already read, a release before every written beat is read, and a read and a
+       write of one row of a bank at one edge.
+     - covered outside CI, passes: 46,114 reads, 6,523 cells taken again within 4 edges of their last read, the next
+       owner's first write 3 edges after the last read at the fewest (seed 1). A copy of the RTL that releases a cell
+       at the edge of its last read passes the bench and every RTL assertion and fails this check (see Runs, r23).
+       The RTL still has no assertion of its own on the rows, so a netlist run does not check them.
 
 Checked without fault: eight links stopped with full FIFOs and their next reads in one bank are granted over 7 cycles
 against a window of 8 (1 cycle of slack in the model), eight links at full rate with cells of an even number of beats or
