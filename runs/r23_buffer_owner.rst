@@ -85,5 +85,6 @@ CI, the sign-off bench or a netlist run, since the RTL has no assertion of its o
 last cycles of a run, with no later read, release or drop of that beat, would not be seen. Read data is not compared
 here (the bench's model compares every cell's bytes), and a same-row read and write would not show in the data,
 because the macro model returns the old word. A patch that delays the read address by a register was not run. The
-specification was left unchanged, since Data flow already gives both margins. The sign-off command was not run for
-this change, which touches neither the RTL, the bench nor design.json.
+specification was left unchanged, since Data flow already gives both margins. The sign-off command's lock and design
+checks passed on commit 856f17c. Its bench, mutants and layout checks were not run, since the change touches neither
+the RTL, the bench nor design.json.
