@@ -328,3 +328,75 @@ a + max(0, b - 1) follows from the header rule, the header rule meets the pipeli
 disabled or a core reset in the middle of a cell frees every cell and leaves no gearbox with a beat on its way, reads of
 current cells leave first reads and read-ahead at least 17% of each bank at full rate, neither bank's sustained demand
 exceeds the beat written each cycle, and the credit and spray pick are not changed by the two-bank read.
+
+Fifth review
+============
+
+The latency run with random traffic on the other links found DR-25. Its fix, the start-read rule of the read
+scheduler, went into the RTL and the specification first and was then reviewed from the requirements and the
+specification alone, with a cycle model of the written rules. DR-26 to DR-29 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 22 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-25
+     - Random packets of 1 to 9,216 bytes on the other links, with the measured packet's links idle, enabled, with
+       credit and ready. The new cell's first read waited behind current reads of three links and a first read that
+       came before it in round robin, and its second read, not yet a current read, waited 5 cycles in round robin: 27
+       cycles against 24 (seed 1), above 24 in 7 of 200 seeds.
+     - high
+     - Start reads: a cell's first read while its gearbox holds no beat, and that cell's second read, rank as a current
+       read with 8 words in hand.
+     - latency, with six phases of random traffic around the measured packets; make latency_seeds over seeds 1 to 200.
+     - covered, passes: 20 cycles at most over the 200 seeds (Runs, r18)
+   * - DR-26
+     - Five idle links take 8-beat cells in the 4 cycles before the measured cell's first request. Each puts its start
+       read and then its third read, current at 8 words in hand, in bank 0, and each grant moves the round-robin
+       pointer past the measured gearbox, which loses every tie: a = 7, 26 cycles in the review's model, and 31 with
+       seven links starting two a cycle.
+     - high against the bound under any traffic, medium where the requirement's "without contention" excludes other
+       cells starting on the read port
+     - The specification counts cells starting on other links in the same cycles as contention and gives the figures.
+       A start read with its own due cycle (5 and 7 cycles after the cell's first request), ordered by due cycle
+       against current reads, gave 23 cycles in the model and is not built.
+     - not in the bench; the review's cycle model
+     - open, listed in signoff/pending
+   * - DR-27
+     - The Underrun text put the third read 6 cycles after a start read's grant + 4. By the section's own timing the
+       header goes out in cycle g + 4 and the third read is due 5 cycles after that, which is 5 cycles after g + 4.
+     - medium
+     - The text gives 5 cycles. The count is not redone for that spacing.
+     - make underrun_search, the gearbox's no_underrun_in_cell and the bench's no_pause_in_cell in every run
+     - text fixed; the count stays open (DR-23)
+   * - DR-28
+     - "No word in hand" was not defined in time. Judged in each cycle, a cell behind a one-beat cell ranks while the
+       gearbox sends the padding words. Judged at the request, a read-ahead that still waits when the link runs dry
+       keeps no rank.
+     - low
+     - Data flow says the test is made in each cycle on the beats held, and that only a cell of two or more beats has a
+       second start read.
+     - the bench runs with one-beat cells (small_packets, latency), which check data and the no-pause rule; no run
+       checks the rank itself
+     - text fixed, as built
+   * - DR-29
+     - The sprayer looks at the four oldest queue entries. With four older cells waiting for credit on other links, the
+       measured cell is not picked however idle its own link is, and its latency has no bound.
+     - medium
+     - The latency bound names this as contention, as the requirement excludes it.
+     - the latency run's traffic, whose background cells can use any of six or seven links with credit; the run does
+       not check that the measured cell is among the four oldest
+     - text fixed
+
+Checked without fault in the review's model: seven links starting cells beside a link that streams with its reads at
+9 to 12 words in hand (delayed, never late, 1 word of slack), 24,000 restarts of 4 to 8 links in lockstep and 160,000
+random mixes of odd-beat, one-beat, starting and restarting traffic with no current read granted below 4 words in hand,
+the Underrun step that no start read waits at t1, a current read outranked by a start read only with 9 or more words
+in hand, the second start read granted with no wait in every case swept, and one-beat cells, whose only read is a start
+read, with no current read to be late.

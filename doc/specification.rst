@@ -101,8 +101,10 @@ The bank of a gearbox's next read is bit 0 of its next beat, so the reads of a c
 starting in bank 0. A gearbox holds the beats that have been granted and not yet sent in full (in flight, in the FIFO
 and the beat being sent), and it requests its next read while it holds fewer than four. It then has 4 x held - word
 words in hand, where held is the number of beats it holds and word (0 to 3) is the next word of the beat at the FIFO
-head. A cell's first read, when its gearbox has no word in hand, and that cell's second read are start reads. They
-decide when an idle link's next header goes out, and they rank as a current read with 8 words in hand. Each bank
+head. A cell's first read is a start read in every cycle in which its gearbox holds no beat, so that 4 x held - word
+is 0. The second read of a cell of two or more beats is a start read when its first read was granted as one. Start
+reads decide when an idle link's next header goes out, and they rank as a current read with 8 words in hand. The
+test is made in each cycle, so a cell behind a one-beat cell ranks while the gearbox sends the padding words. Each bank
 grants, in this order:
 
 1. a read of a current cell or a start read, the one with the fewest words in hand first,
@@ -182,8 +184,10 @@ cell), so the payload follows the header without a gap. These counts assume that
 once.
 
 Latency bound. From the handshake of a packet's first beat to the handshake of the header word of the cell that holds
-the packet's first byte, the bound is 24 cycles with such a link and no input bubbles. For packets of 33 bytes or
-more:
+the packet's first byte, the bound is 24 cycles with such a link and no input bubbles, and without contention. The
+cell meets contention when it is not among the four oldest queue entries once it can be picked, because older cells
+wait for credit or for busy links, and when cells of other links start in the cycles around its own start (their
+start reads and third reads rank with its start reads, see Latency). For packets of 33 bytes or more:
 
 - The first byte lies in a whole beat written in the packet's first input cycle, because the packet's own bytes
   complete that beat.
@@ -248,10 +252,10 @@ so the case is reached and leaves no margin.
 
 A start read granted in cycle g ranks as a current read due at g + 4. None waits at t1, because the bank would have
 granted it there before any read that is not due by d, so its e is at least t1 + 5, as for a read requested after t1.
-Its gearbox takes the cell's header at g + 5 at the earliest after the first start read and at g + 3 after the second,
-and the cell's third read (bank 0) is due 5 cycles after the header and its fourth (bank 1) 9 cycles after it. In
-bank 1 a gearbox's reads therefore stay at least 8 cycles apart, start reads included, but in bank 0 the third read
-can be due 6 cycles after the first start read's g + 4. The count above has not been redone for that spacing. The
+Its gearbox sends the cell's header in cycle g + 4 at the earliest after the first start read and g + 2 after the
+second, and the cell's third read (bank 0) is due 5 cycles after the header and its fourth (bank 1) 9 cycles after
+it. In bank 1 a gearbox's reads therefore stay at least 8 cycles apart, start reads included, but in bank 0 the third
+read can be due 5 cycles after the first start read's g + 4. The count above has not been redone for that spacing. The
 underrun search runs the scheduler with start reads and gives the figures above, with idle links taking new cells
 among busy ones in every pattern.
 
@@ -292,7 +296,13 @@ same two banks. Before the start reads were ranked (release 1.1), their reads of
 first reads and read-ahead shared the round robin, and the latency run with random traffic on the other links took up
 to 27 cycles (Runs, r18). The start reads now wait only for current reads with 8 words in hand or fewer, which are due
 within 4 cycles, and for other links' start reads. The count does not bound these under any traffic of the other
-links, so the bound under such traffic rests on the latency run. It times packets of 33 bytes or more inside random
+links, so the bound under such traffic rests on the latency run. Cells of other links that start in the same few
+cycles are contention. Each puts its start read and then its third read, which becomes current at 8 words in hand, in
+bank 0, and the round-robin pointer moves past each grant, so a start read of a high-numbered gearbox can lose every
+tie. A design review's cycle model of the written rules gives 26 cycles with five links starting in the 4 cycles
+before the packet's cell and 31 with seven (PENISTONE-FTX design review, section Fifth review). Ordering the start
+reads by a due cycle of their own, 5 and 7 cycles after the cell's first request, against the current reads' due
+cycles, gave 23 cycles at most in that model, and is not built. It times packets of 33 bytes or more inside random
 traffic of 1 to 9,216 bytes in other contexts, whose destinations reach only the other links, with the measured
 packet's links idle, enabled, with credit and always ready, a beat taken in every cycle of the packet's window and the
 flush timer stopped. Over seeds 1 to 200 (make latency_seeds) the largest latency was 20 cycles.
