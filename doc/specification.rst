@@ -529,6 +529,18 @@ context, so the link bounds for it are twice as high.
      - 0.889
      - 0.5012
      - state port
+   * - 1 to 32 bytes, contexts from a pool of 16, no two in a row alike
+     - six, ready in 53 of 64 cycles
+     - about 0.5
+     - above 1
+     - 0.5124
+     - state port
+   * - 1 to 32 bytes, contexts from a pool of 16, no two in a row alike
+     - eight, always ready
+     - about 0.5
+     - above 1
+     - 0.5144
+     - state port
 
 The figures are those of the small_packets run with seed 1 in Verilator. Each mix is offered in every cycle and
 measured over 800 cycles after 200 cycles of warm-up, as the lower of the beats taken and the cells sent, because the
@@ -536,9 +548,36 @@ buffer can still be filling in so short a window. Over seeds 1 to 24 every figur
 given. The run fails below 0.54 beats a cycle for two contexts and below 0.49 for a new context each, so that a loss
 of rate is caught.
 
+The random mix counts its output in bytes, because its cells carry several packets.
+
 The requirement asks for one beat a cycle for any packet mix while six reachable links have credit. Packets of 32
 bytes or less in changing contexts miss it by about half, and the miss is listed as open. The sustained rate is
 guaranteed for packets of 33 bytes or more, which includes every Ethernet frame.
+
+Three designs were tried against the two bounds, each kept as a patch with its run record (Runs, r20 and r21).
+
+- The released design takes a context's state from the pipeline or the write-back queue when it is there, which
+  lifts two contexts in turn from 0.5 to 0.556 and leaves both bounds in place.
+- Per-context registers for the remainder count, the pending destination and the first packet offset (5,376
+  flops), with CTX holding only the sequence number and REM0 and REM1 addressed apart. A burst reads CTX only when
+  it completes a beat and reads a REM half only for the old bytes that it needs. It reaches 1.0 for 16-byte packets
+  in two contexts, but 32-byte packets still leave as padded one-beat cells (0.550 on six links, 0.8875 on eight),
+  a new context for each 32-byte packet still needs a CTX read and write (0.501), and the random mix reads REM0 for
+  most bursts (0.576 and 0.568). Synthesis gave 59,295 cells and 23,187 registers against 50,065 and 17,862, and the
+  clk_core chains would need 1,049 flops against the limit of 1,000.
+- The write-back queue as a cache of six contexts in registers, each with its whole state, whose newest two stay, and
+  a one-beat cell at a burst's end held open in the buffer until the context's next burst adds a beat, so that
+  pairs of one-beat bursts leave as two-beat cells. Two contexts in turn reach 0.995 to 1.0 on six and on eight links.
+  A new context for each packet misses the cache every time and stays at 0.499 and 0.503, and the random mix misses
+  often enough to stay at 0.617 and 0.625 (a larger cache, simulated only, reached 1.0 there at 16 entries). It
+  changes the cell rules (a one-beat cell can wait for the next burst) and cost 2,845 cells and 926 registers at
+  synthesis, with +23.4 ps of placed slack at SS against +34.8.
+
+No design reached one beat a cycle for a new context with every 32-byte packet. Such a packet needs a sequence
+number read and write-back on the single-port CTX for every cell it forms. Two-beat cells would halve that only by
+holding each packet's beat until its context returns, about 256 packets later when 256 contexts are drawn at random,
+and holding it in REM costs a write and a later read for every packet. Both memories would then be busy in every
+cycle, with no room for the random order of arrivals.
 
 Clocks and modes
 ================
