@@ -17,6 +17,79 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set reports $::env(REPORTS)
 file mkdir $reports
 
+# pin columns of the cell buffer and the other SRAMs
+# An SRAM has its signal pins on M4 in one column at its west edge, and supply straps on M4 that stop 48 nm
+# inside that edge. Vias dropped beside the pins stand closer than the cut and end-of-line rules allow, and
+# the markers that the detailed router could not clear sat there. No V4 or V5 cut may stand within
+# PIN_COLUMN_VIA_KEEPOUT west of a column, so each pin leaves on M4 and the router staggers its vias farther
+# out, inside the halo. A pin level with a supply strap has no room for its own via's enclosure on the
+# pin, so the keep-out leaves a gap in front of it.
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set keepout [expr {round($::env(PIN_COLUMN_VIA_KEEPOUT) * $dbu)}]
+set clearance [expr {round(0.048 * $dbu)}]
+set columns 0
+set gaps 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX}} { error "route: macro [$inst getName] stands $orient, which the keep-out does not handle" }
+  # y spans in the die's coordinates, from the master's shapes on M4
+  set signal {}
+  set supply {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M4"} continue
+        if {$orient eq "R0"} {
+          set span [list [expr {[$box yMin] + [$shape yMin]}] [expr {[$box yMin] + [$shape yMax]}]]
+        } else {
+          set span [list [expr {[$box yMax] - [$shape yMax]}] [expr {[$box yMax] - [$shape yMin]}]]
+        }
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          lappend supply $span
+        } elseif {[$shape xMin] == 0} {
+          lappend signal $span
+        } else {
+          error "route: macro [$inst getName] has signal pin [$mterm getName] away from its west edge"
+        }
+      }
+    }
+  }
+  # gaps in front of pins level with a strap
+  set holes {}
+  foreach pin $signal {
+    lassign $pin low high
+    foreach strap $supply {
+      lassign $strap strap_low strap_high
+      if {$high + $clearance > $strap_low && $low - $clearance < $strap_high} {
+        lappend holes [list [expr {$low - $clearance}] [expr {$high + $clearance}]]
+        break
+      }
+    }
+  }
+  set bottom [$box yMin]
+  set west [$box xMin]
+  foreach hole [lsort -integer -index 0 $holes] {
+    lassign $hole low high
+    if {$low > $bottom} {
+      foreach layer {V4 V5} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$west - $keepout}] $bottom $west $low
+      }
+    }
+    set bottom [expr {max($bottom, $high)}]
+  }
+  foreach layer {V4 V5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$west - $keepout}] $bottom $west [$box yMax]
+  }
+  incr columns
+  incr gaps [llength $holes]
+}
+puts "route: via keep-out at $columns macro pin columns, with $gaps gaps in front of pins level with a strap"
+
 proc save_stage {stage} {
   file mkdir $::env(RESULTS)/$stage
   write_db $::env(RESULTS)/$stage/$::env(DESIGN_NAME).odb

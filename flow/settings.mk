@@ -53,6 +53,10 @@ export UNBUFFER_SLACK = 150
 
 # routing
 export GLOBAL_ROUTE_LAYER_FILL = 40
+# No V4 or V5 cut within this distance (um) west of an SRAM's pin column, except in front of pins level with
+# a supply strap (flow/route.tcl). A layout of release 1.2 kept 61 markers there after every reroute; with
+# 0.5 its first detailed route cleared them all, and with 1.0 as well, one iteration later.
+export PIN_COLUMN_VIA_KEEPOUT = 0.5
 # Repairs on global routes aim past zero by these margins, in ps. Sign-off's own extraction read the worst
 # setup at SS of the first routed layout 24 ps below the flow's reports, mostly on the clock trunk's wires.
 # Hold is repaired at the clock tree with a margin, on estimates that follow the extraction rules.
