@@ -1,6 +1,6 @@
-===================================================
-r18: first-word latency in random traffic, a miss
-===================================================
+=========================================================
+r18: first-word latency in random traffic, a miss and its fix
+=========================================================
 
 The latency run swept long bursts and their followers but had no random traffic around the measured packet. It now
 ends with six phases of 3,000 cycles. In each, one or two links (03, C0, 08, 24, 10 and 80) are kept for the measured
@@ -56,13 +56,48 @@ and 7 and first reads or read-ahead of links 0, 1 and 3. That read stays in the 
 word is sent. The header word followed 19 + 4 + (5 - 1) = 27 cycles after the first beat. The specification's count
 of a and b (at most 3 each) takes only the cells of the packet's own burst, so under its stated conditions the bound
 is missed whenever the other links carry enough cells. The read port rules do not exclude this contention, and the
-requirement's "without contention" is not defined further in the specification. The miss is reported and no fix was
-built. Candidate fixes are to let a start read go ahead of current-cell reads that hold enough words in hand, or to
-count the measured cell's second read as a current-cell read once its first read is granted, each with the underrun
-argument done again.
+requirement's "without contention" is not defined further in the specification. Two fixes were weighed: let a start read go ahead of
+current-cell reads that hold enough words in hand, or count the measured cell's second read as a current-cell read
+once its first read is granted. The first covers both waits, since a = 4 and b = 5 both came from reads that the round
+robin or the current class put ahead.
 
-What was not done. The bench check was not committed and the sign-off bench check was not run with it, because the
-run fails at seed 1, its default. The gate-level runs and mutants were not run. The waits a and b were read from one
+Fix. A cell's first read while its gearbox holds no beat, and that cell's second read, are now start reads and rank
+as a current read with 8 words in hand (PENISTONE-FTX specification, Data flow). Current reads with 8 words or fewer
+are due within 4 cycles and still go first. The latency run then passed on all 200 seeds, built and run by make
+latency_seeds::
+
+   latency run over seeds 1 to 200: 200 passed, 0 failed
+   largest first-word latency in random traffic: 20 cycles (bound 24), seed 53: 226-byte packet of context 102
+   behind 26 pending bytes, links c0, after 8530 bytes of context 10, then 988 bytes of context 130, other links
+   ready 53 of 64 cycles, on link 6, first beat at cycle 19770
+   LATENCY SEEDS PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, seeds 1 to 200
+     - Release 1.1 scheduler
+     - Start reads ranked
+   * - largest first-word latency in random traffic
+     - 27 cycles (seed 1)
+     - 20 cycles (seed 53)
+   * - seeds above 24 cycles
+     - 7
+     - 0
+   * - largest of the sweep of bursts and followers
+     - 20 cycles
+     - 19 cycles
+   * - backpressure drain of 5-beat cells, words a cycle a link
+     - 0.905
+     - 0.934
+
+The underrun search (make underrun_search, 400 seeds) found no underrun with the fix, and 4 words in hand at the
+closest grant, as before. The fix was reviewed afterwards from the requirements and the specification (PENISTONE-FTX
+design review, section Fifth review). That review's model found a case that the random traffic does not make: five
+other links starting cells in the 4 cycles before the measured cell give 26 cycles, which stays open.
+
+What was not done. The first form of this record's check failed at seed 1, the bench's default, and stayed in; the
+fix then made it pass. The gate-level runs and mutants were not run. The waits a and b were read from one
 trace (seed 1), not measured in every trial, since the bench does not look inside the block, and the other six
 misses were not traced. The spray queue's window of four entries was not seen to delay a measured cell in that
 trace, but it was not ruled out in the others. Flushes inside a window, a disabled link beside the measured ones,
