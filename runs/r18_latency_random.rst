@@ -1,6 +1,6 @@
-=========================================================
+=============================================================
 r18: first-word latency in random traffic, a miss and its fix
-=========================================================
+=============================================================
 
 The latency run swept long bursts and their followers but had no random traffic around the measured packet. It now
 ends with six phases of 3,000 cycles. In each, one or two links (03, C0, 08, 24, 10 and 80) are kept for the measured
