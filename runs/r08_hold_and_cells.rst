@@ -1,6 +1,6 @@
-=================================================
+==================================================
 r08: shift-mode hold, the patching stage and cells
-=================================================
+==================================================
 
 Shift-mode hold in the patching stage
 =====================================

@@ -1,6 +1,6 @@
-=====================================
+======================================
 r12: whole sign-off from a clean build
-=====================================
+======================================
 
 make signoff emptied build/flow and build/handoff, built every stage again from the committed files of commit
 394bc25 (the layout inputs of 7e25613, and the record flag of make signoff), wrote the hand-off views, ran the sign-off

@@ -1,6 +1,6 @@
-=========================================
+=============================================
 r15: release 1.1, whole sign-off from nothing
-=========================================
+=============================================
 
 make signoff ran in a clean checkout of commit 77a97e4 with an empty build folder. It built every stage again, wrote
 the hand-off views, ran the sign-off command once with the machine to itself (about 70 minutes, most of it in the

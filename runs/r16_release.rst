@@ -1,6 +1,6 @@
-=====================================
+=======================================
 r16: release 1.1, with the release bars
-=====================================
+=======================================
 
 In the clean checkout of r15, after make signoff, make handoff had written the hand-off views and make check_handoff
 passed: the abstract against the GDS (2,069 pins), each corner's timing model against the flat netlist, each hand-off
