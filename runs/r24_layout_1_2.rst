@@ -10,8 +10,8 @@ third build of that run is the release's (Runs, r25).
 clk_pp port buffer
 ==================
 
-The first build stopped at nothing, but its tree stage reported clk_pp at 390.7 ps of insertion at SS against the
-specification's 350 (321.5 on the release 1.1 layout)::
+The tree stage of the first build reported clk_pp at 390.7 ps of insertion at SS against the specification's 350
+(321.5 on the release 1.1 layout), and the build was stopped in routing once the cause was found::
 
    TRUNK REPORT FAIL at SS in func mode: clk_core insertion 344.1 ps (limit 350), skew 45.9 ps (limit 80),
    clk_pp insertion 390.7 ps (limit 350); missed: clk_pp insertion
