@@ -8,3 +8,9 @@ proc repair_hold_on_routes {threshold margin rules {setup_margin 0}} {
   repair_routed_timing -skip_design -hold_margin $threshold -setup_margin $setup_margin -rounds 2 \
     -hold_args [list -hold_missed_only -hold_beyond $margin] -extract_args [list -ext_model_file $rules]
 }
+
+# Slew and capacitance alone on a routed layout, for the patching stage's slow-corner sessions: hold and
+# setup are left as they are.
+proc repair_limits_on_routes {rules} {
+  repair_routed_timing -skip_hold -rounds 1 -extract_args [list -ext_model_file $rules]
+}
