@@ -109,6 +109,17 @@ if {$mode eq "func" && $corner eq "SS"} {
 repair_hold_on_routes $::env(ECO_HOLD_THRESHOLD) $::env(ECO_HOLD_MARGIN) $platform/rcx_patterns.rules $setup_margin
 set_dont_use $::env(HOLD_DELAY_CELLS)
 
+# slew at SS
+# Delay cells that the FF sessions put before a pair of cell-buffer write-data pins drove them at 334 to 428 ps
+# at SS against the limit of 320 (13 pins at sign-off). The SS sessions mend slew and capacitance with the
+# delay cells kept, so that the mend buffers after them: resizing them instead cost 14 ps of hold at FF.
+if {$corner eq "SS"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold\d+$} [$inst getName]]} { $inst setDoNotTouch 1 }
+  }
+  repair_limits_on_routes $platform/rcx_patterns.rules
+}
+
 # detailed route
 # The repair routes its own changes. One more call on the routed layout works on any markers left and
 # writes their report, and up to two more clear a few left beside the SRAM pins.
