@@ -195,3 +195,55 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 0
      - 17,280
      - r16_release.rst
+   * - r20
+     - trial RTL with per-context state registers (short packets), synthesis and placement
+     - 16
+     - +66.4 (ideal clocks)
+     - 0
+     - +238.8
+     - not run
+     - not run
+     - not run
+     - 19,847 (placed design)
+     - r20_attempt_state_registers.rst
+   * - r21
+     - trial RTL with a context cache that holds one-beat cells (short packets), synthesis and placement
+     - 16
+     - +23.4 (ideal clocks)
+     - 0
+     - +221.7
+     - not run
+     - not run
+     - not run
+     - 15,597 (synthesis cell area)
+     - r21_attempt_beat_cache.rst
+
+Runs of the testbench, the own checks and the reviews, which do not build a layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Result
+     - Record
+   * - r17
+     - tests for the six mutants that survived release 1.1, and the sign-off mutant check on them
+     - mutants 11 and 108 caught; 1, 12, 24 and 110 argued to change no port; 27 of 30 and 18 of 20
+     - r17_mutants.rst
+   * - r18
+     - latency run with random traffic on the other links, seeds 1 to 200 (make latency_seeds)
+     - 27 cycles against 24 on the release 1.1 scheduler; 20 with start reads ranked
+     - r18_latency_random.rst
+   * - r19
+     - underrun argument, the bench's no-pause check on every link, make underrun_search (400 seeds)
+     - no underrun; 4 words in hand at the closest grant; one case of the count left open
+     - r19_underrun.rst
+   * - r22
+     - review of the two-bank read; drains of 3-, 5- and 7-beat backlogs; short followers after partial cells
+     - drains 0.972, 0.905 and 0.965 words a cycle a link against floors of 0.813, 0.875 and 0.906; latency 16
+     - r22_read_port_review.rst
+   * - r23
+     - make buffer_owner_check, a bound check of cell-buffer read ownership over the twelve runs
+     - 46,114 reads, 0 faults; a copy that releases one edge early fails every run
+     - r23_buffer_owner.rst
