@@ -97,3 +97,28 @@ needs the via just outside the edge. The keep-out therefore leaves a gap in fron
 
 and each of the patching stage's four detailed routes ended with 0 markers. Only this layout was routed with the
 keep-out; whether it holds for layouts a few hundred cells apart, as the 1.1 closure's did not, is not yet shown.
+
+Slew at SS after the patching stage
+===================================
+
+The third build passed every sign-off check that ran before it was stopped (the mutant check among them), except
+the electrical check::
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 14 pins over; worst hold11546/Y 0.4281 ns (at most 0.32), hold11146/Y 0.3923 ns
+
+Twelve of the pins were HB1xp67 delay cells that the patching stage's FF sessions had put before pairs of cell-buffer
+write-data pins (cb0 and cb4, cb2 and cb6, 34 um apart), fast enough at FF and 334 to 428 ps at SS. The patching
+stage repaired hold alone and left slew to the routing stage. Its SS sessions now also repair slew and capacitance
+on their extraction, with the delay cells kept: a first try that let the repair resize them turned them into
+faster cells and cost 14 ps of hold at FF, which the stage's own check stopped. Kept, they got 12 buffers after them,
+and the flow read no slew miss at SS.
+
+The fourth build then failed on the other two pins alone::
+
+   fail slew/func/SS: 2 pins over; worst g_link_gate[1].u_gate_link.enable_q$_DFF_P_/SE 0.321 ns (at most 0.32),
+   g_link_gate[1].u_gate_link.u_gate.u_icg/SE 0.321 ns (at most 0.32)
+
+Both hang on a scan-enable net of 32 loads whose driver sits 60 um from them. Case analysis holds scan_en in both
+modes, so the flow's timer gives that tree no slew and no repair after placement sees it, while sign-off judges it.
+The SS sessions lift the case on scan_en for the limit repair and aim 3% inside each limit (ECO_LIMIT_MARGIN).

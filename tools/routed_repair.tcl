@@ -10,7 +10,8 @@ proc repair_hold_on_routes {threshold margin rules {setup_margin 0}} {
 }
 
 # Slew and capacitance alone on a routed layout, for the patching stage's slow-corner sessions: hold and
-# setup are left as they are.
-proc repair_limits_on_routes {rules} {
-  repair_routed_timing -skip_hold -rounds 1 -extract_args [list -ext_model_file $rules]
+# setup are left as they are. The margin is a percentage of each limit.
+proc repair_limits_on_routes {rules {margin 0}} {
+  repair_routed_timing -skip_hold -rounds 1 -extract_args [list -ext_model_file $rules] \
+    -design_args [list -slew_margin $margin -cap_margin $margin]
 }
