@@ -117,7 +117,12 @@ if {$corner eq "SS"} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^hold\d+$} [$inst getName]]} { $inst setDoNotTouch 1 }
   }
-  repair_limits_on_routes $platform/rcx_patterns.rules
+  # Case analysis holds scan_en still in both modes, so the timer gives its tree no slew, while sign-off
+  # judges it: two of its pins read 321.0 ps against 320. The repair sees the tree with the case lifted.
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  repair_limits_on_routes $platform/rcx_patterns.rules $::env(ECO_LIMIT_MARGIN)
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] $scan_enable
 }
 
 # detailed route

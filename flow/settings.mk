@@ -72,6 +72,9 @@ export ROUTE_HOLD_MARGIN = -1
 # the SRAM write data.
 export ECO_HOLD_THRESHOLD = 3
 export ECO_HOLD_MARGIN = 2
+# The SS sessions mend slew and capacitance this many percent inside each limit. Sign-off's extraction read
+# two scan-enable pins at 321.0 ps against 320 where the flow's read them below the limit.
+export ECO_LIMIT_MARGIN = 3
 # Functional setup at SS that the patching restores, in ps on the flow's extraction, which read 20 ps below
 # sign-off's on release 1.0.
 export ECO_SETUP_MARGIN = 45
