@@ -217,6 +217,40 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - not run
      - 15,597 (synthesis cell area)
      - r21_attempt_beat_cache.rst
+   * - r24
+     - release 1.2 RTL, four builds of make signoff stopped by the flow: clk_pp port buffer made a delay cell, 61
+       markers at the SRAM pin columns, slew at SS after the patching stage (twice)
+     - 16
+     - +54.3 (route, flow)
+     - 0
+     - met
+     - +3.4 at FF (eco, flow)
+     - 0
+     - 61, then 0 with the pin-column keep-out
+     - not measured
+     - r24_layout_1_2.rst
+   * - r25
+     - release 1.2, whole sign-off from an empty build folder in a clean checkout (make signoff), commit e17204a
+     - 16
+     - +61.3 (sign-off)
+     - 0
+     - met
+     - +2.0 at FF (sign-off, both modes)
+     - 0
+     - 0
+     - 17,250 (10,790 cells, 6,461 SRAM)
+     - r25_release.rst
+   * - r26
+     - sign-off with the release bars on the r25 build
+     - 16
+     - +61.3 (sign-off)
+     - 0
+     - met
+     - +2.0 at FF (sign-off)
+     - 0
+     - 0
+     - 17,250
+     - r25_release.rst
 
 Runs of the testbench, the own checks and the reviews, which do not build a layout:
 
