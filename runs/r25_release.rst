@@ -29,7 +29,12 @@ comparing its figures with that record. make check_handoff ran on the same build
 The sign-off run took 4,688 s, most of it in power (4,155 s into the run) while other jobs shared the machine. Four
 builds came before this one in the same way and stopped on the faults that Runs, r24 describes.
 
-Release run (r26): RELEASE_RESULT
+Release run (r26), on the same build with the release bars, comparing with the runs/signoff.csv that r25 wrote::
+
+   PASS  record       31 of 31 items passed
+   SIGNOFF PASS penistone_ftx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took about 3,370 s beside make check_handoff and make ci.
 
 Hand-off: make check_handoff passed every comparison on the r25 build (abstract against the GDS, 2,069 pins; each
 corner's timing model against the flat netlist, largest differences +0.84, +0.82 and +0.58 ps; both modes' hand-off
@@ -171,4 +176,6 @@ Not checked
 ===========
 
 The keep-out at the SRAM pin columns routed this layout alone. The mutant test written after the run was not run
-through the sign-off command's mutant check. make ci was not run on this commit before it landed.
+through the sign-off command's mutant check. make ci, the README's test command, passed in a fresh clone of commit f82508b (the same RTL, testbench and flow as
+e17204a) through .ci/run with an empty HOME: 5 passed, 0 failed, in about 29 minutes at low priority beside the
+release run.
