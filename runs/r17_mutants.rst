@@ -205,3 +205,39 @@ have to take in the egress or the packer with their data paths. The lockstep com
 the twelve runs. Four-state and gate-level behaviour of the mutants were not run. The patches and the scratch
 comparison were built with -O0; the twelve runs passed on the design in both those builds and in the sign-off run's
 own.
+
+Release 1.2 draw
+================
+
+The mutant check on the release 1.2 RTL drew one survivor in the read scheduler's ranking of start reads::
+
+   note: survivor 1 (all): rtl/ftx_read_sched.sv:83: bit 3 of a constant inverted in 'urgency[link] = words_held[link];',
+         in the logic of u_egress.u_read_sched.urgency (Yosys's $mux, pin A, bit 3 of 5)
+
+Pin A is the arm for reads that are not streaming, which holds START_WORDS (8) and 31. Bit 3 is set in both, so the
+mutant ranks start reads at 0 and other first reads and read-ahead at 23 (r17_mutants/start_rank.patch). The change
+from 31 to 23 alone alters no grant, because a gearbox never holds more than 16 words. The change from 8 to 0 puts
+start reads ahead of every current read, even one that is due at once.
+
+The backpressure run gained a step, start_waves, from the specification's Data flow and Underrun sections. Link 0
+starts an 8-beat cell, and 0 to 5 cycles later the seven other links get credit back in one cycle, each with a cell
+of one or two beats waiting. Their start reads then wait in bank 0 with link 0's third read, which becomes a current
+read due 5 cycles after link 0's header and must go first. Each wave must also send exactly one cell on every link, a
+check that failed on a scratch copy of the testbench expecting two. With the patch on a scratch copy of the RTL, and the RTL's
+assertions taken out as in the sign-off check, the run fails at a delay of 2 cycles for both cell lengths, with
+seeds 1, 2 and 3::
+
+   BENCH FAIL: 28155.5 ns cycle 28156: link0 idle cycle inside a cell
+   BENCH FAIL: 28155.5 ns cycle 28156: link0_valid low inside a cell, after its header and before its last word
+
+With the assertions kept, the gearbox's no_underrun_in_cell fails first at the same edge. A probe in a scratch copy
+of the RTL saw the mutant grant link 0's read with 3 words in hand, one short of on time. The design passes all
+twelve runs with seed 1, and the backpressure run with seeds 2 to 5. The step adds 3,280 cycles to backpressure
+(28,447 to 31,727). The twelve runs took 5.7 and 7.4 s before and 6.7 and 8.1 s after, in two passes each of an -O1
+Verilator build on a machine shared with a sign-off run.
+
+A scratch version of the step with link 0 sending three cells and delays of 0 to 99 cycles failed on the mutant at
+the delay of 2 cycles alone. Start reads that arrive while link 0 is in mid-cell delay its reads by at most 7 cycles,
+which leaves them on time, so the kill rests on the start of link 0's cell. In that sweep the probe saw the design
+grant no current read with fewer than 7 words in hand. The sign-off mutant check was not run again, and the step was
+not run on the sign-off command's own mutated netlist.

@@ -48,7 +48,7 @@ Mutants and coverage
 The mutant check drew a new survivor in the read scheduler: bit 3 of the constant rank of the start reads, which
 makes them rank before every current read. All 26 of 30 and 18 of 20 still clear the bars (86.7% and 90%). A test
 that kills it (a wave of start reads on seven links beside a starting cell on link 0) was written after this run
-and is not in the release; Runs, r17 gives it. Lines 99.0% and branches 98.3% were covered.
+and landed after the tag, outside the release; Runs, r17 gives it. Lines 99.0% and branches 98.3% were covered.
 
 Release 1.1 against release 1.2
 ===============================

@@ -1339,6 +1339,7 @@
     drain_backlog(5, 80);
     drain_backlog(7, 60);
     paired_picks();
+    start_waves();
     drain_and_check("backpressure");
   endtask
 
@@ -1431,6 +1432,59 @@
     end
     credit_auto = 1'b1;
     wait_quiet(64);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      credit_owed[n] = 0;
+    end
+    core_cycles(4);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      load_credit(n, 0);
+    end
+  endtask
+
+  // Link 0 starts an 8-beat cell, and a few cycles later the seven other links get credit back in one cycle, each
+  // with a cell of one or two beats waiting. Their start reads wait in bank 0 together with link 0's third read,
+  // which becomes a current read due 5 cycles after link 0's header. A start read ranks as a current read with 8
+  // words in hand, so the third read must go first, or link 0 pauses inside its cell.
+  task automatic start_wave(int beats, int delay);
+    bit [10:0] link_dest[LINK_COUNT];
+    int        sent_before[LINK_COUNT];
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      link_dest[n] = 11'h520 + 11'(n);
+      sent_before[n] = cells_done[n];
+    end
+    queue_packet(0, link_dest[0], 256, 2);
+    for (int n = 1; n < LINK_COUNT; n++) begin
+      queue_packet(n % 2, link_dest[n], 32 * beats, 2);
+    end
+    pair_settle();
+    credit_owed[0] += 1;
+    core_cycles(delay);
+    for (int n = 1; n < LINK_COUNT; n++) begin
+      credit_owed[n] += 1;
+    end
+    wait_quiet(16);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      if (cells_done[n] != sent_before[n] + 1) begin
+        fail($sformatf("start wave of %0d-beat cells %0d cycles behind link 0: link%0d sent %0d cells, expected 1",
+                       beats, delay, n, cells_done[n] - sent_before[n]));
+      end
+    end
+  endtask
+
+  task automatic start_waves();
+    bit [10:0] link_dest[LINK_COUNT];
+    set_ready(READY_ON);
+    credit_auto = 1'b0;
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      link_dest[n] = 11'h520 + 11'(n);
+      write_mask(link_dest[n], 8'(1 << n));
+    end
+    for (int beats = 1; beats <= 2; beats++) begin
+      for (int delay = 0; delay < 6; delay++) begin
+        start_wave(beats, delay);
+      end
+    end
+    credit_auto = 1'b1;
     for (int n = 0; n < LINK_COUNT; n++) begin
       credit_owed[n] = 0;
     end

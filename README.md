@@ -54,7 +54,9 @@ The block is nevertheless **not signed off against every target of the requireme
 - One beat a cycle for any packet mix. Packets of 32 bytes or less in changing contexts run at 0.498 to 0.556 beats a cycle (0.512 for a random mix): each needs a state read and a write-back of the single-port context memories and leaves as a padded 72-byte cell. Three designs were tried (specification, section Throughput); none passed 0.503 for a new context with every 32-byte packet.
 - First-word latency when cells of other links start in the same few cycles. A model of the read scheduler's written rules gives 26 cycles with five other links starting in the 4 cycles before the packet's cell. The specification counts such starts as contention, which the requirement's bound excludes; a fix that orders start reads by their own due cycle (23 cycles in the model) is not built.
 
-The sign-off command judges neither, so they do not show in its verdicts. Weaknesses that stay listed: the underrun argument leaves five or six headers taken in one cycle unproved (the search reaches it with no margin); hold at FF has 2.0 ps of margin; the pin-column keep-out has routed this layout alone; mutants 1, 12, 24 and 110 of 1.1 rest on arguments, not proofs.
+After the release, the backpressure run gained a step (start waves of seven links beside a starting cell) that kills the one new survivor of release 1.2's mutant draw, the rank of the start reads (runs/r17, section Release 1.2 draw). It is on main after the tag and has not been through the sign-off command's mutant check.
+
+The sign-off command judges neither open item, so they do not show in its verdicts. Weaknesses that stay listed: the underrun argument leaves five or six headers taken in one cycle unproved (the search reaches it with no margin); hold at FF has 2.0 ps of margin; the pin-column keep-out has routed this layout alone; mutants 1, 12, 24 and 110 of 1.1 rest on arguments, not proofs.
 
 ## Building
 
