@@ -2,7 +2,7 @@
 Packer protocol models
 ======================
 
-The packer owns the only protocol state of the block that a pipeline reads and writes back later: the context state in CTX and the REM pair, with the pending, aged and chosen vectors of the flush timer. Two Murphi models checked it with rumur before the packer RTL was written. ``formal/packer_pipeline.m`` follows the context pipeline cycle by cycle. ``formal/messages.m`` treats the same state, the spray queue and link credit as messages between agents, where a message that the receiver's state does not expect is an error. ``formal/run_models.sh`` builds and runs both (``make model``). It is not part of CI.
+The packer owns the only protocol state of the block that a pipeline reads and writes back later: the context state in CTX and the REM pair, with the pending, aged and chosen vectors of the flush timer. Two Murphi models checked it with rumur before the packer RTL was written. ``formal/packer_pipeline.m`` follows the context pipeline cycle by cycle. ``formal/messages.m`` treats the same state, the spray queue and link credit as messages between agents, where a message that the receiver's state does not expect is an error. ``formal/run_models.sh`` builds and runs both (``make model``), together with the read scheduler model of the egress (Read scheduler model) and the read bank model (Read bank model). It is not part of CI.
 
 Both models are at the smallest size where requests collide: two contexts, and in the message model two links. Bytes are abstract. A beat holds two units (a unit stands for 16 bytes), a cell holds at most two beats, and sequence numbers count modulo 2.
 
@@ -132,6 +132,392 @@ Left out
 --------
 
 The gearbox slot, read scheduler and FIFO, round robin and the preference for idle links, the four-entry pick window (two entries here), reachability masks (one destination reachable on both links), MASK writes, credit counts above 1, packet bytes and the flush timer's cycle timing are not modelled.
+
+Read scheduler model
+====================
+
+``formal/read_sched.m`` follows the read scheduler and the gearboxes cycle by cycle by the written rules of
+PENISTONE-FTX specification, sections Data flow and Pipeline and latency, without reference to the RTL. One firing of
+the rule "cycle" is one clock cycle, and the rules "pick" that fire between two cycles are the sprayer's picks of that
+cycle. ``formal/read_sched_trace.py`` replays a counterexample by the same rules, compares every state with the
+checker's trace and prints it cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Model
+   * - banks
+     - two, each granting at most one read a cycle, at most one grant a gearbox a cycle
+   * - requests
+     - a gearbox requests the next beat of its current cell, or once those reads are issued the next beat of its slot
+       cell, while it holds fewer than four beats. The bank is bit 0 of the beat.
+   * - words in hand
+     - 4 x held - word at the start of the cycle, the word sent in that cycle included
+   * - kinds
+     - current read (the header has been taken), start read (a first read while the gearbox holds no beat, and the
+       second read of a cell whose first read was granted as one), other (first reads and read-ahead, and a cell's
+       third and later reads before its header)
+   * - rank, release 1.3
+     - a current read is due at t + W - 4, start reads at r + 5 and r + 7, where r is the first cycle in which the
+       first read was requested as a start read, and a start read past due ranks as due in the current cycle. Earliest
+       due first, a current read before a start read at the same due cycle, then round robin.
+   * - rank, release 1.2
+     - a start read ranks as a current read with 8 words in hand, and ties go by round robin
+   * - round robin
+     - one pointer a bank, set past every grant of that bank. Other reads are granted only when no current or start
+       read waits in the bank.
+   * - data
+     - a beat granted in cycle n is in the FIFO from n + 4. A word is taken in each cycle with link<N>_ready high, and
+       a cell of one beat sends four padding words after its data.
+   * - header
+     - taken in the first cycle with link<N>_ready high once the previous cell's last word has gone, the first read
+       was granted 5 or more cycles before and the second 3 or more (the first alone for a one-beat cell)
+   * - slot
+     - a pick in cycle p fills an empty slot, and the cell requests from p + 1. The slot empties when the cell's header
+       is taken, and the sprayer can fill it from the next cycle. At most two picks a cycle.
+
+The model checks three properties:
+
+- no pause inside a cell: an error is raised when a current read is granted with fewer than 4 words in hand, and when a
+  gearbox has a cell under way and link<N>_ready high with no word in its FIFO. Every gearbox is checked.
+- first-word latency: a cell picked for the measured gearbox while it holds no cell, with its link held ready, has its
+  header taken at most 5 + LATENCY_EXTRA cycles after its first request. With LATENCY_EXTRA = 5 this is the header time
+  with no wait plus 5 cycles, the 24 cycles of the requirements.
+- the same latency check bounds the measured gearbox's wait for its start reads. No bound is checked for reads of
+  other kinds (see Left out).
+
+The model starts from an idle block with both round-robin pointers at any value. The rules treat every gearbox alike
+except for its place in the round robin, and the pointers start anywhere, so the measured gearbox is the last one
+without loss. The environment can only pick cells as the sprayer does, at most two a cycle and into empty slots, and
+holds no other link's ready low in the runs below.
+
+Sizes and reductions
+--------------------
+
+The runs of ``make model`` use eight gearboxes and these reductions, set by constants of the model:
+
+- every link takes one cell, of 8 beats (LENGTHS = 1). Lengths of 1, 3 and 2 beats are available.
+- the links other than the measured one are always ready (READY_LOW = false).
+- the first pick comes at most 3 cycles before the measured pick (WINDOW = 3). Other picks can come at any time until
+  the measured header, and the run ends there (STOP_AFTER_MEASURE).
+
+With mixed lengths or ready low on the other links the state space outgrows five minutes: seven gearboxes with four
+lengths and a window of 5 passed 44 million states in 7 minutes, and four gearboxes with ready low and two cells a
+link passed 47 million in 200 s. Neither finished.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rule
+     - Bound checked
+     - States
+     - Time (s)
+     - Result
+   * - read_sched_13
+     - 1.3
+     - 24 cycles
+     - 21,549,205
+     - 165
+     - no error
+   * - read_sched_13_extra3
+     - 1.3
+     - 22 cycles
+     - 2,899,859
+     - 14
+     - counterexample at 23 cycles, as expected
+   * - read_sched_12
+     - 1.2
+     - 24 cycles
+     - 5,228,072
+     - 28
+     - counterexample (DR-26), as expected
+
+Figures are from the runs of ``formal/run_models.sh`` on this branch with five threads (read_sched_13 in one run, the
+two others in a second). A copy of the model in which a word needs a second beat in the FIFO fails the no-pause check
+at two gearboxes in 195 states. The check of a current read granted with fewer than 4 words in hand has not been
+seen to fail. The 1.2 run and the run with a bound of 22
+cycles are expected to fail, and ``formal/run_models.sh`` reports them as passing only when the checker reports the
+latency error with a trace.
+
+Under the 1.3 rule no pause inside a cell occurs and the measured header comes at most 4 cycles after the header
+time with no wait, 23 cycles in all, within the reductions above. The bound of 22 cycles fails, so 23 is the exact
+figure for these runs. It agrees with the 23 cycles of PENISTONE-FTX design review, section Fifth review.
+
+Two runs outside ``make model``, which take longer than its five minutes, widen the window to 4 cycles: with the bound
+of 24 cycles and with a bound of 23, each 38,129,722 states (410 s and 364 s with four threads), no error. The latency
+run's start waves begin 4 cycles before the measured pick. On the first RTL patch they took 24 cycles, one more than
+the model allows. A probe showed the measured cell's start reads granted one cycle after the written due cycle: the
+scheduler counts words in hand without the word on the link, and the patch ranked a start read one count too low in
+that count. With the rank corrected, the start waves take 23 cycles, as the model gives.
+
+Under the 1.2 rule the measured header misses the bound. Every start read waits as a read due 4 cycles later, so the
+measured cell's first read ties with the start reads of the cells picked in its own pick cycle and the two cycles after
+it, and then waits behind the third reads of the earlier cells, which rank ahead of it once they hold fewer than 8
+words. It is still waiting 10 cycles after its first request. The round-robin pointer moves past each of them before it reaches the measured
+gearbox, which is the mechanism of DR-26. Runs outside ``make model`` give the size at which the case arises. With six
+gearboxes (five other links), 8-beat cells and a window of 8 the worst 1.2 figure is 24 cycles (2,855,217 states), so
+the bound holds there with no margin. With eight gearboxes and a window of 5 the 1.2 rule reaches at least 26 cycles.
+The figure of 26 cycles with five links in PENISTONE-FTX design review, section Fifth review, is not reproduced by the
+written rules, and needs seven other links here.
+
+The underrun case of DR-23 (five or six headers taken in one cycle with their third reads waiting) needs ready low on
+the other links, which these runs do not reach. Whether it exists under either rule is not decided by the model.
+
+Rules fixed by the model
+------------------------
+
+The specification leaves these points open, and the model takes them as follows:
+
+1. A pick in cycle p is seen by the scheduler in cycle p + 1, which is the cell's first request r, and the header with
+   no wait is taken at r + 5. The first two reads "granted at once" are granted in r and r + 1.
+2. The header is taken in the first cycle that is at least 5 cycles after the first grant and 3 after the second,
+   which gives max(a + 5, a + b + 4) of Pipeline and latency.
+3. Words in hand are counted at the start of the cycle. A cell's third read becomes a current read in the cycle after
+   its header is taken, with 8 words in hand, due at t0 + 5.
+4. At the four-beat limit the next read is requested in the cycle after the beat's last word, with 12 words in hand.
+5. The round-robin pointer moves past every grant of its bank, those ranked by due cycle included.
+6. The start counter of 1.3 starts in the first cycle in which the first read is requested as a start read. A first
+   read requested earlier as read-ahead has no due cycle until its gearbox holds no beat.
+7. A late current read (due before the current cycle) goes before a start read past its due cycle.
+8. Under 1.2 a start read and a current read with 8 words in hand are equals, and the round robin decides.
+
+Counterexamples
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Trace
+     - Rule
+     - Test case
+   * - release 1.2 start-read rank
+     - Two 8-beat cells are picked in the cycle before the measured cell, one with it and four in the two cycles
+       after. The measured cell's first read loses every tie in round robin and then waits behind third reads with
+       7 words in hand. Its header misses the bound (13 cycles).
+     - Data flow, start reads
+     - model_start_rank_ties.txt; the latency run's start waves of release 1.3 (eco/bench_start_waves.patch) make the
+       same pattern at the ports, with five and seven other links and eleven link orders
+   * - bound of 22 cycles under 1.3
+     - A case at 23 cycles, which shows that the figure for 1.3 is exact for these runs.
+     - Pipeline and latency, Latency
+     - model_start_due_23.txt
+
+Left out
+--------
+
+The model leaves out the buffer's data and rows, the free list, the sprayer's queue, credit, masks and link enables
+(a pick stands for all of them), and the reset. The make model runs leave out cells of other lengths than 8 beats,
+ready low on the other links, more than one cell a link and picks more than 3 cycles before the measured one. No
+bound is checked on the wait of first reads and read-ahead that are not start reads, so "no link starved" is covered
+only for start reads and, through the no-pause check, for current reads. The underrun case of DR-23 is not reached
+here, and Read bank model takes it up.
+
+Read bank model
+===============
+
+``formal/read_bank.sv`` checks one bank of the read scheduler for underrun with link<N>_ready of any gearbox low at
+any time, by the written rules of PENISTONE-FTX specification, sections Data flow and Pipeline and latency. It is a
+SystemVerilog model for the property checker (sby with the PDR engine of ABC), and one clock of it is one cycle. For
+each gearbox the model keeps only what the bank sees: the read that waits in the bank, with its due cycle, or, when
+none waits, a floor below which the due cycle of the gearbox's next read in the bank cannot lie. Due cycles, floors
+and waits count from the current cycle, so the state is finite. The inputs choose in each cycle what every gearbox
+requests, which read wins among reads of equal rank, and which links hold link<N>_ready low. BANK selects the bank,
+and RELEASE the start-read rank of release 1.2 or 1.3.
+
+The property is that no current read waits past its due cycle, which is the same as a current read granted with fewer
+than 4 words in hand. With MARGIN = m the check fails at fewer than 4 + m words.
+
+Abstraction
+-----------
+
+Each rule of the model stands for the rules of the specification in the table. Bank 0 and bank 1 differ only in
+the figures, which the table gives as bank 0 / bank 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40
+
+   * - Model
+     - Specification
+   * - a current read due 8 cycles later, by any number of gearboxes in a cycle
+     - Underrun, a current read requested at the four-beat limit
+   * - a current read due 3 to 8 cycles later, by at most one gearbox in a cycle
+     - Underrun, a current read requested in the cycle after its gearbox's read was granted in the other bank, which
+       grants once a cycle
+   * - a later read (the third / the fourth of its cell) waits as an other read and becomes a current read due 4 / 8
+       cycles later at the header, at least 3 / 1 cycles after its request and at least 6 / 4 cycles after the grant
+       of the cell's first read in the bank
+     - Underrun, reads of a cell taken in cycle t0, and the header rule of Pipeline and latency (first read granted
+       5 or more cycles before the header, second read 3 or more)
+   * - a start read due 5 cycles later in bank 0, and in bank 1 due 0 to 6 cycles later by at most one gearbox in a
+       cycle
+     - Data flow, start reads due at r + 5 and r + 7, the second requested in the cycle after the first is granted
+   * - read-ahead waits as an other read, and in bank 0 becomes a start read once its gearbox can hold no beat
+     - Data flow, a first read is a start read in every cycle in which its gearbox holds no beat, and a second read
+       only when its first read was granted as one
+   * - a gearbox's next current read in the bank is due at least 8 cycles after the last one granted
+     - Underrun, reads in one bank due at least 8 cycles apart within a cell
+   * - a cell's first read in the bank is due at least 13 / 15 cycles after the previous cell's last current read in
+       the bank, and its later read at least 10 / 12 cycles after the grant of its first read in the bank
+     - Data flow and the header rule: the gearbox holds no beat before the previous cell's last word, and the header
+       comes at least 5 / 3 cycles after the grant
+   * - after a later read granted before its header, the next current read is due at least 13 / 17 cycles later
+     - the header comes after that grant, and the next read waits for three / four beats of words
+   * - a gearbox's next cell requests its first read at least 6 / 5 cycles after the previous first read's grant
+     - the slot empties when the header is taken
+   * - link<N>_ready low keeps a waiting current read's due cycle
+     - Underrun, link<N>_ready low only moves the due cycle later
+   * - the earliest due cycle first, a current read before a start read due in the same cycle (1.3), a start read
+       ranked as a current read with 8 words in hand (1.2), other reads only when no current or start read waits,
+       and any read among reads of equal rank
+     - Data flow, the bank's order, with the round-robin pointer at any value in every cycle
+
+Every figure in the table is a lower bound on a due cycle or a wait, or an upper bound on the requests in one cycle,
+and each holds in the cycle model. Every sequence of requests and grants that the cycle rules allow in one bank is
+therefore a sequence of the model, and a pass is a proof for the cycle rules. The second row assumes that the grant in
+the other bank was on time. Both banks are checked, and the first late current read of any run would lie in one bank
+while the other bank had granted every current read on time until then, so the two passes together cover it. The
+model keeps the gearboxes in sorted order of their states, which renames them only.
+
+The specification leaves these points open, and the model takes them as follows:
+
+1. A later read is always requested before its header. With two beats of the cell held the request follows the second
+   grant, and otherwise the previous cell still holds two beats and the request comes at the four-beat limit, at
+   least 4 cycles before the header.
+2. The second start read (bank 1) is requested in the cycle after the first is granted, so its due cycle on request
+   lies 0 to 6 cycles ahead, and 0 when the first start read was granted late.
+3. A read-ahead second read stays an other read when its gearbox runs dry, because its first read was not granted as
+   a start read.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bank
+     - Rule
+     - Gearboxes
+     - Result
+     - Time (s)
+   * - read_bank0_13
+     - 0
+     - 1.3
+     - 5
+     - no late current read
+     - 63
+   * - read_bank1_13
+     - 1
+     - 1.3
+     - 4
+     - no late current read
+     - 8
+   * - read_bank0_12
+     - 0
+     - 1.2
+     - 5
+     - no late current read
+     - 49
+   * - read_bank1_12
+     - 1
+     - 1.2
+     - 5
+     - no late current read
+     - 23
+   * - read_bank0_13_margin3
+     - 0
+     - 1.3
+     - 4
+     - with MARGIN = 3, a read granted with 6 words in hand, as expected (model_bank_margin.txt)
+     - 34
+   * - separate run
+     - 1
+     - 1.3
+     - 5
+     - no late current read
+     - 264
+   * - separate run
+     - 0
+     - 1.3
+     - 5
+     - with MARGIN = 1, no read granted below 5 words
+     - 599
+   * - separate run
+     - 0
+     - 1.3
+     - 4
+     - with MARGIN = 2, no read granted below 6 words
+     - 25
+   * - separate run
+     - 0
+     - 1.3
+     - 5
+     - with MARGIN = 2, not ended
+     - 600
+   * - separate run
+     - 0
+     - 1.3
+     - 6
+     - not ended
+     - 900
+   * - separate run
+     - 0
+     - 1.3
+     - 8
+     - not ended
+     - 900
+
+The first five rows are the runs of ``formal/run_models.sh`` on this branch, the others separate runs of the same
+model with sby and the same engine. Times are wall-clock figures on a shared machine with up to five runs side by
+side. Bank 1 under the 1.3 rank at five gearboxes passed in 264 s alone and timed out at 300 s in ``make model``, so
+``make model`` runs it at four. Without the sorted order of the gearboxes the same proof at five gearboxes took
+199 s for bank 0 and did not end in 600 s for bank 1. An explicit-state Murphi version of the same abstraction
+passed at four gearboxes (1,557,632 states) and passed 21 million states at five, so it was not kept.
+
+With five gearboxes or fewer no current read is granted with fewer than 4 words in hand, in either bank, under the
+release 1.2 or 1.3 rank, with every pattern of link<N>_ready. At four gearboxes the least slack in bank 0 is exactly
+2 cycles, because MARGIN = 2 passes and MARGIN = 3 fails. At five gearboxes every current read of bank 0 is granted
+with 5 words in hand or more.
+
+Six gearboxes or more, where the case of DR-23 (five or six headers taken in one cycle with their third reads
+waiting) can arise, were not decided: bank 0 under the 1.3 rank did not end in 900 s at six or eight gearboxes, and bounded
+runs at eight gearboxes reached 12 to 14 cycles in about two minutes, which is too short to build the case. The underrun is therefore proved absent for the 1.3 rule up to five
+gearboxes, and not yet for eight.
+
+Left out
+--------
+
+The model checks only the bank's order against due cycles. Words, beats and the FIFO are represented by the due
+cycles, and picks, credit, cell lengths and the other bank by the request rules above, which allow more than the cycle
+rules do. A counterexample of this model is therefore not yet a fault of the design, and needs a replay in the cycle
+model. Sizes above five gearboxes do not end within five minutes. Starvation is not checked by the model.
+
+Starvation
+----------
+
+No request waits for ever. While a read of a gearbox waits in a bank, that bank grants another gearbox in every cycle.
+A gearbox holds at most four beats and sends at most one word a cycle, so in L cycles it receives at most L / 4 + 5
+reads, and since its reads alternate between the banks from bank 0, at most L / 8 + 3 of them in bank 1. The seven
+other gearboxes therefore take at most 7L / 8 + 21 of L cycles of bank 1, so any read of bank 1, read-ahead included,
+is granted within 168 cycles, with no condition on link<N>_ready.
+
+In bank 0 the same count does not close, because cells of 3 beats need 2 reads of bank 0 in 13 cycles and seven
+links could take more than all of it. A current read is granted by its due cycle (above). A start read waits only
+behind current reads due in the same cycle and start reads past their due cycle, which are granted in round-robin
+order, so it waits only while bank 0 is busy with such reads. Over time the other seven links can take at most 6 of
+every 7 cycles of bank 0, because cells come from the buffer at one beat a cycle at most (4 one-beat cells and 1
+three-beat cell in every 7 cycles is the largest mix), so the wait ends once the backlog held in the buffer and the
+gearboxes when it started has drained. Read-ahead in bank 0 becomes a start read once its link has sent the beats its
+gearbox holds, and a later read becomes a current read when its header is taken, so both are granted in bounded time
+if every link<N>_ready is high at least once in every R cycles for some R. No figure for bank 0 was derived, and no
+model checks these bounds.
 
 Differences in the RTL
 ======================

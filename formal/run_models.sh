@@ -1,18 +1,36 @@
 #!/bin/bash
-# Check the Murphi models with rumur. With no arguments both models of this folder are run.
-# Exit status is 1 if any model fails, times out or cannot be built.
+# Check the Murphi models with rumur and the read bank model with sby. With no arguments every model of the
+# two tables below is run. A model expected to fail passes only when the checker reports that exact error.
+# Exit status is 1 if any model gives an unexpected result, times out or cannot be built.
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/.." && pwd)
 out=${MODEL_BUILD:-$root/build/model}
 limit=${MODEL_TIMEOUT:-300}
 threads=${MODEL_THREADS:-2}
+read_threads=${MODEL_READ_THREADS:-6}
 
-if [ $# -eq 0 ]; then
-  set -- "$here/packer_pipeline.m" "$here/messages.m"
-fi
+# name, model file, deadlock check, expected result (pass, or the error the checker must report), constants
+# The read scheduler's episodes end in states with no successor, so its deadlock check is off.
+models=(
+  "packer_pipeline|packer_pipeline.m|stuck|pass|"
+  "messages|messages.m|stuck|pass|"
+  "read_sched_13|read_sched.m|off|pass|GEARBOXES=8 RELEASE=13 LENGTHS=1 WINDOW=3"
+  "read_sched_13_extra3|read_sched.m|off|measured header later than the bound|GEARBOXES=8 RELEASE=13 LENGTHS=1 WINDOW=3 LATENCY_EXTRA=3"
+  "read_sched_12|read_sched.m|off|measured header later than the bound|GEARBOXES=8 RELEASE=12 LENGTHS=1 WINDOW=3"
+)
 
-for tool in rumur cc timeout; do
+# name, model file, expected result (pass, or the assertion that must fail with a trace), parameters
+# These are proofs by property-directed reachability, so a pass holds for runs of any length.
+proofs=(
+  "read_bank0_13|read_bank.sv|pass|GEARBOXES=5 BANK=0 RELEASE=13"
+  "read_bank1_13|read_bank.sv|pass|GEARBOXES=4 BANK=1 RELEASE=13"
+  "read_bank0_12|read_bank.sv|pass|GEARBOXES=5 BANK=0 RELEASE=12"
+  "read_bank1_12|read_bank.sv|pass|GEARBOXES=5 BANK=1 RELEASE=12"
+  "read_bank0_13_margin3|read_bank.sv|no_late_current|GEARBOXES=4 BANK=0 RELEASE=13 MARGIN=3"
+)
+
+for tool in rumur cc timeout sby; do
   if ! command -v $tool > /dev/null; then
     echo "model: FAIL, $tool not found"
     exit 1
@@ -21,8 +39,12 @@ done
 mkdir -p "$out" || exit 1
 
 status=0
-for model in "$@"; do
-  name=$(basename "$model" .m)
+for entry in "${models[@]}"; do
+  IFS='|' read -r name file deadlock expect settings <<< "$entry"
+  if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$name"; then
+    continue
+  fi
+  model=$here/$file
   log=$out/$name.log
   if [ ! -f "$model" ]; then
     echo "model $name: FAIL, $model not found"
@@ -30,8 +52,24 @@ for model in "$@"; do
     continue
   fi
 
-  if ! rumur --threads "$threads" --deadlock-detection stuck --pack-state off \
-       --output "$out/$name.c" "$model" > "$out/$name.rumur.log" 2>&1; then
+  # each setting replaces the value of one constant in a copy of the model
+  source_file=$out/$name.m
+  cp "$model" "$source_file"
+  for setting in $settings; do
+    constant=${setting%%=*}
+    value=${setting#*=}
+    if ! grep -qE "^  $constant: " "$source_file"; then
+      echo "model $name: FAIL, constant $constant not in $file"
+      status=1
+      continue 2
+    fi
+    sed -i -E "s/^  $constant: .*;/  $constant: $value;/" "$source_file"
+  done
+  model_threads=$threads
+  [ -n "$settings" ] && model_threads=$read_threads
+
+  if ! rumur --threads "$model_threads" --deadlock-detection "$deadlock" --pack-state off \
+       --output "$out/$name.c" "$source_file" > "$out/$name.rumur.log" 2>&1; then
     echo "model $name: FAIL, rumur could not translate it (see $out/$name.rumur.log)"
     status=1
     continue
@@ -47,15 +85,82 @@ for model in "$@"; do
   rc=$?
   seconds=$(( $(date +%s) - start ))
   states=$(grep -E '^[[:space:]]+[0-9]+ states, [0-9]+ rules fired' "$log" | awk '{print $1}')
+  reason=$(grep -m1 -E 'Assertion failed|Invariant|liveness|deadlock|read of undefined|out-of-range' "$log" | sed 's/^[[:space:]]*//')
 
   if [ $rc -eq 124 ]; then
     echo "model $name: FAIL, timed out after ${limit} s"
     status=1
-  elif [ $rc -eq 0 ] && grep -q 'No error found' "$log" && [ -n "$states" ]; then
-    echo "model $name: PASS, $states states in $seconds s"
+  elif [ "$expect" = pass ]; then
+    if [ $rc -eq 0 ] && grep -q 'No error found' "$log" && [ -n "$states" ]; then
+      echo "model $name: PASS, $states states in $seconds s"
+    else
+      echo "model $name: FAIL, ${reason:-exit status $rc} (trace in $log)"
+      status=1
+    fi
+  elif [ $rc -ne 0 ] && grep -q 'error trace for the error' "$log" && grep -qF "$expect" <<< "$reason"; then
+    echo "model $name: PASS, found the expected counterexample ($expect) after $states states in $seconds s"
   else
-    reason=$(grep -m1 -E 'Assertion failed|Invariant|liveness|deadlock' "$log" | sed 's/^[[:space:]]*//')
-    echo "model $name: FAIL, ${reason:-exit status $rc} (trace in $log)"
+    echo "model $name: FAIL, expected the counterexample \"$expect\", got ${reason:-exit status $rc} (see $log)"
+    status=1
+  fi
+done
+for entry in "${proofs[@]}"; do
+  IFS='|' read -r name file expect settings <<< "$entry"
+  if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$name"; then
+    continue
+  fi
+  model=$here/$file
+  log=$out/$name.log
+  if [ ! -f "$model" ]; then
+    echo "model $name: FAIL, $model not found"
+    status=1
+    continue
+  fi
+
+  # each setting overrides one parameter of the model's top module
+  top=$(basename "$file" .sv)
+  parameters=
+  for setting in $settings; do
+    parameters="$parameters -set ${setting%%=*} ${setting#*=}"
+  done
+  cat > "$out/$name.sby" << EOF
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+read -formal $file
+chparam$parameters $top
+prep -top $top
+setundef -zero
+
+[files]
+$model
+EOF
+
+  start=$(date +%s)
+  (cd "$out" && timeout "$limit" sby -f "$name.sby") > "$log" 2>&1
+  rc=$?
+  seconds=$(( $(date +%s) - start ))
+  failed=$(grep -m1 -oE 'Assert failed in [^:]+: [A-Za-z_]+' "$log" | sed 's/.*: //')
+  trace=$(grep -m1 -oE 'counterexample trace: [^ ]+' "$log" | sed 's/.*: //')
+
+  if [ $rc -eq 124 ]; then
+    echo "model $name: FAIL, timed out after ${limit} s"
+    status=1
+  elif [ "$expect" = pass ]; then
+    if [ $rc -eq 0 ] && grep -q 'DONE (PASS' "$log"; then
+      echo "model $name: PASS, proved in $seconds s"
+    else
+      echo "model $name: FAIL, ${failed:-exit status $rc} (see $log)"
+      status=1
+    fi
+  elif grep -q 'DONE (FAIL' "$log" && [ "$failed" = "$expect" ] && [ -n "$trace" ] && [ -f "$out/$trace" ]; then
+    echo "model $name: PASS, found the expected counterexample ($expect) in $seconds s, trace in $out/$trace"
+  else
+    echo "model $name: FAIL, expected the counterexample \"$expect\", got ${failed:-exit status $rc} (see $log)"
     status=1
   fi
 done

@@ -1,0 +1,240 @@
+// One bank of the read scheduler as an earliest-due-first arbiter, one clock a cycle. The inputs choose what each
+// gearbox requests in the cycle, which request wins a tie and which links hold link<N>_ready low. Due cycles,
+// floors and waits are counted from the current cycle.
+
+module read_bank #(
+  parameter int GEARBOXES = 8,
+  parameter int BANK = 0,
+  parameter int RELEASE = 13,
+  parameter bit CURRENT_FIRST_AT_TIE = 1,
+  parameter bit SORTED = 1,
+  parameter int MARGIN = 0
+) (
+  input logic clk,
+  input logic [3*GEARBOXES-1:0] action,
+  input logic [4*GEARBOXES-1:0] value,
+  input logic [GEARBOXES-1:0] not_ready,
+  input logic [2:0] crossing,
+  input logic [2:0] pointer
+);
+
+  // request timing of the bank
+  localparam int SPACING = 8;
+  localparam int FIRST_DUE_LOW = BANK == 0 ? 5 : 0;
+  localparam int FIRST_DUE_HIGH = BANK == 0 ? 5 : 6;
+  localparam int NEXT_FIRST_OFFSET = BANK == 0 ? 5 : 7;
+  localparam int NEXT_LATER_OFFSET = BANK == 0 ? 5 : 9;
+  localparam int FIRST_FLOOR = BANK == 0 ? 10 : 12;
+  localparam int FIRST_GAP = BANK == 0 ? 6 : 5;
+  localparam int LATER_DUE = BANK == 0 ? 4 : 8;
+  localparam int LATER_WAIT = BANK == 0 ? 3 : 1;
+  localparam int LATER_OTHER_FLOOR = BANK == 0 ? 13 : 17;
+  localparam int FLOOR_LOW = BANK == 0 ? 0 : -7;
+
+  // gearbox states
+  localparam logic [2:0] EMPTY = 0;
+  localparam logic [2:0] AFTER_CURRENT = 1;
+  localparam logic [2:0] AFTER_FIRST = 2;
+  localparam logic [2:0] FIRST_OTHER = 3;
+  localparam logic [2:0] LATER_OTHER = 4;
+  localparam logic [2:0] START = 5;
+  localparam logic [2:0] CURRENT = 6;
+
+  // requests
+  localparam logic [2:0] NOTHING = 0;
+  localparam logic [2:0] CURRENT_READ = 1;
+  localparam logic [2:0] START_READ = 2;
+  localparam logic [2:0] READ_AHEAD = 3;
+  localparam logic [2:0] READ_AHEAD_STARTS = 4;
+  localparam logic [2:0] LATER_READ = 5;
+  localparam logic [2:0] HEADER = 6;
+
+  // floor, wait or due cycle, by state
+  logic [2:0] state [GEARBOXES];
+  logic signed [6:0] count [GEARBOXES];
+
+  initial begin
+    for (int g = 0; g < GEARBOXES; g++) begin
+      state[g] = EMPTY;
+      count[g] = 0;
+    end
+  end
+
+  logic [2:0] arrived [GEARBOXES];
+  logic signed [6:0] arrived_count [GEARBOXES];
+  logic [2:0] next_state [GEARBOXES];
+  logic signed [6:0] next_count [GEARBOXES];
+  logic [GEARBOXES-1:0] ranked;
+  logic [GEARBOXES-1:0] eligible;
+  logic [5:0] rank [GEARBOXES];
+  logic [5:0] best;
+  logic [GEARBOXES-1:0] granted;
+
+  // requests made in this cycle
+  always_comb begin
+    for (int g = 0; g < GEARBOXES; g++) begin
+      logic [2:0] a;
+      int v;
+      int f;
+      a = action[3*g +: 3];
+      v = value[4*g +: 4];
+      f = count[g];
+      arrived[g] = state[g];
+      arrived_count[g] = count[g];
+      case (a)
+        CURRENT_READ:
+          if ((state[g] == AFTER_CURRENT || (BANK == 1 && state[g] == AFTER_FIRST)) &&
+              v >= 3 && v <= SPACING && v >= f && (v == SPACING || crossing == g)) begin
+            arrived[g] = CURRENT;
+            arrived_count[g] = v;
+          end
+        START_READ:
+          if (v >= FIRST_DUE_LOW && v <= FIRST_DUE_HIGH && (BANK == 0 || crossing == g) &&
+              (state[g] == EMPTY ||
+               ((state[g] == AFTER_CURRENT || state[g] == AFTER_FIRST) && v >= f + NEXT_FIRST_OFFSET))) begin
+            arrived[g] = START;
+            arrived_count[g] = v;
+          end
+        READ_AHEAD:
+          if (state[g] == AFTER_CURRENT || (state[g] == AFTER_FIRST && f <= FIRST_FLOOR - FIRST_GAP)) begin
+            arrived[g] = FIRST_OTHER;
+          end
+        READ_AHEAD_STARTS:
+          if (BANK == 0 && state[g] == FIRST_OTHER && f + NEXT_FIRST_OFFSET <= FIRST_DUE_LOW) begin
+            arrived[g] = START;
+            arrived_count[g] = FIRST_DUE_LOW;
+          end
+        LATER_READ:
+          if (state[g] == AFTER_FIRST) begin
+            arrived[g] = LATER_OTHER;
+            arrived_count[g] = f - LATER_DUE > LATER_WAIT ? f - LATER_DUE : LATER_WAIT;
+          end
+        HEADER:
+          if (state[g] == LATER_OTHER && f == 0) begin
+            arrived[g] = CURRENT;
+            arrived_count[g] = LATER_DUE;
+          end
+        default: ;
+      endcase
+    end
+  end
+
+  // earliest due first, a current read before a start read due in the same cycle, other reads last
+  always_comb begin
+    best = 63;
+    for (int g = 0; g < GEARBOXES; g++) begin
+      ranked[g] = arrived[g] == START || arrived[g] == CURRENT;
+      if (arrived[g] == CURRENT)
+        rank[g] = 2 * arrived_count[g] + (CURRENT_FIRST_AT_TIE ? 0 : 1);
+      else if (RELEASE == 12)
+        rank[g] = 2 * 4;
+      else
+        rank[g] = 2 * arrived_count[g] + (CURRENT_FIRST_AT_TIE ? 1 : 0);
+      if (ranked[g] && rank[g] < best)
+        best = rank[g];
+    end
+    for (int g = 0; g < GEARBOXES; g++) begin
+      if (best != 63)
+        eligible[g] = ranked[g] && rank[g] == best;
+      else
+        eligible[g] = arrived[g] == FIRST_OTHER || arrived[g] == LATER_OTHER;
+    end
+  end
+
+  // any eligible request can win, the first one at or after the pointer
+  always_comb begin
+    logic found;
+    granted = '0;
+    found = 0;
+    for (int g = 0; g < GEARBOXES; g++) begin
+      if (!found && eligible[g] && g >= pointer) begin
+        granted[g] = 1;
+        found = 1;
+      end
+    end
+    for (int g = 0; g < GEARBOXES; g++) begin
+      if (!found && eligible[g]) begin
+        granted[g] = 1;
+        found = 1;
+      end
+    end
+  end
+
+  // grant, then one cycle of time
+  always_comb begin
+    for (int g = 0; g < GEARBOXES; g++) begin
+      int f;
+      f = arrived_count[g];
+      next_state[g] = arrived[g];
+      next_count[g] = f;
+      if (granted[g]) begin
+        case (arrived[g])
+          START: begin
+            next_state[g] = AFTER_FIRST;
+            f = FIRST_FLOOR;
+          end
+          CURRENT: begin
+            next_state[g] = AFTER_CURRENT;
+            f = f + SPACING;
+          end
+          FIRST_OTHER: begin
+            next_state[g] = AFTER_FIRST;
+            f = f + NEXT_LATER_OFFSET > FIRST_FLOOR ? f + NEXT_LATER_OFFSET : FIRST_FLOOR;
+          end
+          default: begin
+            next_state[g] = AFTER_CURRENT;
+            f = LATER_OTHER_FLOOR;
+          end
+        endcase
+        next_count[g] = f - 1;
+      end else begin
+        case (arrived[g])
+          AFTER_CURRENT, AFTER_FIRST, FIRST_OTHER:
+            next_count[g] = f > FLOOR_LOW ? f - 1 : FLOOR_LOW;
+          LATER_OTHER, START:
+            next_count[g] = f > 0 ? f - 1 : 0;
+          CURRENT:
+            next_count[g] = not_ready[g] ? f : f - 1;
+          default:
+            next_count[g] = 0;
+        endcase
+      end
+    end
+  end
+
+  // The gearboxes are alike apart from the choices of the inputs, so their states are kept in sorted order.
+  // This only renames gearboxes and leaves every behaviour of the bank in place.
+  logic [9:0] key [GEARBOXES];
+  always_comb begin
+    logic [9:0] swap;
+    swap = 0;
+    for (int g = 0; g < GEARBOXES; g++)
+      key[g] = {next_state[g], next_count[g]};
+    for (int i = 0; i < GEARBOXES - 1; i++) begin
+      for (int g = 0; g < GEARBOXES - 1 - i; g++) begin
+        if (key[g] > key[g + 1]) begin
+          swap = key[g];
+          key[g] = key[g + 1];
+          key[g + 1] = swap;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GEARBOXES; g++) begin
+      state[g] <= SORTED ? key[g][9:7] : next_state[g];
+      count[g] <= SORTED ? key[g][6:0] : next_count[g];
+    end
+  end
+
+  // a current read still waiting after its due cycle is granted with fewer than 4 words in hand
+  logic [GEARBOXES-1:0] late;
+  always_comb begin
+    for (int g = 0; g < GEARBOXES; g++)
+      late[g] = state[g] == CURRENT && count[g] < MARGIN;
+  end
+
+  always_comb no_late_current: assert (late == '0);
+
+endmodule
