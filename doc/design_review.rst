@@ -363,11 +363,13 @@ specification alone, with a cycle model of the written rules. DR-26 to DR-29 are
        seven links starting two a cycle.
      - high against the bound under any traffic, medium where the requirement's "without contention" excludes other
        cells starting on the read port
-     - The specification counts cells starting on other links in the same cycles as contention and gives the figures.
-       A start read with its own due cycle (5 and 7 cycles after the cell's first request), ordered by due cycle
-       against current reads, gave 23 cycles in the model and is not built.
-     - not in the bench; the review's cycle model
-     - open, listed in signoff/pending
+     - Release 1.3: a start read has its own due cycle, 5 and 7 cycles after the cell's first request, and is
+       ordered by due cycle against current reads (Sixth review).
+     - release 1.3 (the functional ECO): the latency run's start waves, 21 cycles with five links and 23 with
+       seven (the 1.2 rule fails them at 26 and 34); the read scheduler model proves 23 cycles for start waves that
+       begin up to 4 cycles before the measured pick and fails the 1.2 rule (PENISTONE-FTX formal models, section
+       Read scheduler model)
+     - closed in release 1.3; release 1.2 keeps the miss
    * - DR-27
      - The Underrun text put the third read 6 cycles after a start read's grant + 4. By the section's own timing the
        header goes out in cycle g + 4 and the third read is due 5 cycles after that, which is 5 cycles after g + 4.
@@ -400,3 +402,84 @@ random mixes of odd-beat, one-beat, starting and restarting traffic with no curr
 the Underrun step that no start read waits at t1, a current read outranked by a start read only with 9 or more words
 in hand, the second start read granted with no wait in every case swept, and one-beat cells, whose only read is a start
 read, with no current read to be late.
+
+Sixth review
+============
+
+The start-read rule of release 1.3 (Data flow, the read scheduler's due cycles) was reviewed from the requirements, the
+architecture, the specification and the interface manual, together with the earlier findings above. A cycle model of the
+written rules was built for the review: eight gearboxes with the four-beat hold limit and one request each, one grant a
+bank a cycle in the stated order, data 4 cycles after its grant, the header rule max(a + 5, a + b + 4), the sprayer's
+two picks a cycle and link<N>_ready patterns. With the release 1.2 rank the model gives 22 and 32 cycles for the five-
+and seven-link cases of DR-26, against 26 and 31 in the fifth review's model, so it finds that fault. Latency figures
+below are 19 + H - (q + 6) cycles, where q is the first cycle in which the measured cell can be picked and H is its
+header cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 22 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-30
+     - Pipeline and latency still describes the release 1.2 rank. Read port and Latency say that a start read waits only
+       for current reads with 8 words in hand or fewer. Underrun says that start reads go only before current reads with
+       more than 8 words and that a start read granted in cycle g ranks as due at g + 4, and Latency calls the due-cycle
+       rule not built. In the model, eight links restart within 3 cycles of each other after a stop, with a backlog of
+       5-beat cells. In one cycle bank 0 grants a start read due 2 cycles later while a current read waits with 7 words
+       in hand (due 3 cycles later), as Data flow requires and as Underrun excludes. Such grants were seen 7 times in
+       600 restarts, over current reads with 7 and 8 words. The Underrun count rests on the excluded order, and an
+       overdue start read, which ranks as due at its grant, falls outside it.
+     - medium
+     - Rewrite Read port, Underrun and Latency for the due-cycle rank. The count takes a start read as a current read
+       due at its own due cycle, or at its grant cycle when it is granted late, and is redone with the third read due at
+       least 10 cycles after the first start read's grant.
+     - make underrun_search, the gearbox's no_underrun_in_cell and the bench's no_pause_in_cell cover an underrun. The
+       order itself is not yet covered. A scheduler check should drive a start read due in 2 cycles against a current
+       read with 7 words in hand and expect the start read granted.
+     - text fixed. The read bank model proves no underrun with up to five gearboxes under the 1.3 rank and did not
+       finish at eight, so the count stays open with DR-23.
+   * - DR-31
+     - The latency bound still counts cells that start on other links in the same few cycles as contention (Latency
+       bound, and the last paragraphs of Latency). The requirement excludes only contention for the packet's own links,
+       so the read-port traffic of other links is inside the bound. As written, the release 1.2 rank, which takes 32
+       cycles in the model with seven links picked two a cycle in the 4 cycles before the measured cell's first request,
+       would still meet the stated bound. With the 1.3 rule the same cases take at most 22 cycles.
+     - medium
+     - State the 24-cycle bound under any activity of the other links and give the model's figures for start waves in
+       place of the exclusion. DR-26 can then be closed on the bench run that follows.
+     - the latency run of release 1.3 times the start waves of DR-26 (five and seven other links, two picks a cycle,
+       eleven link orders) and judges 24 on each: 21 and 23 cycles
+     - text fixed, covered
+   * - DR-32
+     - Item 2 of the bank order does not say whether the round-robin pointer moves on every grant or only on a grant
+       that round robin decided, while Latency says every grant. Bank 0 grants gearbox 2 a current read by due order
+       while the pointer stands at 0, and in the next cycle gearboxes 1 and 5 tie as start reads due in the same cycle.
+       With the pointer moved past every grant gearbox 5 wins, and with the pointer held gearbox 1 wins.
+     - low
+     - Item 2 states that each bank's pointer moves past every grant of that bank.
+     - not covered by a test of its own. The RTL moves the pointer on every grant of its bank, and the read
+       scheduler model follows that reading.
+     - text fixed
+
+Checked without fault in the review's model, about 80,000 cases in all. The DR-26 case gave 21 cycles at worst with five
+other links and 22 with seven, over 3,000 placements each of start cycles (two picks a cycle at most), links and
+round-robin pointers. Start waves of cells of 1 to 8 beats on every other link, picked from 10 cycles before to 2 cycles
+after the measured cell, gave 23 cycles at worst over 15,000 cases, with either pointer reading of DR-32. Cells behind
+one-beat cells, whose only reads are start reads ranked during the padding words, gave 21 cycles with one- and two-beat
+traffic and 22 mixed with 3- and 8-beat cells. The odd-beat backlogs of DR-21 (3-, 5- and 7-beat cells and mixes on the
+seven other links, stopped and restarted together) gave 23 cycles over 7,500 cases. Hill climbing on latency with stops,
+restarts and backlogs on the other links gave 22. In every case the header went out at most 4 cycles late, so the due
+offsets of 5 and 7 cycles, which keep max(a + 5, a + b + 4) at 10 cycles or less after the first request when both are
+met, were never reached. In drains of seven or eight busy links of odd-beat cells, start reads of cells behind a cell on
+their own link went up to 2 cycles past their due cycle. No current read was granted with fewer than 4 words in hand.
+The least was 4 in lockstep restarts of odd-beat backlogs, with either rank, and 6 in 4,000 searched cases with random
+stops, where the release 1.2 rank reached 4. A start read past its due cycle ties with a current read due in that cycle
+and loses, so it never takes the last cycle of a current read. A reset of one domain was checked against Resets only.
+rst_core_n clears the read scheduler with the gearboxes and loses every cell in flight, so no due count survives it and
+the first cells after the init sweep start from their own start cycles. rst_pp_n and rst_reg_n do not reach the
+scheduler. The model was not run across a reset.

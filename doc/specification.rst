@@ -99,17 +99,29 @@ with no idle cycle. Headers and the padding of one-beat cells are made in the ge
 The read scheduler grants up to two buffer reads a cycle, at most one in each bank and at most one for each gearbox.
 The bank of a gearbox's next read is bit 0 of its next beat, so the reads of a cell alternate between the banks,
 starting in bank 0. A gearbox holds the beats that have been granted and not yet sent in full (in flight, in the FIFO
-and the beat being sent), and it requests its next read while it holds fewer than four. It then has 4 x held - word
-words in hand, where held is the number of beats it holds and word (0 to 3) is the next word of the beat at the FIFO
-head. A cell's first read is a start read in every cycle in which its gearbox holds no beat, so that 4 x held - word
-is 0. The second read of a cell of two or more beats is a start read when its first read was granted as one. Start
-reads decide when an idle link's next header goes out, and they rank as a current read with 8 words in hand. The
-test is made in each cycle, so a cell behind a one-beat cell ranks while the gearbox sends the padding words. Each bank
-grants, in this order:
+and the beat being sent), and it requests its next read while it holds fewer than four. It then has W = 4 x held -
+word + 1 words in hand, the word on its link in that cycle included, where held is the number of beats it holds and
+word (0 to 3) is the next word of the beat at the FIFO head. A cell's first read is a start read in every cycle in
+which its gearbox holds no beat. The second read of a cell of two or more beats is a start read when its first read was granted as one. The
+test is made in each cycle, so a cell behind a one-beat cell ranks while the gearbox sends the padding words.
 
-1. a read of a current cell or a start read, the one with the fewest words in hand first,
+Start reads decide when an idle link's next header goes out, and current reads decide whether a cell pauses, so both
+rank by a due cycle. A current read granted in cycle t with W words in hand is on time when W is at least 4, and its
+due cycle is t + W - 4 (Underrun). A cell's start reads are due 5 and 7 cycles after the start cycle r, the first cycle
+in which its first read was requested as a start read. These are the cycles by which they must be granted for the
+header to go out within 5 cycles of the header time with no wait (Pipeline and latency). A start read past its due
+cycle ranks as due in the current cycle. The scheduler counts words in hand without the word on the link (4 x held -
+word, which is W - 1), so a start read with s cycles to its due cycle ranks as a current read with 3 + s in that
+count. Each bank grants, in this order:
+
+1. a current read or a start read, the one with the earliest due cycle first, and among reads due in the same cycle
+   a current read before a start read,
 2. among equals, and then among other first reads and read-ahead, the next requester in round robin, with one pointer
-   for each bank.
+   for each bank, which moves past every grant of its bank, whichever rule decided it.
+
+In release 1.2 a start read ranked as a current read with 8 words in hand, due 4 cycles later in every cycle in which
+it waited. The due cycle of a start read is kept by a counter of 3 bits for each gearbox, which counts from the start
+cycle until the second start read is granted and stops at 7.
 
 Both banks are read in the same cycle. The buffer register and the east register each hold one beat for each bank,
 tagged with its gearbox, so a beat granted in cycle n can be sent from cycle n + 4. Each gearbox loads at most one
@@ -184,10 +196,11 @@ cell), so the payload follows the header without a gap. These counts assume that
 once.
 
 Latency bound. From the handshake of a packet's first beat to the handshake of the header word of the cell that holds
-the packet's first byte, the bound is 24 cycles with such a link and no input bubbles, and without contention. The
-cell meets contention when it is not among the four oldest queue entries once it can be picked, because older cells
-wait for credit or for busy links, and when cells of other links start in the cycles around its own start (their
-start reads and third reads rank with its start reads, see Latency). For packets of 33 bytes or more:
+the packet's first byte, the bound is 24 cycles with such a link and no input bubbles, and without contention for the
+packet's own links. The cell meets such contention when it is not among the four oldest queue entries once it can be
+picked, because older cells wait for credit or for busy links. Reads of cells on the other links, starting or
+current, are not contention, and the bound holds under any activity of the other links (Latency). For packets of 33
+bytes or more:
 
 - The first byte lies in a whole beat written in the packet's first input cycle, because the packet's own bytes
   complete that beat.
@@ -199,8 +212,8 @@ start reads and third reads rank with its start reads, see Latency). For packets
   beat's merge cycle whether or not a beat is there: 7 + 12 = 19 cycles.
 
 Read port. The two banks give two reads a cycle against one beat written. On an idle link a cell's two start reads
-wait only for reads of current cells in the same bank that hold 8 words or fewer, and for other start reads. On a busy
-link the new cell's reads are read-ahead, and its header follows the current cell's last word.
+wait only for reads of their bank that are due no later than they are, current reads first at an equal due cycle. On
+a busy link the new cell's reads are read-ahead, and its header follows the current cell's last word.
 
 Underrun. A gearbox with W words in hand that sends a word every cycle needs its next beat W cycles later, and a
 beat is in the FIFO 4 cycles after its grant. A read of the current cell is therefore on time when it is granted in a
@@ -211,8 +224,8 @@ the current read that is due first, and the round robin among equals does not ch
 Reads that never belong to a current cell cannot be late. The header waits for the cell's first beat in the FIFO and
 its second read, so one-beat and two-beat cells have no current reads, and the gearbox makes the padding words. First
 reads and read-ahead other than start reads go after every current read and only delay the next header, which is not
-a pause inside a cell. Start reads go before current reads that hold more than 8 words, and the count below takes
-them as current reads.
+a pause inside a cell. A start read goes before a current read only when it is due earlier, and the count below takes
+it as a current read due at its own due cycle, or in its grant cycle when it is granted past its due cycle.
 A current read is requested in one of three ways:
 
 - at the four-beat limit, when a beat leaves the FIFO with four held, and it is due 8 cycles later,
@@ -247,17 +260,22 @@ its read of t1 - 2 would be late. The count does not yet exclude five or six suc
 t1 with d - t1 equal to 5 modulo 8. The claim is held by the gearbox's assertion no_underrun_in_cell and by the
 testbench's assertion no_pause_in_cell on the link ports, which run in every bench run. The underrun search
 (``make underrun_search``, Runs, r19: gearbox underrun) holds links at such headers and starts them together. In 400
-seeds it took at most five such headers in one cycle and granted no current read with fewer than 4 words in hand,
-so the case is reached and leaves no margin.
+seeds it took at most five such headers in one cycle and granted no current read with fewer than 4 words in the
+scheduler's count. That count leaves out the word on the link, so the closest grant had 5 words in hand and came one
+cycle before its due cycle.
 
-A start read granted in cycle g ranks as a current read due at g + 4. None waits at t1, because the bank would have
-granted it there before any read that is not due by d, so its e is at least t1 + 5, as for a read requested after t1.
-Its gearbox sends the cell's header in cycle g + 4 at the earliest after the first start read and g + 2 after the
-second, and the cell's third read (bank 0) is due 5 cycles after the header and its fourth (bank 1) 9 cycles after
-it. In bank 1 a gearbox's reads therefore stay at least 8 cycles apart, start reads included, but in bank 0 the third
-read can be due 5 cycles after the first start read's g + 4. The count above has not been redone for that spacing. The
-underrun search runs the scheduler with start reads and gives the figures above, with idle links taking new cells
-among busy ones in every pattern.
+In release 1.3 a start read ranks by its own due cycle, so it can go before a current read that is due later but still
+has slack, and a start read past its due cycle ranks as due in the current cycle. The count then takes a start read
+as a current read due at its due cycle, or at its grant when it is granted late. A start read never takes the last
+cycle of a current read, because a current read goes first at an equal due cycle, but the count above has not been
+redone for these ranks, nor for the bank-0 spacing after a start read, where the cell's third read can be due 5 cycles
+after the first start read's grant + 4. The read bank model checks each bank with link<N>_ready of any gearbox low at
+any time, by the rules of this section (PENISTONE-FTX formal models, section Read bank model). It proves that no
+current read is granted with fewer than 4 words in hand with up to five gearboxes in both banks, under the 1.2 and the
+1.3 rank, and did not finish with six or eight. The case of five or six headers taken in one cycle needs at least six,
+so it is not decided by the model. The underrun search (make eco_underrun_search, 400 seeds of the patched copy) took
+at most five such headers in one cycle and granted no current read with fewer than 4 words in hand, and the bench
+checks no_pause_in_cell on every link in every run.
 
 The FIFO depth follows from eight links that stop together with full FIFOs while their next reads fall in one bank.
 When they start again, eight reads of that bank are requested in the same cycle and one is granted each cycle, so the
@@ -294,18 +312,25 @@ bytes).
 The count above takes only the cells of the packet's own burst. Cells of other contexts on the other links read the
 same two banks. Before the start reads were ranked (release 1.1), their reads of current cells went first and their
 first reads and read-ahead shared the round robin, and the latency run with random traffic on the other links took up
-to 27 cycles (Runs, r18). The start reads now wait only for current reads with 8 words in hand or fewer, which are due
-within 4 cycles, and for other links' start reads. The count does not bound these under any traffic of the other
-links, so the bound under such traffic rests on the latency run. Cells of other links that start in the same few
-cycles are contention. Each puts its start read and then its third read, which becomes current at 8 words in hand, in
-bank 0, and the round-robin pointer moves past each grant, so a start read of a high-numbered gearbox can lose every
-tie. A design review's cycle model of the written rules gives 26 cycles with five links starting in the 4 cycles
-before the packet's cell and 31 with seven (PENISTONE-FTX design review, section Fifth review). Ordering the start
-reads by a due cycle of their own, 5 and 7 cycles after the cell's first request, against the current reads' due
-cycles, gave 23 cycles at most in that model, and is not built. It times packets of 33 bytes or more inside random
-traffic of 1 to 9,216 bytes in other contexts, whose destinations reach only the other links, with the measured
+to 27 cycles (Runs, r18). Release 1.2 ranked the start reads as current reads with 8 words in hand. Cells of other
+links that start in the few cycles before the packet's cell then put their start reads and their third reads, which
+become current at 8 words in hand, in bank 0 ahead of it, and the round-robin pointer moves past each grant, so a
+start read of a high-numbered gearbox can lose every tie. The read scheduler model finds this case on the 1.2 rank
+(PENISTONE-FTX formal models, section Read scheduler model), and the latency run measures 26 cycles with five other
+links starting in the 4 cycles before the measured cell's first request and 34 with seven.
+
+With a due cycle of its own, a start read waits only for reads of its bank due no later than it is. Cells that start
+before it are due before it, one a cycle at most in each bank, and cells that start after it are due after it, so its
+first read is granted by r + 5 and its second by r + 7 unless more reads of the bank are due by then than cycles
+remain. The header then goes out at most 5 cycles after the header time with no wait, and the latency is at most
+19 + 5 = 24 cycles. The read scheduler model proves 23 cycles at eight gearboxes for cells of 8 beats with the other
+links always ready and the first pick up to 4 cycles before the measured one, and the design review's cycle model
+gives 23 cycles at most over start waves of 1- to 8-beat cells, one-beat cells and odd-beat backlogs (PENISTONE-FTX
+design review, section Sixth review). The latency run measures 21 cycles with five other links starting in the 4
+cycles before the measured cell's first request and 23 with seven. It also times packets of 33 bytes or more inside
+random traffic of 1 to 9,216 bytes in other contexts, whose destinations reach only the other links, with the measured
 packet's links idle, enabled, with credit and always ready, a beat taken in every cycle of the packet's window and the
-flush timer stopped. Over seeds 1 to 200 (make latency_seeds) the largest latency was 20 cycles.
+flush timer stopped. Over seeds 1 to 200 (make eco_latency_seeds) the largest latency was 20 cycles.
 
 A packet of 32 bytes or less waits in the remainder until a later beat of its burst completes the beat, which adds the
 cycles up to that beat (one when the next packet follows at once). Alone at the end of its burst it waits for the next
