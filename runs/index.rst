@@ -251,6 +251,41 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 0
      - 17,250
      - r25_release.rst
+   * - r27
+     - functional ECO of release 1.3 on the r25 layout, first patch: sign-off failed equivalence (3 registers) and
+       the frozen clock tree (one clock gate moved)
+     - 16
+     - +47.5 (flow); met (sign-off)
+     - 0
+     - met
+     - +3.5 at FF (flow)
+     - 880 tracks with the cells at their centres; cleared with them spread
+     - 0
+     - not recorded
+     - r27_functional_eco.rst
+   * - r27
+     - functional ECO, final patch (build eco3, commit ababbb1): equivalence and frozen pass
+     - 16
+     - +49.0 (flow)
+     - 0
+     - met
+     - +3.3 at FF (flow)
+     - 19, cleared
+     - 0
+     - not recorded; see r29
+     - r27_functional_eco.rst
+   * - r29
+     - release 1.3 ECO with the corrected start-read rank (build eco4, commit 2cb3d16), whole sign-off of the ECO
+       configuration with --record: SIGNOFF PASS, every own check and make check_handoff passed
+     - 16
+     - +61.5 (sign-off)
+     - 0
+     - met
+     - +1.9 at FF (sign-off, both modes)
+     - 0
+     - 0
+     - 17,273 (10,812 cells, 6,461 SRAM)
+     - r29_eco_signoff.rst
 
 Runs of the testbench, the own checks and the reviews, which do not build a layout:
 
@@ -281,3 +316,9 @@ Runs of the testbench, the own checks and the reviews, which do not build a layo
      - make buffer_owner_check, a bound check of cell-buffer read ownership over the twelve runs
      - 46,114 reads, 0 faults; a copy that releases one edge early fails every run
      - r23_buffer_owner.rst
+   * - r28
+     - review, read scheduler and read bank models, latency start waves, latency seeds and underrun search on the
+       start-read rule of release 1.3
+     - 24 cycles at most in the bench (22 and 24 with five and seven links starting, 20 over 200 random seeds); 23
+       proved in the model within its window; no underrun proved up to five gearboxes, eight undecided
+     - r28_start_read_due.rst

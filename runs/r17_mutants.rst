@@ -241,3 +241,7 @@ the delay of 2 cycles alone. Start reads that arrive while link 0 is in mid-cell
 which leaves them on time, so the kill rests on the start of link 0's cell. In that sweep the probe saw the design
 grant no current read with fewer than 7 words in hand. The sign-off mutant check was not run again, and the step was
 not run on the sign-off command's own mutated netlist.
+
+The sign-off command's mutant check of release 1.2's configuration in make ci on commit 3258bff drew the same mutant
+and found it surviving with this step in the bench (Runs, r29). The step fails on the RTL patch in Verilator, as above,
+but not on the command's mutated netlist. Why the two differ was not found. The step stays, and the survivor stays listed.

@@ -6,61 +6,53 @@ PENISTONE-FTX is the fabric cell packer and link sprayer of a VOQ line card. It 
 
 ## Targets
 
-Figures from the whole sign-off run r25 on the layout of commit e17204a (release 1.2), built again from nothing by `make signoff` in a clean checkout, at SS 0.63 V 100 C with 5% OCV unless a corner is named. SRAM timing and power rest on the typical-only SRAM views and are estimates.
+Figures from the whole sign-off run r29 of the ECO configuration (release 1.3 in progress: the functional ECO of commit 2cb3d16 on the routed layout of release 1.2), with release 1.2's from run r25 (commit e17204a, `make signoff` in a clean checkout) beside them, at SS 0.63 V 100 C with 5% OCV unless a corner is named. SRAM timing and power rest on the typical-only SRAM views and are estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| clk_core, functional setup | 1.0 GHz, 30 ps uncertainty; goal of releases 1.1 and 1.2 +50 ps at SS | +61.3 ps (TT +184.6, FF +233.5) | sign-off slack and goals, r25 |
-| clk_pp, functional setup | 1.1 GHz, 27.27 ps uncertainty | met | sign-off slack, r25 |
-| hold, functional mode, SS/TT/FF | 10 ps uncertainty | +22.2 / +12.2 / +2.0 ps | sign-off slack, r25 |
-| setup and hold, shift mode, SS/TT/FF | 10 ns, 300 ps and 10 ps uncertainty | setup over 5.21 ns; hold +16.4 / +10.5 / +2.0 ps | sign-off slack, r25 |
-| port buffers, slew, capacitance | a buffer at every switching port; Liberty limits | met | sign-off electrical, r25 |
-| clock-pin slew at TT | 60 ps | 45.1 ps | sign-off clocks, r25 |
-| port registers near the mean arrival | 5% of the period | clk_core 20.9 ps, clk_pp 22.4 ps (SS) | sign-off clocks, r25 |
-| clk_core insertion, all flops and SRAM pins | 350 ps | 319.5 ps (SS), 212.4 ps (FF); shift mode 320.3 / 212.7 ps | trunk report, r25 |
-| clk_core skew, all flops and SRAM pins | 80 ps | 39.4 ps (SS), 33.1 ps (FF), the same in shift mode | trunk report, r25 |
-| clk_pp insertion | 350 ps | 310.7 ps (SS), 311.4 ps in shift mode | trunk report, r25 |
-| idle standard-cell power | 18% of full load, at SS | 16.4% (3.623 of 22.088 mW); 12.5% at TT | idle power check, r25 |
-| full-load power | goal of releases 1.1 and 1.2: below release 1.0 (75.07 mW at TT) | 73.97 mW at TT; 22.088 mW of standard cells at SS | sign-off power and goals; idle power check, r25 |
-| standard-cell area | goal: below release 1.0 (11,358.6 um2) | 10,789.9 um2 | sign-off placement and goals, r25 |
-| SLVT share | 35% of cells | 6.49% | SLVT check, r25 |
-| static IR drop | 3% per rail, 1 mW per SRAM | 2.13% (VDD), 2.39% (VSS), TT | sign-off ir, r25 |
-| throughput, packets of 33 bytes or more | 1.0 beat a cycle | 1.0 | sign-off goals (workload run), r25 |
-| throughput, any packet mix | 1.0 beat a cycle | **missed**: 0.498 to 0.556 for one-beat packets in changing contexts, 0.512 for a random mix | small_packets run; open |
-| first-word latency | 24 cycles without contention | 19 in the bench, random traffic on the other links included; 20 over seeds 1 to 200; **26 in a model** with five other links starting cells at once, which the specification counts as contention | sign-off goals (latency run), r25; make latency_seeds; open |
-| die area | 27,320 um2 (frozen outline) | 27,317 um2, 209.034 x 130.68 um | sign-off goals, r25 |
-| cells | about 50,000 placed (estimate); goal: at most 58,000 placed besides taps, fill and decap | 49,959 at synthesis; 57,417 in the final layout (queue depth 16, the lowest accepted) | cell classes check, r25 |
-| scan | 24 chains of at most 1,000 | 24 chains, all shift | scan shift check, r25 |
-| DRC and LVS | clean | clean | sign-off drc and lvs, r25 |
+| Target | Limit | 1.3 ECO (r29) | Release 1.2 (r25) | Source |
+|---|---|---|---|---|
+| clk_core, functional setup | 1.0 GHz, 30 ps uncertainty; goal +50 ps at SS | +61.5 ps (TT +172.7, FF +223.1) | +61.3 ps (TT +184.6, FF +233.5) | sign-off slack and goals |
+| clk_pp, functional setup | 1.1 GHz, 27.27 ps uncertainty | met | met | sign-off slack |
+| hold, functional mode, SS/TT/FF | 10 ps uncertainty | +22.2 / +14.1 / +1.9 ps | +22.2 / +12.2 / +2.0 ps | sign-off slack |
+| setup and hold, shift mode, SS/TT/FF | 10 ns, 300 ps and 10 ps uncertainty | setup 5.21 ns; hold +16.4 / +14.1 / +1.9 ps | setup over 5.21 ns; hold +16.4 / +10.5 / +2.0 ps | sign-off slack |
+| port buffers, slew, capacitance | a buffer at every switching port; Liberty limits | met | met | sign-off electrical |
+| clock-pin slew at TT | 60 ps | 45.7 ps | 45.1 ps | sign-off clocks |
+| port registers near the mean arrival | 5% of the period | clk_core 20.9 ps, clk_pp 22.4 ps (SS) | the same | sign-off clocks |
+| clk_core insertion, all flops and SRAM pins | 350 ps | 319.5 ps (SS), 212.5 ps (FF); shift 320.3 / 212.8 ps | 319.5 / 212.4 ps; shift 320.3 / 212.7 ps | trunk report |
+| clk_core skew, all flops and SRAM pins | 80 ps | 39.4 ps (SS), 33.2 ps (FF) | 39.4 / 33.1 ps | trunk report |
+| clk_pp insertion | 350 ps | 310.7 ps (SS), 311.4 ps in shift mode | the same | trunk report |
+| idle standard-cell power | 18% of full load, at SS | 16.6% (3.690 of 22.176 mW); 12.7% at TT | 16.4%; 12.5% at TT | idle power check |
+| full-load power | goal: below release 1.0 (75.07 mW at TT) | 74.02 mW at TT | 73.97 mW | sign-off power and goals |
+| standard-cell area | goal: below release 1.0 (11,358.6 um2) | 10,812.2 um2 | 10,789.9 um2 | sign-off placement and goals |
+| SLVT share | 35% of cells | 7.28% | 6.49% | SLVT check |
+| static IR drop | 3% per rail, 1 mW per SRAM | 2.13% (VDD), 2.40% (VSS), TT | 2.13% / 2.39% | sign-off ir |
+| throughput, packets of 33 bytes or more | 1.0 beat a cycle | 1.0 | 1.0 | sign-off goals (workload run) |
+| throughput, any packet mix | 1.0 beat a cycle | **missed**: 0.498 to 0.556 for one-beat packets in changing contexts, 0.512 for a random mix | the same | small_packets run; open |
+| first-word latency | 24 cycles without contention for the packet's own links | 23 with seven other links starting in the 4 cycles before (21 with five); 19 in random traffic, 20 over seeds 1 to 200; 23 proved in the read scheduler model | **missed**: 26 and 34 in the same start waves | sign-off goals (latency run); make eco_latency_seeds; make model |
+| die area | 27,320 um2 (frozen outline) | 27,317 um2, 209.034 x 130.68 um | the same | sign-off goals |
+| cells | about 50,000 placed (estimate); goal: at most 58,000 placed besides taps, fill and decap | 50,412 at synthesis; 57,618 in the final layout (queue depth 16) | 49,959; 57,417 | cell classes check |
+| the ECO's size | goals: at most 1,500 cells added and 3,700 nets routed again | 1,307 added, 1,106 removed, 1 resized, 3,128 nets | | sign-off frozen and goals |
+| scan | 24 chains of at most 1,000 | 24 chains, all shift | the same | scan shift check |
+| DRC and LVS | clean | clean | clean | sign-off drc and lvs |
 
 ## Status
 
-Release 1.2 is the commit tagged `v1.2`, whose layout is that of commit e17204a, built by `make signoff` in a clean checkout in run r25. It changes one rule of the RTL against release 1.1: the cell buffer's read scheduler ranks a new cell's two start reads on an idle link as a current read with 8 words in hand, because a latency run with random traffic on the other links found 27 cycles against the 24-cycle bound (runs/r18). The layout was built again, and three faults of the flow that only this layout showed were mended at their cause: the clk_pp port buffer made a delay cell, markers at the SRAM pin columns that routing never cleared, and slew at SS after the patching stage ([runs/r24_layout_1_2.rst](runs/r24_layout_1_2.rst)).
+Release 1.2 is the latest release: the commit tagged `v1.2`, whose layout is that of commit e17204a, built by `make signoff` in a clean checkout and signed off there (run r25, **SIGNOFF PASS**, every own check) and with the release bars (run r26); see [runs/r25_release.rst](runs/r25_release.rst).
 
-The sign-off command gave **SIGNOFF PASS** on it in the whole run of `make signoff` (run r25, 28 checks passed, every own check passed) and with the release bars (run r26, 29 checks passed, every recorded figure within the record check's bounds); see [runs/r25_release.rst](runs/r25_release.rst), which also compares release 1.1 with 1.2.
+Release 1.3 is in progress on main. It changes one rule of the read scheduler, as a functional ECO on release 1.2's routed database: a new cell's start reads rank by a due cycle of their own, 5 and 7 cycles after the cell's first request, against the due cycles of current reads. Release 1.2 misses the first-word latency bound when cells of other links start in the few cycles before the packet's cell (26 and 34 cycles, design review DR-26), and the requirement counts that traffic inside the bound. The 1.2 RTL and scripts are unchanged, so make still builds release 1.2. The RTL and testbench changes are patches in [eco/](eco), and `make functional_eco` synthesizes the patched copy, patches the routed 1.2 database and routes the changed nets ([runs/r27_functional_eco.rst](runs/r27_functional_eco.rst)). The rule was reviewed and model-checked before its RTL was built, and the bench gained the DR-26 start waves ([runs/r28_start_read_due.rst](runs/r28_start_read_due.rst)). The ECO's own sign-off configuration, [signoff/penistone_ftx_eco.toml](signoff/penistone_ftx_eco.toml), holds the same limits, a frozen table against the 1.2 database and the patch's own goals. In run r29 it gave **SIGNOFF PASS** (29 checks, frozen and equivalence included), and every own check and the hand-off comparisons passed ([runs/r29_eco_signoff.rst](runs/r29_eco_signoff.rst)).
 
-What changed in verification since 1.1:
+Release 1.3 is **not yet released**. Run r29 was made on a build whose 1.2 stages came from run r25, not by `make signoff` in a clean checkout, and the release bars have not been applied. `make signoff` now builds both and runs both configurations. Its first clean run was stopped when the start-read rank was corrected by one word (r28). The tag v1.3 waits for that run and the release run.
 
-| Item | Result | Record |
-|---|---|---|
-| mutants that survived 1.1 | 11 and 108 caught by new tests; 1, 12, 24 and 110 argued to change no port | runs/r17 |
-| first-word latency in random traffic | 27 cycles on the 1.1 scheduler; 20 with start reads ranked, over 200 seeds (`make latency_seeds`) | runs/r18 |
-| gearbox underrun | a bench check on every link in every run; the counting argument closes all but one case; `make underrun_search` finds none | runs/r19 |
-| review of the two-bank read | four findings, one (odd-beat backlogs drain below line rate) with a new backpressure case; the buffer's read ownership checked by `make buffer_owner_check` | runs/r22, r23 |
-| one beat a cycle for short packets | two further designs built and measured as trial patches: 1.0 for two contexts in turn at best, 0.50 for a new context with every 32-byte packet in all three | runs/r20, r21 |
-
-The block is nevertheless **not signed off against every target of the requirements**. Two items stay open in [signoff/pending](signoff/pending):
+Open items in [signoff/pending](signoff/pending):
 
 - One beat a cycle for any packet mix. Packets of 32 bytes or less in changing contexts run at 0.498 to 0.556 beats a cycle (0.512 for a random mix): each needs a state read and a write-back of the single-port context memories and leaves as a padded 72-byte cell. Three designs were tried (specification, section Throughput); none passed 0.503 for a new context with every 32-byte packet.
-- First-word latency when cells of other links start in the same few cycles. A model of the read scheduler's written rules gives 26 cycles with five other links starting in the 4 cycles before the packet's cell. The specification counts such starts as contention, which the requirement's bound excludes; a fix that orders start reads by their own due cycle (23 cycles in the model) is not built.
+- First-word latency with other links starting: missed by release 1.2, met by the 1.3 ECO (23 cycles), and closed once 1.3 is released.
+- No underrun proved at eight gearboxes. The read bank model proves that no current read is granted late with up to five gearboxes, in both banks and under any link_ready pattern, and did not finish with six or eight, where DR-23's case of five or six headers in one cycle lies. The bench's no-pause check and the underrun search find none.
 
-After the release, the backpressure run gained a step (start waves of seven links beside a starting cell) that kills the one new survivor of release 1.2's mutant draw, the rank of the start reads (runs/r17, section Release 1.2 draw). It is on main after the tag and has not been through the sign-off command's mutant check.
-
-The sign-off command judges neither open item, so they do not show in its verdicts. Weaknesses that stay listed: the underrun argument leaves five or six headers taken in one cycle unproved (the search reaches it with no margin); hold at FF has 2.0 ps of margin; the pin-column keep-out has routed this layout alone; mutants 1, 12, 24 and 110 of 1.1 rest on arguments, not proofs.
+The sign-off command judges none of these, so they do not show in its verdicts. Weaknesses that stay listed: hold at FF has 1.9 ps of margin; the mutant draw of the ECO left two new survivors (the round-robin term of the read scheduler and the east data register's load), which have no test yet; in release 1.2's configuration the start-rank mutant still survives the sign-off command's mutant check, although the backpressure step written after the tag kills the same change made in the RTL (r29); mutants 12 and 24 rest on arguments (runs/r17); the latency bound excludes a cell outside the sprayer's four oldest queue entries, where the bench reaches 25 to 28 cycles (r28).
 
 ## Building
 
-The project needs the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, KLayout, Verilator, the Murphi model checker rumur, and the machine's `signoff` command, which is the project's sign-off. Synthesis, place and route, simulation and the equivalence check run on the tools named in [tools/README.rst](tools/README.rst), which gives their versions and the step that each runs.
+The project needs the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, OpenROAD, KLayout, Verilator, the Murphi model checker rumur, the property checker sby with Yosys and ABC, and the machine's `signoff` command, which is the project's sign-off. Synthesis, place and route, simulation and the equivalence check run on the tools named in [tools/README.rst](tools/README.rst), which gives their versions and the step that each runs.
 
 | Command | What it does |
 |---|---|
@@ -68,8 +60,11 @@ The project needs the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, O
 | `make finish` | Synthesis, floorplan, placement, clock tree, routing and the final layout with its GDS, in `build/flow/` |
 | `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty and SPEF for each corner, netlist, constraints for each mode at each corner with the port delays as numbers, a note on the shift mode, and the trunk reports of both modes at SS and FF |
 | `make check_handoff` | Each view against the block: the abstract against the GDS, each corner's timing model against the flat netlist, each hand-off constraint file against the block's own constraints, and the integration notes' pin tables against the abstract; each comparison also runs on copies with known faults, which must fail |
-| `make signoff` | Every result again from nothing, then the whole sign-off run, which writes its figures to runs/signoff.csv, and the project's own checks |
-| `make model` | The Murphi models of the packer pipeline and of the messages (outside CI) |
+| `make signoff` | Every result again from nothing for release 1.2 and its ECO, the sign-off run of each configuration, which writes its figures to runs/signoff.csv, and the project's own checks on each layout |
+| `make functional_eco` | The ECO of release 1.3: the patches of eco/ on a copy of the sources, its synthesis, the patch of the final 1.2 database and the patching and finishing stages, in `build/eco/flow/` |
+| `make eco_handoff`, `make eco_check_handoff` | The ECO's hand-off views in `build/eco/handoff/`, and their comparisons |
+| `make eco_bench`, `make eco_latency_seeds`, `make eco_underrun_search` | The testbench, the latency seeds and the underrun search on the patched copy |
+| `make model` | The formal models of the packer and of the read scheduler (outside CI) |
 | `make latency_seeds` | The latency run over seeds 1 to 200, with the largest first-word latency and its case (outside CI) |
 | `make underrun_search` | A search for a gearbox underrun on the egress alone, 400 seeds (outside CI) |
 | `make buffer_owner_check` | The twelve testbench runs with a bound check that no cell-buffer read meets the next owner's write (outside CI) |
