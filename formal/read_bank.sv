@@ -8,7 +8,8 @@ module read_bank #(
   parameter int RELEASE = 13,
   parameter bit CURRENT_FIRST_AT_TIE = 1,
   parameter bit SORTED = 1,
-  parameter int MARGIN = 0
+  parameter int MARGIN = 0,
+  parameter bit LEMMAS = 0
 ) (
   input logic clk,
   input logic [3*GEARBOXES-1:0] action,
@@ -236,5 +237,80 @@ module read_bank #(
   end
 
   always_comb no_late_current: assert (late == '0);
+
+  // Lemmas for the proof by induction. Each is asserted, so an induction proof of no_late_current with LEMMAS = 1
+  // proves them together with it.
+  localparam int CURRENT_TOP = 2 * SPACING - 1;
+  localparam int AFTER_CURRENT_TOP = CURRENT_TOP > LATER_OTHER_FLOOR - 1 ? CURRENT_TOP : LATER_OTHER_FLOOR - 1;
+  localparam int AFTER_FIRST_TOP = AFTER_CURRENT_TOP + NEXT_LATER_OFFSET - 1;
+  localparam int LATER_OTHER_TOP = AFTER_FIRST_TOP - LATER_DUE - 1;
+
+  logic [GEARBOXES-1:0] in_range;
+  logic [GEARBOXES-1:0] in_order;
+  always_comb begin
+    for (int g = 0; g < GEARBOXES; g++) begin
+      case (state[g])
+        EMPTY: in_range[g] = count[g] == 0;
+        AFTER_CURRENT: in_range[g] = count[g] >= FLOOR_LOW && count[g] <= AFTER_CURRENT_TOP;
+        AFTER_FIRST: in_range[g] = count[g] >= FLOOR_LOW && count[g] <= AFTER_FIRST_TOP;
+        FIRST_OTHER: in_range[g] = count[g] >= FLOOR_LOW && count[g] <= AFTER_CURRENT_TOP;
+        LATER_OTHER: in_range[g] = count[g] >= 0 && count[g] <= LATER_OTHER_TOP;
+        START: in_range[g] = count[g] >= 0 && count[g] < FIRST_DUE_HIGH;
+        CURRENT: in_range[g] = count[g] <= SPACING;
+        default: in_range[g] = 0;
+      endcase
+      in_order[g] = !SORTED || g == GEARBOXES - 1 || {state[g], count[g]} <= {state[g + 1], count[g + 1]};
+    end
+  end
+
+  // Reads due within v cycles. link<N>_ready low can keep a current read from counting down while the bank grants
+  // other reads, so two current reads due at a and b (a <= b) can both be held until cycle b. In cycle t of those,
+  // a current read due within min(b, a + t) cycles or a start read due before that goes before both of them. If
+  // for every t at least t + 1 such reads are there, the two reads meet at their due cycle and one is late.
+  int current_upto [SPACING+1];
+  int start_upto [SPACING+1];
+  always_comb begin
+    for (int v = 0; v <= SPACING; v++) begin
+      current_upto[v] = 0;
+      start_upto[v] = 0;
+      for (int g = 0; g < GEARBOXES; g++) begin
+        if (state[g] == CURRENT && count[g] <= v)
+          current_upto[v]++;
+        if (RELEASE == 13 && state[g] == START && count[g] <= v)
+          start_upto[v]++;
+      end
+    end
+  end
+
+  logic [SPACING:0][SPACING:0] pair_safe;
+  always_comb begin
+    for (int a = 0; a <= SPACING; a++) begin
+      for (int b = 0; b <= SPACING; b++) begin
+        int due_at_a;
+        int due_at_b;
+        logic gap;
+        due_at_a = current_upto[a] - (a > 0 ? current_upto[a > 0 ? a - 1 : 0] : 0);
+        due_at_b = current_upto[b] - (b > 0 ? current_upto[b > 0 ? b - 1 : 0] : 0);
+        gap = 0;
+        for (int t = 0; t < b; t++) begin
+          int top;
+          int others;
+          top = a + t < b ? a + t : b;
+          others = current_upto[top] - 1 - (b <= a + t ? 1 : 0);
+          if (top > 0)
+            others += start_upto[top > 0 ? top - 1 : 0];
+          if (others <= t)
+            gap = 1;
+        end
+        pair_safe[a][b] = b < a || (a < b ? due_at_a == 0 || due_at_b == 0 : due_at_a < 2) || gap;
+      end
+    end
+  end
+
+  if (LEMMAS) begin : lemmas
+    always_comb states_in_range: assert (&in_range);
+    always_comb states_in_order: assert (&in_order);
+    always_comb held_reads_schedulable: assert (&pair_safe);
+  end
 
 endmodule

@@ -1,12 +1,14 @@
 #!/bin/bash
 # Check the Murphi models with rumur and the read bank model with sby. With no arguments every model of the
-# two tables below is run. A model expected to fail passes only when the checker reports that exact error.
+# first two tables below is run, and with MODEL_LONG=1 the long proofs as well. A name given as an argument runs
+# that model from any table. A model expected to fail passes only when the checker reports that exact error.
 # Exit status is 1 if any model gives an unexpected result, times out or cannot be built.
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/.." && pwd)
 out=${MODEL_BUILD:-$root/build/model}
 limit=${MODEL_TIMEOUT:-300}
+long_limit=${MODEL_LONG_TIMEOUT:-7200}
 threads=${MODEL_THREADS:-2}
 read_threads=${MODEL_READ_THREADS:-6}
 
@@ -20,14 +22,24 @@ models=(
   "read_sched_12|read_sched.m|off|measured header later than the bound|GEARBOXES=8 RELEASE=12 LENGTHS=1 WINDOW=3"
 )
 
-# name, model file, expected result (pass, or the assertion that must fail with a trace), parameters
-# These are proofs by property-directed reachability, so a pass holds for runs of any length.
+# name, model file, expected result (pass, or the assertion that must fail with a trace), engine, parameters
+# The engine is pdr (property-directed reachability) or induction with its depth (k-induction, with the model's
+# lemmas asserted). Both are complete, so a pass holds for runs of any length.
 proofs=(
-  "read_bank0_13|read_bank.sv|pass|GEARBOXES=5 BANK=0 RELEASE=13"
-  "read_bank1_13|read_bank.sv|pass|GEARBOXES=4 BANK=1 RELEASE=13"
-  "read_bank0_12|read_bank.sv|pass|GEARBOXES=5 BANK=0 RELEASE=12"
-  "read_bank1_12|read_bank.sv|pass|GEARBOXES=5 BANK=1 RELEASE=12"
-  "read_bank0_13_margin3|read_bank.sv|no_late_current|GEARBOXES=4 BANK=0 RELEASE=13 MARGIN=3"
+  "read_bank0_13|read_bank.sv|pass|pdr|GEARBOXES=5 BANK=0 RELEASE=13"
+  "read_bank1_13|read_bank.sv|pass|pdr|GEARBOXES=4 BANK=1 RELEASE=13"
+  "read_bank0_12|read_bank.sv|pass|pdr|GEARBOXES=5 BANK=0 RELEASE=12"
+  "read_bank1_12|read_bank.sv|pass|pdr|GEARBOXES=5 BANK=1 RELEASE=12"
+  "read_bank0_13_margin3|read_bank.sv|no_late_current|pdr|GEARBOXES=4 BANK=0 RELEASE=13 MARGIN=3"
+  "read_bank0_13_induction_margin3|read_bank.sv|no_late_current|induction 14|GEARBOXES=4 BANK=0 RELEASE=13 MARGIN=3 LEMMAS=1"
+)
+
+# proofs that take longer than the default time limit, run with MODEL_LONG=1 or by name
+long_proofs=(
+  "read_bank0_13_g8|read_bank.sv|pass|induction 6|GEARBOXES=8 BANK=0 RELEASE=13 LEMMAS=1"
+  "read_bank1_13_g8|read_bank.sv|pass|induction 6|GEARBOXES=8 BANK=1 RELEASE=13 LEMMAS=1"
+  "read_bank0_12_g8|read_bank.sv|pass|induction 6|GEARBOXES=8 BANK=0 RELEASE=12 LEMMAS=1"
+  "read_bank1_12_g8|read_bank.sv|pass|induction 6|GEARBOXES=8 BANK=1 RELEASE=12 LEMMAS=1"
 )
 
 for tool in rumur cc timeout sby; do
@@ -104,10 +116,18 @@ for entry in "${models[@]}"; do
     status=1
   fi
 done
-for entry in "${proofs[@]}"; do
-  IFS='|' read -r name file expect settings <<< "$entry"
+entries=("${proofs[@]}")
+if [ $# -gt 0 ] || [ "${MODEL_LONG:-0}" = 1 ]; then
+  entries+=("${long_proofs[@]}")
+fi
+for entry in "${entries[@]}"; do
+  IFS='|' read -r name file expect engine settings <<< "$entry"
   if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$name"; then
     continue
+  fi
+  run_limit=$limit
+  if printf '%s\n' "${long_proofs[@]}" | grep -q "^$name|"; then
+    run_limit=$long_limit
   fi
   model=$here/$file
   log=$out/$name.log
@@ -123,12 +143,39 @@ for entry in "${proofs[@]}"; do
   for setting in $settings; do
     parameters="$parameters -set ${setting%%=*} ${setting#*=}"
   done
-  cat > "$out/$name.sby" << EOF
+
+  # An induction proof is two runs: the base case, a bounded check from reset with ABC's bmc3 (far faster than
+  # the SMT solver on this model), and the induction step alone with the SMT solver, which sby then reports as
+  # UNKNOWN. It passes only when the base case passes and the induction step succeeds within the same depth.
+  depth=
+  case $engine in
+    pdr)
+      tasks="prove"
+      ;;
+    "induction "*)
+      depth=${engine#induction }
+      tasks="base step"
+      ;;
+    *)
+      echo "model $name: FAIL, unknown engine $engine"
+      status=1
+      continue
+      ;;
+  esac
+  for task in $tasks; do
+    case $task in
+      prove) options="mode prove"; engine_line="abc pdr" ;;
+      base) options="mode bmc
+depth $depth"; engine_line="abc bmc3" ;;
+      step) options="mode prove
+depth $depth"; engine_line="smtbmc --induction yices" ;;
+    esac
+    cat > "$out/$name.$task.sby" << EOF
 [options]
-mode prove
+$options
 
 [engines]
-abc pdr
+$engine_line
 
 [script]
 read -formal $file
@@ -139,20 +186,34 @@ setundef -zero
 [files]
 $model
 EOF
+  done
 
   start=$(date +%s)
-  (cd "$out" && timeout "$limit" sby -f "$name.sby") > "$log" 2>&1
-  rc=$?
+  : > "$log"
+  proved=yes
+  for task in $tasks; do
+    (cd "$out" && timeout "$run_limit" sby -f "$name.$task.sby") > "$log.$task" 2>&1
+    rc=$?
+    cat "$log.$task" >> "$log"
+    case $task in
+      step) grep -q 'Temporal induction successful' "$log.$task" && [ $rc -eq 4 ] && rc=0 ;;
+      *) grep -q 'DONE (PASS' "$log.$task" || proved=no ;;
+    esac
+    [ $rc -ne 0 ] && proved=no && break
+  done
   seconds=$(( $(date +%s) - start ))
   failed=$(grep -m1 -oE 'Assert failed in [^:]+: [A-Za-z_]+' "$log" | sed 's/.*: //')
   trace=$(grep -m1 -oE 'counterexample trace: [^ ]+' "$log" | sed 's/.*: //')
 
   if [ $rc -eq 124 ]; then
-    echo "model $name: FAIL, timed out after ${limit} s"
+    echo "model $name: FAIL, timed out after ${run_limit} s"
     status=1
   elif [ "$expect" = pass ]; then
-    if [ $rc -eq 0 ] && grep -q 'DONE (PASS' "$log"; then
+    if [ "$proved" = yes ]; then
       echo "model $name: PASS, proved in $seconds s"
+    elif grep -q 'Temporal induction failed' "$log"; then
+      echo "model $name: FAIL, ${failed:-an assertion} not inductive within depth $depth (see $log)"
+      status=1
     else
       echo "model $name: FAIL, ${failed:-exit status $rc} (see $log)"
       status=1
