@@ -333,6 +333,9 @@ and RELEASE the start-read rank of release 1.2 or 1.3.
 The property is that no current read waits past its due cycle, which is the same as a current read granted with fewer
 than 4 words in hand. With MARGIN = m the check fails at fewer than 4 + m words.
 
+Up to five gearboxes the property is proved by the PDR engine of ABC. With six or eight gearboxes PDR did not end,
+and the property is proved by k-induction instead (Proof by induction).
+
 Abstraction
 -----------
 
@@ -394,6 +397,43 @@ The specification leaves these points open, and the model takes them as follows:
    lies 0 to 6 cycles ahead, and 0 when the first start read was granted late.
 3. A read-ahead second read stays an other read when its gearbox runs dry, because its first read was not granted as
    a start read.
+
+Proof by induction
+------------------
+
+With LEMMAS = 1 the model asserts three lemmas besides the property. The proof by k-induction has two parts. The base
+case checks every assertion in the first k cycles from reset, and the induction step shows that any k cycles in a row
+in which every assertion holds are followed by a cycle in which every assertion holds. The induction step starts from
+any state, so every assertion then holds in every reachable state, the lemmas included. The lemmas are therefore
+proved together with the property and are not assumed. They only remove unreachable states from which the induction
+step would otherwise start, and they change no rule of the model. At six gearboxes (bank 0, 1.3 rank) the induction
+step without lemmas needed k = 8 and 13 minutes, and with them k = 3 and 60 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Lemma
+     - Statement
+   * - states_in_range
+     - Every gearbox is in one of the seven states, with a count that the state can reach: 0 when empty, FLOOR_LOW to
+       15 / 16 for a floor after a current read or a waiting read-ahead, FLOOR_LOW to 19 / 24 for a floor after a
+       first read, 0 to 14 / 15 for a later read's wait, 0 to 4 / 5 for a start read and at most 8 for a current
+       read (bank 0 / bank 1).
+   * - states_in_order
+     - The gearbox states are in sorted order.
+   * - held_reads_schedulable
+     - For every pair of current reads, due a and b cycles ahead with a <= b, there is a cycle t before b in which at
+       most t reads other than the pair are current reads due within min(b, a + t) cycles or start reads due before
+       that (start reads under the 1.3 rank only).
+
+The ranges follow from the assignments of the model. The third lemma holds in every state from which no late read
+can follow. link<N>_ready low keeps a current read from counting down, so the read due at a can be held until the
+read due at b has counted down to it, and both reach their due cycle in cycle b. In cycle t a current read due within
+min(b, a + t) cycles, or a start read due before that, ranks ahead of both, or equal, where the round robin can pass
+them over. If the lemma fails, such reads are there for every cycle up to b, no new read is needed, and the bank grants
+one of them in each cycle. The pair then meets in cycle b and one of the two is late. A state in which the lemma fails
+is therefore unreachable whenever the property holds, and a proof of both together is a proof of the property.
 
 Results
 -------
@@ -473,9 +513,62 @@ Results
      - 8
      - not ended
      - 900
+   * - separate run
+     - 0
+     - 1.3
+     - 6
+     - PDR without the anytime schedule, not ended (frame 8)
+     - 1,500
+   * - separate run
+     - 0
+     - 1.3
+     - 8
+     - PDR as ``make model`` runs it, not ended (frame 4)
+     - 1,831
+   * - separate run
+     - 1
+     - 1.3
+     - 8
+     - PDR as ``make model`` runs it, not ended (frame 5)
+     - 1,831
 
-The first five rows are the runs of ``formal/run_models.sh`` on this branch, the others separate runs of the same
-model with sby and the same engine. Times are wall-clock figures on a shared machine with up to five runs side by
+   * - read_bank0_13_induction_margin3
+     - 0
+     - 1.3
+     - 4
+     - with MARGIN = 3 and the lemmas, the base case finds a current read waiting with fewer than 7 words in hand
+       (step 10), as expected
+     - 61
+   * - read_bank0_13_g6
+     - 0
+     - 1.3
+     - 6
+     - no late current read, k = 3
+     - 185
+   * - read_bank1_13_g6
+     - 1
+     - 1.3
+     - 6
+     - base case of depth 6 passes, induction step fails up to k = 4, not ended at k = 5 (stopped)
+     - 58 + 1,232
+   * - read_bank0_13_g8
+     - 0
+     - 1.3
+     - 8
+     - base case of depth 6 passes, induction step fails up to k = 5, not ended at k = 6 (stopped)
+     - 430 + 3,150
+   * - read_bank1_13_g8
+     - 1
+     - 1.3
+     - 8
+     - base case of depth 6 passes, induction step fails up to k = 5, not ended at k = 6 (stopped)
+     - 72 + 3,278
+
+The first five rows are the runs of ``formal/run_models.sh`` on this branch before the lemmas were added, the next
+six separate runs of the same model with sby and the PDR engine, and the last five runs of ``formal/run_models.sh``
+with the lemmas, three side by side on a machine shared with a layout run. An induction run's time is the base case
+plus the induction step. The induction step of read_bank0_13_g8 was run from the script's own sby file alone, beside
+its base case, to save time. Times are wall-clock figures on a shared machine with up to five runs side by
 side. Bank 1 under the 1.3 rank at five gearboxes passed in 264 s alone and timed out at 300 s in ``make model``, so
 ``make model`` runs it at four. Without the sorted order of the gearboxes the same proof at five gearboxes took
 199 s for bank 0 and did not end in 600 s for bank 1. An explicit-state Murphi version of the same abstraction
@@ -486,10 +579,23 @@ release 1.2 or 1.3 rank, with every pattern of link<N>_ready. At four gearboxes 
 2 cycles, because MARGIN = 2 passes and MARGIN = 3 fails. At five gearboxes every current read of bank 0 is granted
 with 5 words in hand or more.
 
-Six gearboxes or more, where the case of DR-23 (five or six headers taken in one cycle with their third reads
-waiting) can arise, were not decided: bank 0 under the 1.3 rank did not end in 900 s at six or eight gearboxes, and bounded
-runs at eight gearboxes reached 12 to 14 cycles in about two minutes, which is too short to build the case. The underrun is therefore proved absent for the 1.3 rule up to five
-gearboxes, and not yet for eight.
+Six gearboxes or more, where the case of DR-23 (five or six headers taken in one cycle with their third reads waiting)
+can arise, were not decided by PDR. Plain ``pdr`` took 31 s at five gearboxes (bank 0, 1.3 rank) against 77 s for the
+anytime schedule that sby uses, and the options -c, -f, -i -p, -m, -r and -y gave 28 to 54 s, -n 85 s, and -b did not
+end in 150 s. At six gearboxes plain ``pdr`` did not end in 1,500 s. BDD reachability in ABC did not end at four
+gearboxes, which PDR proves in under a second: reach in 600 s, &reachm and &reachy in 60 s. k-induction without lemmas
+proved four gearboxes with k = 4 in 6 s and five with k = 5 in 123 s, and at six needed k = 8, with 13 minutes for the
+induction step and a base case of depth 16 that did not end in 900 s. The lemmas of Proof by induction bring bank 0 at
+six gearboxes to k = 3.
+
+With the lemmas, bank 0 under the 1.3 rank is proved at six gearboxes (k = 3). Bank 1 at six gearboxes needs k = 5 or
+more, and that step had not ended after 18 minutes. At eight gearboxes the base case of depth 6 passes in both banks,
+and the induction step fails for every k up to 5. The step with k = 6 had not ended after 10 minutes in bank 0 and 37
+minutes in bank 1 when the runs were stopped, so eight gearboxes are not decided under the 1.3 rank. A failed
+induction step is not a counterexample, because it may start from an unreachable state. The 1.2 rank at eight
+gearboxes was not run to the end. The underrun is therefore proved absent for the 1.3 rule up to five gearboxes in
+both banks and six in bank 0, and not yet for eight. ``make model MODEL_LONG=1`` repeats these runs, each with a limit
+of 7,200 s (MODEL_LONG_TIMEOUT).
 
 Left out
 --------
@@ -497,7 +603,8 @@ Left out
 The model checks only the bank's order against due cycles. Words, beats and the FIFO are represented by the due
 cycles, and picks, credit, cell lengths and the other bank by the request rules above, which allow more than the cycle
 rules do. A counterexample of this model is therefore not yet a fault of the design, and needs a replay in the cycle
-model. Sizes above five gearboxes do not end within five minutes. Starvation is not checked by the model.
+model. The proofs at eight gearboxes take longer than five minutes, so ``make model`` runs them only with
+MODEL_LONG=1. Starvation is not checked by the model.
 
 Starvation
 ----------
