@@ -403,11 +403,12 @@ Proof by induction
 
 With LEMMAS = 1 the model asserts three lemmas besides the property. The proof by k-induction has two parts. The base
 case checks every assertion in the first k cycles from reset, and the induction step shows that any k cycles in a row
-in which every assertion holds are followed by a cycle in which every assertion holds. The induction step starts from
-any state, so every assertion then holds in every reachable state, the lemmas included. The lemmas are therefore
-proved together with the property and are not assumed. They only remove unreachable states from which the induction
-step would otherwise start, and they change no rule of the model. At six gearboxes (bank 0, 1.3 rank) the induction
-step without lemmas needed k = 8 and 13 minutes, and with them k = 3 and 60 s.
+in which every assertion holds are followed by a cycle in which every assertion holds. The base case runs with the
+bmc3 engine of ABC and the induction step with sby's SMT engine and the Yices solver, each from the same depth k. The
+induction step starts from any state, so every assertion then holds in every reachable state, the lemmas included. The
+lemmas are therefore proved together with the property and are not assumed. They only remove unreachable states from
+which the induction step would otherwise start, and they change no rule of the model. At six gearboxes (bank 0, 1.3
+rank) the induction step without lemmas needed k = 8 and 13 minutes, and with them k = 3 and 60 s.
 
 .. list-table::
    :header-rows: 1
