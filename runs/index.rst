@@ -286,6 +286,29 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 0
      - 17,273 (10,812 cells, 6,461 SRAM)
      - r29_eco_signoff.rst
+   * - r30
+     - release 1.3, make signoff in a clean checkout of commit 76a6c59: release 1.2 and its ECO from an empty build,
+       SIGNOFF PASS for both configurations, every own check passed on both layouts
+     - 16
+     - +61.5 (sign-off, ECO); +61.3 (1.2)
+     - 0
+     - met
+     - +1.9 at FF (sign-off, ECO, both modes); +2.0 (1.2)
+     - 0
+     - 0
+     - 17,273 (10,812 cells, 6,461 SRAM)
+     - r30_release_13.rst
+   * - r31
+     - sign-off of the ECO configuration with the release bars on the r30 build
+     - 16
+     - +61.5 (sign-off)
+     - 0
+     - met
+     - +1.9 at FF (sign-off)
+     - 0
+     - 0
+     - 17,273
+     - r30_release_13.rst
 
 Runs of the testbench, the own checks and the reviews, which do not build a layout:
 

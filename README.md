@@ -6,9 +6,9 @@ PENISTONE-FTX is the fabric cell packer and link sprayer of a VOQ line card. It 
 
 ## Targets
 
-Figures from the whole sign-off run r29 of the ECO configuration (release 1.3 in progress: the functional ECO of commit 2cb3d16 on the routed layout of release 1.2), with release 1.2's from run r25 (commit e17204a, `make signoff` in a clean checkout) beside them, at SS 0.63 V 100 C with 5% OCV unless a corner is named. SRAM timing and power rest on the typical-only SRAM views and are estimates.
+Figures of release 1.3 (the functional ECO on the routed layout of release 1.2) and of release 1.2, both from run r30, `make signoff` in a clean checkout of commit 76a6c59, which repeated runs r29 and r25 figure for figure, at SS 0.63 V 100 C with 5% OCV unless a corner is named. SRAM timing and power rest on the typical-only SRAM views and are estimates.
 
-| Target | Limit | 1.3 ECO (r29) | Release 1.2 (r25) | Source |
+| Target | Limit | Release 1.3 (r30) | Release 1.2 (r30) | Source |
 |---|---|---|---|---|
 | clk_core, functional setup | 1.0 GHz, 30 ps uncertainty; goal +50 ps at SS | +61.5 ps (TT +172.7, FF +223.1) | +61.3 ps (TT +184.6, FF +233.5) | sign-off slack and goals |
 | clk_pp, functional setup | 1.1 GHz, 27.27 ps uncertainty | met | met | sign-off slack |
@@ -27,7 +27,7 @@ Figures from the whole sign-off run r29 of the ECO configuration (release 1.3 in
 | static IR drop | 3% per rail, 1 mW per SRAM | 2.13% (VDD), 2.40% (VSS), TT | 2.13% / 2.39% | sign-off ir |
 | throughput, packets of 33 bytes or more | 1.0 beat a cycle | 1.0 | 1.0 | sign-off goals (workload run) |
 | throughput, any packet mix | 1.0 beat a cycle | **missed**: 0.498 to 0.556 for one-beat packets in changing contexts, 0.512 for a random mix | the same | small_packets run; open |
-| first-word latency | 24 cycles without contention for the packet's own links | 23 with seven other links starting in the 4 cycles before (21 with five); 19 in random traffic, 20 over seeds 1 to 200; 23 proved in the read scheduler model | **missed**: 26 and 34 in the same start waves | sign-off goals (latency run); make eco_latency_seeds; make model |
+| first-word latency | 24 cycles without contention for the packet's own links | 23 with seven other links starting in the 4 cycles before (21 with five); 19 in random traffic, 20 over seeds 1 to 200 (r28); 23 proved in the read scheduler model | **missed**: 26 and 34 in the same start waves | sign-off goals (latency run); make eco_latency_seeds; make model |
 | die area | 27,320 um2 (frozen outline) | 27,317 um2, 209.034 x 130.68 um | the same | sign-off goals |
 | cells | about 50,000 placed (estimate); goal: at most 58,000 placed besides taps, fill and decap | 50,412 at synthesis; 57,618 in the final layout (queue depth 16) | 49,959; 57,417 | cell classes check |
 | the ECO's size | goals: at most 1,500 cells added and 3,700 nets routed again | 1,307 added, 1,106 removed, 1 resized, 3,128 nets | | sign-off frozen and goals |
@@ -36,19 +36,27 @@ Figures from the whole sign-off run r29 of the ECO configuration (release 1.3 in
 
 ## Status
 
-Release 1.2 is the latest release: the commit tagged `v1.2`, whose layout is that of commit e17204a, built by `make signoff` in a clean checkout and signed off there (run r25, **SIGNOFF PASS**, every own check) and with the release bars (run r26); see [runs/r25_release.rst](runs/r25_release.rst).
+Release 1.3 is the latest release: the commit tagged `v1.3`. It changes one rule of the read scheduler, as a functional ECO on release 1.2's routed database: a new cell's start reads rank by a due cycle of their own, 5 and 7 cycles after the cell's first request, against the due cycles of current reads. Release 1.2 misses the first-word latency bound when cells of other links start in the few cycles before the packet's cell (26 and 34 cycles, design review DR-26), and the requirement counts that traffic inside the bound; release 1.3 gives 21 and 23 cycles there, and the read scheduler model proves 23. The 1.2 RTL and scripts are unchanged, so make still builds release 1.2. The RTL and testbench changes are patches in [eco/](eco), and `make functional_eco` synthesizes the patched copy, patches the routed 1.2 database and routes the changed nets ([runs/r27_functional_eco.rst](runs/r27_functional_eco.rst)). The rule was reviewed and model-checked before its RTL was built ([runs/r28_start_read_due.rst](runs/r28_start_read_due.rst)). The ECO's own sign-off configuration, [signoff/penistone_ftx_eco.toml](signoff/penistone_ftx_eco.toml), holds the same limits, a frozen table against the 1.2 database and the patch's own goals.
 
-Release 1.3 is in progress on main. It changes one rule of the read scheduler, as a functional ECO on release 1.2's routed database: a new cell's start reads rank by a due cycle of their own, 5 and 7 cycles after the cell's first request, against the due cycles of current reads. Release 1.2 misses the first-word latency bound when cells of other links start in the few cycles before the packet's cell (26 and 34 cycles, design review DR-26), and the requirement counts that traffic inside the bound. The 1.2 RTL and scripts are unchanged, so make still builds release 1.2. The RTL and testbench changes are patches in [eco/](eco), and `make functional_eco` synthesizes the patched copy, patches the routed 1.2 database and routes the changed nets ([runs/r27_functional_eco.rst](runs/r27_functional_eco.rst)). The rule was reviewed and model-checked before its RTL was built, and the bench gained the DR-26 start waves ([runs/r28_start_read_due.rst](runs/r28_start_read_due.rst)). The ECO's own sign-off configuration, [signoff/penistone_ftx_eco.toml](signoff/penistone_ftx_eco.toml), holds the same limits, a frozen table against the 1.2 database and the patch's own goals. In run r29 it gave **SIGNOFF PASS** (29 checks, frozen and equivalence included), and every own check and the hand-off comparisons passed ([runs/r29_eco_signoff.rst](runs/r29_eco_signoff.rst)).
+`make signoff` in a clean checkout of commit 76a6c59 (run r30) gave **SIGNOFF PASS** for release 1.2's configuration and for the ECO's, and every own check passed on both layouts; the ECO's configuration then passed the release bars on the same build (run r31), and make eco_check_handoff passed on its hand-off views. The ECO added 1,307 cells, removed 1,106, resized 1 and routed 3,128 nets again, with ports, pins, pin order, outline and clock tree frozen apart from its 24 new sinks. See [runs/r30_release_13.rst](runs/r30_release_13.rst). Releases 1.0, 1.1 and 1.2 stay at tags v1.0, v1.1 and v1.2.
 
-Release 1.3 is **not yet released**. Run r29 was made on a build whose 1.2 stages came from run r25, not by `make signoff` in a clean checkout, and the release bars have not been applied. `make signoff` now builds both and runs both configurations. Its first clean run was stopped when the start-read rank was corrected by one word (r28). The tag v1.3 waits for that run and the release run.
+The design is **not signed off against every target**: one requirement target stays missed, and one proof is incomplete.
 
 Open items in [signoff/pending](signoff/pending):
 
 - One beat a cycle for any packet mix. Packets of 32 bytes or less in changing contexts run at 0.498 to 0.556 beats a cycle (0.512 for a random mix): each needs a state read and a write-back of the single-port context memories and leaves as a padded 72-byte cell. Three designs were tried (specification, section Throughput); none passed 0.503 for a new context with every 32-byte packet.
-- First-word latency with other links starting: missed by release 1.2, met by the 1.3 ECO (23 cycles), and closed once 1.3 is released.
 - No underrun proved at eight gearboxes. The read bank model proves that no current read is granted late with up to five gearboxes, in both banks and under any link_ready pattern, and with six in bank 0 under the 1.3 rank, and did not finish with eight, where DR-23's case of five or six headers in one cycle lies. The bench's no-pause check and the underrun search find none.
 
-The sign-off command judges none of these, so they do not show in its verdicts. Weaknesses that stay listed: hold at FF has 1.9 ps of margin; the mutant draw of the ECO left two new survivors (the round-robin term of the read scheduler and the east data register's load), which have no test yet; in release 1.2's configuration the start-rank mutant still survives the sign-off command's mutant check, although the backpressure step written after the tag kills the same change made in the RTL (r29); mutants 12 and 24 rest on arguments (runs/r17); the latency bound excludes a cell outside the sprayer's four oldest queue entries, where the bench reaches 25 to 28 cycles (r28).
+The sign-off command judges neither, so they do not show in its verdicts. The first-word latency row of release 1.2 (other links starting cells just before the packet's) is closed by release 1.3.
+
+Weaknesses that stay listed:
+
+- Hold at FF has 1.9 ps of margin in release 1.3 (2.0 in 1.2).
+- The ECO's mutant draw (r30) leaves four survivors: 12 and 24 (clock-gate enables stuck open, argued in runs/r17), 26 (the bank-1 round-robin term of link 0 against link 1) and 106 (bank 1's east data register loading in every cycle). No test catches 26 or 106.
+- In release 1.2's configuration the start-rank mutant survived again in r30: the start waves in the bench change the ranks of every link, but the mutant changes link 0's alone.
+- The backpressure run fails at a spray-queue depth of 32 (`make -f tools/sim.mk queue_depth`), on a case that the bench sets for 16 entries. The released depth is 16, and the run passes there.
+- The latency bound excludes a cell outside the sprayer's four oldest queue entries, where the bench reaches 25 to 28 cycles (r28).
+- The latency seeds and the underrun search on the patched copy were run on the same patches in r28, not again in r30.
 
 ## Building
 
