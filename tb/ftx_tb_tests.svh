@@ -1340,6 +1340,7 @@
     drain_backlog(7, 60);
     paired_picks();
     start_waves();
+    start_ties();
     drain_and_check("backpressure");
   endtask
 
@@ -1483,6 +1484,63 @@
       for (int delay = 0; delay < 6; delay++) begin
         start_wave(beats, delay);
       end
+    end
+    credit_auto = 1'b1;
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      credit_owed[n] = 0;
+    end
+    core_cycles(4);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      load_credit(n, 0);
+    end
+  endtask
+
+  // A lone one-beat cell on link last moves the round-robin pointer of bank 0 past it. Two idle links then get
+  // a one-beat cell each in one pick cycle, so their start reads tie in bank 0, and the link that follows last
+  // first in round-robin order must send its header first. The later link's cell is queued first, so that the
+  // order of the queue cannot decide it.
+  task automatic start_tie(int last, int early, int late);
+    longint early_header;
+    longint late_header;
+    queue_packet(0, 11'h520 + 11'(last), 32);
+    pair_settle();
+    credit_owed[last] += 1;
+    wait_quiet(16);
+    header_cycle_of[0] = 0;
+    header_cycle_of[1] = 0;
+    queue_packet(1, 11'h520 + 11'(late), 32);
+    queue_packet(0, 11'h520 + 11'(early), 32);
+    pair_settle();
+    credit_owed[early] += 1;
+    credit_owed[late] += 1;
+    wait_quiet(16);
+    early_header = header_cycle_of[0];
+    late_header = header_cycle_of[1];
+    if (early_header == 0 || late_header == 0) begin
+      fail($sformatf("start tie after link%0d: link%0d or link%0d sent no header", last, early, late));
+    end else if (header_link_of[0] != early || header_link_of[1] != late) begin
+      fail($sformatf("start tie after link%0d: the cells went to link%0d and link%0d", last, header_link_of[0],
+                     header_link_of[1]));
+    end else if (early_header >= late_header) begin
+      fail($sformatf("start tie after link%0d: link%0d header at cycle %0d, not before link%0d header at cycle %0d",
+                     last, early, early_header, late, late_header));
+    end
+  endtask
+
+  // each pointer position, with link 0 against the link after the pointer, and the links two and four after it
+  task automatic start_ties();
+    set_ready(READY_ON);
+    credit_auto = 1'b0;
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      write_mask(11'h520 + 11'(n), 8'(1 << n));
+    end
+    for (int last = 0; last < LINK_COUNT; last++) begin
+      int next;
+      next = (last + 1) % LINK_COUNT;
+      if (next != 0) begin
+        start_tie(last, next, 0);
+      end
+      start_tie(last, (last + 2) % LINK_COUNT, (last + 4) % LINK_COUNT);
     end
     credit_auto = 1'b1;
     for (int n = 0; n < LINK_COUNT; n++) begin
