@@ -245,3 +245,61 @@ not run on the sign-off command's own mutated netlist.
 The sign-off command's mutant check of release 1.2's configuration in make ci on commit 3258bff drew the same mutant
 and found it surviving with this step in the bench (Runs, r29). The step fails on the RTL patch in Verilator, as above,
 but not on the command's mutated netlist. Why the two differ was not found. The step stays, and the survivor stays listed.
+
+Start ties and the survivors of release 1.3
+===========================================
+
+The sign-off command's start-rank mutant is not the change of start_rank.patch. Synthesis unrolls the loop over the
+links, so each link's urgency has a $mux of its own, and the command inverts bit 3 of one of them. In its mutated
+netlist that $mux is the first one compared in the grant of every other link, which makes it urgency[0]: link 0's
+start reads rank at 0 and its other first reads and read-ahead at 23, while the seven other links keep 8 and 31. In
+start_waves link 0 starts the long cell beside seven starting links, so the mutant only moves link 0's own start
+reads forward and displaces no current read. The mutant check of release 1.2's configuration on commit 76a6c59
+(``signoff run signoff/penistone_ftx.toml --only mutants -j 3``) drew the same mutants as in Runs, r29, and mutant 1
+survived. Its twelve runs, repeated from the command's bench with ``+signoff_mutant=1``, all passed.
+
+The backpressure run gained a step, start_ties, from the specification's Data flow section (round robin among equal
+ranks, one pointer for each bank). A lone one-beat cell on link L moves the pointer of bank 0 past L. Two idle links
+then get a one-beat cell each in one pick cycle, so their start reads tie in bank 0, and the link that comes first
+after L in round-robin order must send its header first. The other link's cell is queued first, so that the queue
+order cannot decide it. Each L from 0 to 7 is taken once with link 0 against the link after L and once with the links
+two and four places after L, so every link is the later one in some case. The step adds 3,600 cycles to backpressure
+(31,727 to 35,327). On a scratch copy of the RTL with link 0's two arms changed alone, and the assertions left out,
+it fails in 8 of the 15 cases::
+
+   BENCH FAIL: 31249.0 ns cycle 31249: start tie after link0: link1 header at cycle 31226, not before link0 header at cycle 31225
+
+With start_rank.patch, which changes all eight links, the ties stay ties and the step passes, while start_waves
+fails as before. The two steps therefore cover the change in one link and in all of them.
+
+The same mutant check with the step in the bench caught mutant 1 in backpressure, on the command's own netlist::
+
+   BENCH FAIL: 31249.0 ns cycle 31249: start tie after link0: link1 header at cycle 31226, not before link0 header at cycle 31225
+
+The twelve runs of the command's bench took 8.8 and 9.4 s in its two passes before the step and 9.2 and 9.6 s after,
+on a machine shared with a whole sign-off run.
+
+Survivor 26 of the ECO's draw is not the round-robin term in every bank and position. In the command's mutated netlist
+of the ECO, the changed $logic_not is that of above_last[1][0] in the compare of link 0 against link 1 in bank 1. This
+is mutant 1 of r15 and of the table above, and survivor 27 of release 1.2's draw. Argument A holds for the ECO,
+because it rests on when bank 1 requests arrive after a reset, and the ECO changes only the ranks. The term stuck at 1
+in every bank and position, made by hand on a copy of the patched RTL with the assertions left out, fails workload,
+reset_core and backpressure within 3,900 cycles (``link1 idle cycle inside a cell``), because two links above the
+pointer with equal ranks then block each other.
+
+Survivor 106 (control) loads the east register of bank 1 in every cycle, as mutant 105 of release 1.2's draw does
+(Sign-off mutant check, above). It changes no port (argument C):
+
+C. rd_data[1], the buffer register, loads only at an edge that ends a cycle with read_pending[1] set, and
+data_at_buffer[1] is set in exactly the next cycle, because read_pending and at_macro both take the bank 1 grant
+and at_buffer follows at_macro, all three reset together. The design's east register therefore loads the buffer
+register once after each of its loads and then holds the same value, and the mutant's extra loads load that value
+again. After the first bank 1 read from power-up both registers agree in every cycle, and before it the register
+is not read, because a gearbox takes fifo_data only in a cycle in which data_at_east[1] names it.
+
+A scratch copy of the patched RTL, not committed, counted both cases over the twelve runs. A copy of the east
+register that loads in every cycle differed from it in none of the 28,831 cycles in which a gearbox read it, nor in
+any other cycle after reset. The same copy loading bank 0's buffer register instead differed in all 3,492 such cycles
+of the workload run. Before the first bank 1 grant after each reset, bank 1 had a request in 14 cycles, never two at
+once, while bank 0 had two together, links 0 and 1, in one cycle of reset_core, which is the step of mutant 1 in
+bank 0.
