@@ -303,3 +303,37 @@ any other cycle after reset. The same copy loading bank 0's buffer register inst
 of the workload run. Before the first bank 1 grant after each reset, bank 1 had a request in 14 cycles, never two at
 once, while bank 0 had two together, links 0 and 1, in one cycle of reset_core, which is the step of mutant 1 in
 bank 0.
+
+The mutant check of the ECO's configuration on commit d50ffbd, after make eco_source
+(``signoff run signoff/penistone_ftx_eco.toml --only mutants -j 3``), caught 27 of 30 mutants over all modules and 19
+of 20 in control logic. Its survivors are 12, 24 and 26 over all modules, and 111 in control logic, which makes the
+write-back's busy term stuck at 1 like mutant 110 of release 1.2 (argument B). In this run the command set mutant 106
+aside by its rule for reads that no output uses and drew 111 in its place, where in Runs, r29 it had kept 106 as a
+survivor. With the new step all twelve runs pass on the release 1.2 RTL (make -f tools/sim.mk bench) and on the
+patched copy (make eco_bench).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Release 1.2, commit 76a6c59
+     - Release 1.2, with start ties
+     - ECO, with start ties
+   * - all modules (bar 26 of 30)
+     - 26 of 30, survivors 1, 12, 24, 27
+     - 27 of 30, survivors 12, 24, 27
+     - 27 of 30, survivors 12, 24, 26
+   * - control logic (bar 14 of 20)
+     - 18 of 20, survivors 105, 110
+     - 18 of 20, survivors 105, 110
+     - 19 of 20, survivor 111, with 106 set aside
+   * - proved equivalent
+     - 26, 95
+     - 26, 95
+     - 1, 96
+
+Every survivor left changes no port by argument A (27 and 26), B (12, 24, 110 and 111) or C (105). No formal proof
+was made of argument C or of A for the ECO, and the scratch counts cover only the stimulus of the twelve runs. make
+queue_depth fails backpressure at a queue depth of 32 in the last-cell step (``the last-cell case is set for a
+16-entry queue, not 32``), on commit 76a6c59 as well as with the new step, which passes there. The four-state runs of
+the simulator were not made.
