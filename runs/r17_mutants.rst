@@ -277,15 +277,16 @@ The same mutant check with the step in the bench caught mutant 1 in backpressure
    BENCH FAIL: 31249.0 ns cycle 31249: start tie after link0: link1 header at cycle 31226, not before link0 header at cycle 31225
 
 The twelve runs of the command's bench took 8.8 and 9.4 s in its two passes before the step and 9.2 and 9.6 s after,
-on a machine shared with a whole sign-off run.
+on a machine shared with a whole sign-off run. The command's design and bench checks pass on commit bc9791c (18 of 18 bench
+items, 7.2 s for the twelve runs).
 
-Survivor 26 of the ECO's draw is not the round-robin term in every bank and position. In the command's mutated netlist
-of the ECO, the changed $logic_not is that of above_last[1][0] in the compare of link 0 against link 1 in bank 1. This
-is mutant 1 of r15 and of the table above, and survivor 27 of release 1.2's draw. Argument A holds for the ECO,
-because it rests on when bank 1 requests arrive after a reset, and the ECO changes only the ranks. The term stuck at 1
-in every bank and position, made by hand on a copy of the patched RTL with the assertions left out, fails workload,
-reset_core and backpressure within 3,900 cycles (``link1 idle cycle inside a cell``), because two links above the
-pointer with equal ranks then block each other.
+Survivor 26 of the ECO's draw is not, as Runs, r29 has it, the round-robin term in every bank and position. In the
+command's mutated netlist of the ECO, the changed $logic_not is that of above_last[1][0] in the compare of link 0
+against link 1 in bank 1. This is mutant 1 of r15 and of the table above, and survivor 27 of release 1.2's draw.
+Argument A holds for the ECO, because it rests on when bank 1 requests arrive after a reset, and the ECO changes only
+the ranks. The term stuck at 1 in every bank and position, made by hand on a copy of the patched RTL with the
+assertions left out, fails workload, reset_core and backpressure within 3,900 cycles (``link1 idle cycle inside a
+cell``), because two links above the pointer with equal ranks then block each other.
 
 Survivor 106 (control) loads the east register of bank 1 in every cycle, as mutant 105 of release 1.2's draw does
 (Sign-off mutant check, above). It changes no port (argument C):
