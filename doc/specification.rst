@@ -435,7 +435,9 @@ Both reserves can be used up to the last cell and the last entry at once. Every 
 and a slot cell, and 10 cells wait in the queue, so 26 cells are in use with 6 free cells and 6 free queue entries.
 A burst of nine whole beats followed at once by four one-beat bursts of alternating contexts is still admitted: the
 burst's two cells and the four one-beat cells take the last 6 cells and the last 6 entries, so all 32 cells are in
-use. The backpressure run makes this case.
+use. At another queue depth, QUEUE_DEPTH - 6 of the 26 cells wait in the queue and the other 32 - QUEUE_DEPTH are
+held two to a stopped link, so at a depth of 32 all 26 wait in the queue for credit. The backpressure run makes this
+case at the depth it is built with.
 
 Queue depth
 ===========

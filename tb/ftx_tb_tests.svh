@@ -1589,30 +1589,39 @@
     end
   endtask
 
-  // Every link holds a cell being sent and a slot cell and 10 cells are queued, so 26 cells are in use and both
-  // counts stand one above their reserves. A burst of nine beats and four one-beat bursts right behind it are
-  // still admitted, and they take the last free cell and the last queue entry.
+  // 26 cells are in use and both counts stand one above their reserves, with QUEUE_DEPTH - 6 cells queued and the
+  // rest held two to a stopped link (every link at depth 16, none at 32). A burst of nine beats and four one-beat
+  // bursts right behind it are still admitted, and they take the last free cell and the last queue entry.
   task automatic fill_every_cell();
     bit [10:0] dest;
     bit [31:0] status;
     longint    taken;
-    if (queue_depth != 16) begin
-      fail($sformatf("the last-cell case is set for a 16-entry queue, not %0d", queue_depth));
-      return;
+    int        queued;
+    int        left;
+    int        held[LINK_COUNT];
+    queued = queue_depth - 6;
+    left   = 26 - queued;
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      held[n] = left > 2 ? 2 : left;
+      left    = left - held[n];
     end
     dest = 11'h5F1;
     write_mask(dest, 8'hFF);
     core_cycles(2 * flush_half + 40);
     wait_quiet(64);
     set_ready(READY_OFF);
+    // A link with a cell and a slot cell takes no more whatever its credit, and a link that is to hold fewer
+    // gets exactly as many credits, so the queued cells wait for credit.
     for (int n = 0; n < LINK_COUNT; n++) begin
-      load_credit(n, 8);
+      load_credit(n, held[n] == 2 ? 8 : held[n]);
     end
     for (int i = 0; i < 26; i++) begin
       queue_packet(i % 2, dest, 256);
     end
     pair_settle();
     reg_read_value(REG_STATUS, status);
+    $display("26 cells held: %0d queued at depth %0d, %0d free cells, %0d free queue entries", queued, queue_depth,
+             status[13:8], status[21:16]);
     if (status[13:8] != 6'd6 || status[21:16] != 6'd6) begin
       fail($sformatf("26 cells held: %0d free cells and %0d free queue entries, expected 6 and 6",
                      status[13:8], status[21:16]));
@@ -1632,6 +1641,11 @@
                      model.beats_accepted - taken, status[13:8], status[21:16]));
     end
     set_ready(READY_ON);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      if (held[n] < 2) begin
+        credit_owed[n] += 8 - held[n];
+      end
+    end
     wait_quiet(64);
     for (int n = 0; n < LINK_COUNT; n++) begin
       credit_owed[n] = 0;
