@@ -68,7 +68,7 @@ queue_depth:
 	  grep -q "QUEUE_DEPTH = $$depth" $$dir/penistone_ftx.sv || { echo "no QUEUE_DEPTH default in the top"; exit 1; }; \
 	  verilator $(VERILATOR_FLAGS) -Mdir $$dir/vl $(filter-out rtl/penistone_ftx.sv,$(SIM_RTL)) $$dir/penistone_ftx.sv \
 	    $(SIM_MACROS) $(SIM_TB) > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
-	  for test in backpressure workload; do \
+	  for test in $(SIM_TESTS); do \
 	    timeout 120 $$dir/vl/V$(SIM_TOP) +test=$$test +period_ns=1.0 > $$dir/$$test.log 2>&1; \
 	    if $(call run_check,$$dir/$$test.log) && grep -q "queue entries at rest: $$depth" $$dir/$$test.log; then \
 	      echo "pass $$test at QUEUE_DEPTH $$depth"; \
