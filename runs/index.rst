@@ -321,9 +321,11 @@ Runs of the testbench, the own checks and the reviews, which do not build a layo
      - Record
    * - r17
      - tests for the six mutants that survived release 1.1, and the sign-off mutant check on them; start ties for the
-       start-rank survivor of release 1.2, and the mutant checks of release 1.2 and the ECO
+       start-rank survivor of release 1.2, and the mutant checks of release 1.2 and the ECO; the last-cell case at
+       queue depths 16 and 32
      - mutants 11 and 108 caught; 1, 12, 24 and 110 argued to change no port; 27 of 30 and 18 of 20; start-rank
-       mutant caught (27 of 30 and 18 of 20), ECO 27 of 30 and 19 of 20 with 26 and 106 argued to change no port
+       mutant caught (27 of 30 and 18 of 20), ECO 27 of 30 and 19 of 20 with 26 and 106 argued to change no port;
+       twelve runs pass at depths 16 and 32
      - r17_mutants.rst
    * - r18
      - latency run with random traffic on the other links, seeds 1 to 200 (make latency_seeds)

@@ -338,3 +338,52 @@ was made of argument C or of A for the ECO, and the scratch counts cover only th
 queue_depth fails backpressure at a queue depth of 32 in the last-cell step (``the last-cell case is set for a
 16-entry queue, not 32``), on commit 76a6c59 as well as with the new step, which passes there. The four-state runs of
 the simulator were not made.
+
+Last-cell case at other queue depths
+====================================
+
+The failure of backpressure at a queue depth of 32 came from the bench. The last-cell step filled the buffer with 26
+cells, 16 of them held two to a stopped link and 10 queued, which leaves 6 free cells and 6 free queue entries only
+with a 16-entry queue, and it failed at once at any other depth. At 32 the run stopped there before the step made any
+traffic, and every other step passed (make -f tools/sim.mk queue_depth on commit ecbda29)::
+
+   BENCH FAIL: 12667.3 ns cycle 12667: the last-cell case is set for a 16-entry queue, not 32
+
+The step now queues QUEUE_DEPTH - 6 of the 26 cells and holds the other 32 - QUEUE_DEPTH two to a stopped link
+(Specification, Back-pressure). A link that is to hold fewer than two cells gets exactly as many credits, so the
+queued cells wait for credit, and the rest of its 8 credits come back once the links take words again. At 16 every
+link still gets 8 credits and holds two cells, and the run's log differs from the one before only in a new line::
+
+   26 cells held: 10 queued at depth 16, 6 free cells, 6 free queue entries
+
+make -f tools/sim.mk queue_depth now runs all twelve runs at each depth instead of backpressure and workload alone.
+Each run must also report the depth in STATUS at rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue depth
+     - Before, commit ecbda29 (backpressure and workload)
+     - After (twelve runs)
+   * - 16
+     - both pass, last cell 13 beats taken, 0 free cells, 0 free queue entries
+     - all pass, 10 queued, then 13 beats taken, 0 and 0
+   * - 32
+     - backpressure fails as above, workload passes
+     - all pass, 26 queued, then 13 beats taken, 0 and 0
+
+The design therefore meets the case at 32 as it does at 16. The step was seen to fail at 32 on mutant 11
+(r17_mutants/11.patch) in a scratch copy built without assertions, on the cell that takes the twice-allocated buffer
+space::
+
+   BENCH FAIL: cell ctx 1 seq 14 dest 1521 bytes 32 start 1/0 link 0 differs (seen/expected): byte 0 f5/ec
+
+At 32 the same copy also fails one step earlier, in fill_buffer, which it passes at 16. With assertions,
+count_matches_map fails first at both depths.
+
+At 16 the run checks 1,659 cells in 35,327 cycles before and after the change. At 32 it checked 1,648 cells in 32,987
+cycles with the step failing and now checks 1,680 in 35,267. Backpressure alone also passes at depths 17 and 24,
+where 11 and 18 cells are queued and one link holds a single cell at 17. The twelve runs pass at the released depth
+(make -f tools/sim.mk bench) and on the patched copy of release 1.3 (make eco_bench). All runs were Verilator builds
+with -O0 on one thread. The simulator's own runs, the four-state runs, the sign-off command's bench check and its
+mutant check were not made at any depth other than 16.
