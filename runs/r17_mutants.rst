@@ -384,6 +384,7 @@ count_matches_map fails first at both depths.
 At 16 the run checks 1,659 cells in 35,327 cycles before and after the change. At 32 it checked 1,648 cells in 32,987
 cycles with the step failing and now checks 1,680 in 35,267. Backpressure alone also passes at depths 17 and 24,
 where 11 and 18 cells are queued and one link holds a single cell at 17. The twelve runs pass at the released depth
-(make -f tools/sim.mk bench) and on the patched copy of release 1.3 (make eco_bench). All runs were Verilator builds
-with -O0 on one thread. The simulator's own runs, the four-state runs, the sign-off command's bench check and its
-mutant check were not made at any depth other than 16.
+(make -f tools/sim.mk bench) and on the patched copy of release 1.3 (make eco_bench), and in that copy also at depths
+16 and 32 (queue_depth run in build/eco/src, 24 of 24 pass). All runs were Verilator builds
+with -O0 on one thread. The simulator's runs, the four-state runs and the sign-off command's bench and mutant checks
+were not made on this change.
