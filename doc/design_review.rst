@@ -47,7 +47,7 @@ First review
      - dq_ready falls at a reserve of free cells and free queue entries that covers the beats in flight, the open
        cell and one flush. Every close is then accepted.
      - backpressure, with credit withheld on every link under full-rate input, checking no loss and no sequence gap,
-       at the chosen depth 16 and in the depth 16 and 32 runs of make queue_depth.
+       at the chosen depth 16 and in the depth 16 and 32 runs of make -f tools/sim.mk queue_depth.
      - covered, passes
    * - DR-4
      - A link disabled in the middle of a cell stopped its gate with a word in flight and link valid high on a frozen

@@ -671,4 +671,4 @@ Back-pressure.
    * - queue entry for a close (message rule 4)
      - A burst or flush reserves its spray queue entry before it reads.
      - No entry is reserved. The reserve of 5 free queue entries on dq_ready covers every close still in flight.
-     - backpressure, and the depth 16 and 32 runs of make queue_depth
+     - backpressure, and the depth 16 and 32 runs of make -f tools/sim.mk queue_depth

@@ -52,11 +52,13 @@ The sign-off command judges neither, so they do not show in its verdicts. The fi
 Weaknesses that stay listed:
 
 - Hold at FF has 1.9 ps of margin in release 1.3 (2.0 in 1.2).
-- The ECO's mutant draw (r30) leaves four survivors: 12 and 24 (clock-gate enables stuck open, argued in runs/r17), 26 (the bank-1 round-robin term of link 0 against link 1) and 106 (bank 1's east data register loading in every cycle). No test catches 26 or 106.
-- In release 1.2's configuration the start-rank mutant survived again in r30: the start waves in the bench change the ranks of every link, but the mutant changes link 0's alone.
-- The backpressure run fails at a spray-queue depth of 32 (`make -f tools/sim.mk queue_depth`), on a case that the bench sets for 16 entries. The released depth is 16, and the run passes there.
+- The ECO's mutant draw (r30) leaves four survivors: 12 and 24 (clock-gate enables stuck open), 26 (the bank-1 round-robin term of link 0 against link 1) and 106 (bank 1's east data register loading in every cycle). Each rests on a written argument that no port can differ, backed by counts over the twelve runs, not by a proof (runs/r17).
+- In release 1.2's configuration the start-rank mutant survived again in r30, because the start waves change the ranks of every link and the mutant changes link 0's alone. The start ties step of the backpressure run, written after the v1.3 tag and on main, catches it in the sign-off command's mutant check (27 of 30, runs/r17); it has not been through a whole sign-off run.
+- The backpressure run failed at a spray-queue depth of 32 in every release up to 1.3, on a case that the bench set for 16 entries; the bench on main sets it from the depth, and all twelve runs pass at 16 and 32 (runs/r17). The released depth is 16.
 - The latency bound excludes a cell outside the sprayer's four oldest queue entries, where the bench reaches 25 to 28 cycles (r28).
 - The latency seeds and the underrun search on the patched copy were run on the same patches in r28, not again in r30.
+
+Main holds, after the tag v1.3, the bench steps above and the read bank proof's later runs; the RTL, constraints and flow are those of v1.3.
 
 ## Building
 
