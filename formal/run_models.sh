@@ -22,9 +22,11 @@ models=(
   "read_sched_12|read_sched.m|off|measured header later than the bound|GEARBOXES=8 RELEASE=12 LENGTHS=1 WINDOW=3"
 )
 
-# name, model file, expected result (pass, or the assertion that must fail with a trace), engine, parameters
-# The engine is pdr (property-directed reachability) or induction with its depth (k-induction, with the model's
-# lemmas asserted). Both are complete, so a pass holds for runs of any length.
+# name, model files (the top module's first), expected result (pass, or the assertion that must fail with a trace),
+# engine, parameters
+# The engine is pdr (property-directed reachability), induction with its depth (k-induction, with the model's
+# lemmas asserted) or bmc with its depth (a bounded check from reset, only for a run that must fail). pdr and
+# induction are complete, so a pass holds for runs of any length.
 proofs=(
   "read_bank0_13|read_bank.sv|pass|pdr|GEARBOXES=5 BANK=0 RELEASE=13"
   "read_bank1_13|read_bank.sv|pass|pdr|GEARBOXES=4 BANK=1 RELEASE=13"
@@ -32,6 +34,7 @@ proofs=(
   "read_bank1_12|read_bank.sv|pass|pdr|GEARBOXES=5 BANK=1 RELEASE=12"
   "read_bank0_13_margin3|read_bank.sv|no_late_current|pdr|GEARBOXES=4 BANK=0 RELEASE=13 MARGIN=3"
   "read_bank0_13_induction_margin3|read_bank.sv|no_late_current|induction 14|GEARBOXES=4 BANK=0 RELEASE=13 MARGIN=3 LEMMAS=1"
+  "read_bank0_13_g8_burst|read_bank_burst.sv read_bank.sv|no_late_current|bmc 24|"
 )
 
 # proofs that take longer than the default time limit, run with MODEL_LONG=1 or by name
@@ -131,20 +134,26 @@ for entry in "${entries[@]}"; do
   if printf '%s\n' "${long_proofs[@]}" | grep -q "^$name|"; then
     run_limit=$long_limit
   fi
-  model=$here/$file
   log=$out/$name.log
-  if [ ! -f "$model" ]; then
-    echo "model $name: FAIL, $model not found"
-    status=1
-    continue
-  fi
+  paths=
+  for part in $file; do
+    paths="$paths$here/$part
+"
+    if [ ! -f "$here/$part" ]; then
+      echo "model $name: FAIL, $here/$part not found"
+      status=1
+      continue 2
+    fi
+  done
 
   # each setting overrides one parameter of the model's top module
-  top=$(basename "$file" .sv)
+  top=$(basename "${file%% *}" .sv)
   parameters=
   for setting in $settings; do
     parameters="$parameters -set ${setting%%=*} ${setting#*=}"
   done
+  chparam_line=
+  [ -n "$parameters" ] && chparam_line="chparam$parameters $top"
 
   # An induction proof is two runs: the base case, a bounded check from reset with ABC's bmc3 (far faster than
   # the SMT solver on this model), and the induction step alone with the SMT solver, which sby then reports as
@@ -157,6 +166,15 @@ for entry in "${entries[@]}"; do
     "induction "*)
       depth=${engine#induction }
       tasks="base step"
+      ;;
+    "bmc "*)
+      if [ "$expect" = pass ]; then
+        echo "model $name: FAIL, a bounded check cannot prove $file"
+        status=1
+        continue
+      fi
+      depth=${engine#bmc }
+      tasks="base"
       ;;
     *)
       echo "model $name: FAIL, unknown engine $engine"
@@ -181,12 +199,12 @@ $engine_line
 
 [script]
 read -formal $file
-chparam$parameters $top
+$chparam_line
 prep -top $top
 setundef -zero
 
 [files]
-$model
+$paths
 EOF
   done
 
