@@ -9,7 +9,8 @@ module read_bank #(
   parameter bit CURRENT_FIRST_AT_TIE = 1,
   parameter bit SORTED = 1,
   parameter int MARGIN = 0,
-  parameter bit LEMMAS = 0
+  parameter bit LEMMAS = 0,
+  parameter bit ARRIVALS = 1
 ) (
   input logic clk,
   input logic [3*GEARBOXES-1:0] action,
@@ -282,27 +283,95 @@ module read_bank #(
     end
   end
 
-  logic [SPACING:0][SPACING:0] pair_safe;
+  // Reads that are not waiting yet but can be made in time to go before a held pair. A later read waiting c cycles
+  // for its header becomes a current read due LATER_DUE in cycle c. In bank 0 a gearbox whose floor falls to 0 in
+  // cycle c can make a start read due FIRST_DUE_LOW then. In bank 1 a gearbox whose floor has fallen to FLOOR_LOW
+  // can make a start read due 0, one gearbox a cycle, since each takes the crossing. With the crossing in the first
+  // cycle, the gearbox with the lowest floor that allows a current read makes one due at its floor, and at least 3.
+  logic [4:0] start_free [SPACING];
+  logic signed [6:0] lowest_floor;
+  logic crossing_read;
+  logic [3:0] crossing_due;
   always_comb begin
-    for (int a = 0; a <= SPACING; a++) begin
-      for (int b = 0; b <= SPACING; b++) begin
-        int due_at_a;
-        int due_at_b;
-        logic gap;
-        due_at_a = current_upto[a] - (a > 0 ? current_upto[a > 0 ? a - 1 : 0] : 0);
-        due_at_b = current_upto[b] - (b > 0 ? current_upto[b > 0 ? b - 1 : 0] : 0);
-        gap = 0;
-        for (int t = 0; t < b; t++) begin
-          int top;
-          int others;
-          top = a + t < b ? a + t : b;
-          others = current_upto[top] - 1 - (b <= a + t ? 1 : 0);
-          if (top > 0)
-            others += start_upto[top > 0 ? top - 1 : 0];
-          if (others <= t)
-            gap = 1;
+    lowest_floor = 63;
+    for (int s = 0; s < SPACING; s++)
+      start_free[s] = 0;
+    for (int g = 0; g < GEARBOXES; g++) begin
+      for (int s = 0; s < SPACING; s++)
+        if (BANK == 1 && (state[g] == EMPTY ||
+                          ((state[g] == AFTER_CURRENT || state[g] == AFTER_FIRST) && count[g] <= FLOOR_LOW + s)))
+          start_free[s] = start_free[s] + 1;
+      if ((state[g] == AFTER_CURRENT || (BANK == 1 && state[g] == AFTER_FIRST)) && count[g] < lowest_floor)
+        lowest_floor = count[g];
+    end
+    crossing_read = lowest_floor <= SPACING;
+    crossing_due = lowest_floor < 3 ? 3 : lowest_floor[3:0];
+  end
+
+  logic [GEARBOXES-1:0] later_arrival [SPACING+1][SPACING];
+  logic [GEARBOXES-1:0] start_arrival [SPACING+1][SPACING];
+  logic [4:0] later_upto [SPACING+1][SPACING];
+  logic [4:0] start_arrival_upto [SPACING+1][SPACING];
+  logic [SPACING:0][SPACING-1:0] crossing_start_counted;
+  for (genvar v = 0; v <= SPACING; v++) begin : arrivals_by_due
+    for (genvar t = 0; t < SPACING; t++) begin : arrivals_by_cycle
+      for (genvar g = 0; g < GEARBOXES; g++) begin : arrival
+        wire signed [6:0] floor = count[g] > 0 ? count[g] : 7'sd0;
+        assign later_arrival[v][t][g] = state[g] == LATER_OTHER && floor <= t && floor + LATER_DUE <= v;
+        assign start_arrival[v][t][g] = BANK == 0 && floor <= t && floor + FIRST_DUE_LOW < v &&
+            (state[g] == EMPTY || state[g] == AFTER_CURRENT || state[g] == AFTER_FIRST || state[g] == FIRST_OTHER);
+      end
+      wire signed [6:0] crossing_floor = lowest_floor > 0 ? lowest_floor : 7'sd0;
+      assign crossing_start_counted[v][t] = BANK == 0 && crossing_read && crossing_floor <= t &&
+          crossing_floor + FIRST_DUE_LOW < v;
+      assign later_upto[v][t] = $countones(later_arrival[v][t]);
+      assign start_arrival_upto[v][t] = $countones(start_arrival[v][t]);
+    end
+  end
+
+  // Variant 0 leaves the crossing of the first cycle free, variant 1 spends it on the current read above.
+  logic [1:0][SPACING:0][SPACING:0] pair_safe;
+  for (genvar variant = 0; variant < 2; variant++) begin : crossing_use
+    wire signed [6:0] upto [SPACING+1];
+    wire signed [6:0] start_by_crossing [SPACING];
+    for (genvar v = 0; v <= SPACING; v++) begin : reads_upto
+      assign upto[v] = current_upto[v] + (ARRIVALS && v >= LATER_DUE ? later_upto[v][0] : 0) +
+                       (ARRIVALS && variant == 1 && crossing_read && crossing_due <= v ? 1 : 0);
+    end
+    // start reads by the crossing up to cycle t: the cycles from the first free one to t, and for each later u the
+    // cycles from u to t with the gearboxes free before u, whichever is least
+    wire signed [6:0] free_left [SPACING];
+    for (genvar u = 0; u < SPACING; u++) begin : free_by_cycle
+      assign free_left[u] = start_free[u] - (BANK == 1 && variant == 1 && lowest_floor <= FLOOR_LOW + u ? 1 : 0);
+    end
+    for (genvar t = 0; t < SPACING; t++) begin : crossing_starts
+      wire signed [6:0] bound [t+2];
+      for (genvar u = variant; u <= t + 1; u++) begin : cut
+        if (u == variant)
+          assign bound[u] = t + 1 - u;
+        else
+          assign bound[u] = bound[u - 1] < t + 1 - u + free_left[u - 1] ? bound[u - 1] : t + 1 - u + free_left[u - 1];
+      end
+      assign start_by_crossing[t] = bound[t + 1];
+    end
+    for (genvar a = 0; a <= SPACING; a++) begin : held_early
+      for (genvar b = 0; b <= SPACING; b++) begin : held_late
+        wire signed [6:0] due_at_a = upto[a] - (a > 0 ? upto[a > 0 ? a - 1 : 0] : 0);
+        wire signed [6:0] due_at_b = upto[b] - (b > 0 ? upto[b > 0 ? b - 1 : 0] : 0);
+        wire [SPACING:0] gap;
+        for (genvar t = 0; t <= SPACING; t++) begin : cycle
+          localparam int TOP = a + t < b ? a + t : b;
+          wire signed [6:0] others = upto[TOP] - 1 - (b <= a + t ? 1 : 0) +
+              (TOP > 0 ? start_upto[TOP > 0 ? TOP - 1 : 0] : 0) +
+              (ARRIVALS && a > 0 && t < SPACING ? later_upto[TOP][t < SPACING ? t : 0] - later_upto[TOP][0] : 0) +
+              (ARRIVALS && a > 0 && t < SPACING && RELEASE == 13 && BANK == 0 ?
+               start_arrival_upto[TOP][t < SPACING ? t : 0] -
+               (variant == 1 && crossing_start_counted[TOP][t < SPACING ? t : 0] ? 1 : 0) : 0) +
+              (ARRIVALS && a > 0 && t < SPACING && RELEASE == 13 && BANK == 1 ?
+               start_by_crossing[t < SPACING ? t : 0] : 0);
+          assign gap[t] = t < b && others <= t;
         end
-        pair_safe[a][b] = b < a || (a < b ? due_at_a == 0 || due_at_b == 0 : due_at_a < 2) || gap;
+        assign pair_safe[variant][a][b] = b < a || (a < b ? due_at_a == 0 || due_at_b == 0 : due_at_a < 2) || |gap;
       end
     end
   end

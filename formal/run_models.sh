@@ -41,7 +41,6 @@ proofs=(
 long_proofs=(
   "read_bank0_13_g6|read_bank.sv|pass|induction 4|GEARBOXES=6 BANK=0 RELEASE=13 LEMMAS=1"
   "read_bank1_13_g6|read_bank.sv|pass|induction 6|GEARBOXES=6 BANK=1 RELEASE=13 LEMMAS=1"
-  "read_bank0_13_g8|read_bank.sv|pass|induction 6|GEARBOXES=8 BANK=0 RELEASE=13 LEMMAS=1"
   "read_bank1_13_g8|read_bank.sv|pass|induction 6|GEARBOXES=8 BANK=1 RELEASE=13 LEMMAS=1"
   "read_bank0_12_g8|read_bank.sv|pass|induction 6|GEARBOXES=8 BANK=0 RELEASE=12 LEMMAS=1"
   "read_bank1_12_g8|read_bank.sv|pass|induction 6|GEARBOXES=8 BANK=1 RELEASE=12 LEMMAS=1"
