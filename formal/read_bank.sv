@@ -264,119 +264,121 @@ module read_bank #(
     end
   end
 
-  // Reads due within v cycles. link<N>_ready low can keep a current read from counting down while the bank grants
-  // other reads, so two current reads due at a and b (a <= b) can both be held until cycle b. In cycle t of those,
-  // a current read due within min(b, a + t) cycles or a start read due before that goes before both of them. If
-  // for every t at least t + 1 such reads are there, the two reads meet at their due cycle and one is late.
   int current_upto [SPACING+1];
   int start_upto [SPACING+1];
-  always_comb begin
-    for (int v = 0; v <= SPACING; v++) begin
-      current_upto[v] = 0;
-      start_upto[v] = 0;
-      for (int g = 0; g < GEARBOXES; g++) begin
-        if (state[g] == CURRENT && count[g] <= v)
-          current_upto[v]++;
-        if (RELEASE == 13 && state[g] == START && count[g] <= v)
-          start_upto[v]++;
-      end
-    end
-  end
-
-  // Reads that are not waiting yet but can be made in time to go before a held pair. A later read waiting c cycles
-  // for its header becomes a current read due LATER_DUE in cycle c. In bank 0 a gearbox whose floor falls to 0 in
-  // cycle c can make a start read due FIRST_DUE_LOW then. In bank 1 a gearbox whose floor has fallen to FLOOR_LOW
-  // can make a start read due 0, one gearbox a cycle, since each takes the crossing. With the crossing in the first
-  // cycle, the gearbox with the lowest floor that allows a current read makes one due at its floor, and at least 3.
   logic [4:0] start_free [SPACING];
   logic signed [6:0] lowest_floor;
   logic crossing_read;
   logic [3:0] crossing_due;
-  always_comb begin
-    lowest_floor = 63;
-    for (int s = 0; s < SPACING; s++)
-      start_free[s] = 0;
-    for (int g = 0; g < GEARBOXES; g++) begin
-      for (int s = 0; s < SPACING; s++)
-        if (BANK == 1 && (state[g] == EMPTY ||
-                          ((state[g] == AFTER_CURRENT || state[g] == AFTER_FIRST) && count[g] <= FLOOR_LOW + s)))
-          start_free[s] = start_free[s] + 1;
-      if ((state[g] == AFTER_CURRENT || (BANK == 1 && state[g] == AFTER_FIRST)) && count[g] < lowest_floor)
-        lowest_floor = count[g];
-    end
-    crossing_read = lowest_floor <= SPACING;
-    crossing_due = lowest_floor < 3 ? 3 : lowest_floor[3:0];
-  end
-
   logic [GEARBOXES-1:0] later_arrival [SPACING+1][SPACING];
   logic [GEARBOXES-1:0] start_arrival [SPACING+1][SPACING];
   logic [4:0] later_upto [SPACING+1][SPACING];
   logic [4:0] start_arrival_upto [SPACING+1][SPACING];
   logic [SPACING:0][SPACING-1:0] crossing_start_counted;
-  for (genvar v = 0; v <= SPACING; v++) begin : arrivals_by_due
-    for (genvar t = 0; t < SPACING; t++) begin : arrivals_by_cycle
-      for (genvar g = 0; g < GEARBOXES; g++) begin : arrival
-        wire signed [6:0] floor = count[g] > 0 ? count[g] : 7'sd0;
-        assign later_arrival[v][t][g] = state[g] == LATER_OTHER && floor <= t && floor + LATER_DUE <= v;
-        assign start_arrival[v][t][g] = BANK == 0 && floor <= t && floor + FIRST_DUE_LOW < v &&
-            (state[g] == EMPTY || state[g] == AFTER_CURRENT || state[g] == AFTER_FIRST || state[g] == FIRST_OTHER);
-      end
-      wire signed [6:0] crossing_floor = lowest_floor > 0 ? lowest_floor : 7'sd0;
-      assign crossing_start_counted[v][t] = BANK == 0 && crossing_read && crossing_floor <= t &&
-          crossing_floor + FIRST_DUE_LOW < v;
-      assign later_upto[v][t] = $countones(later_arrival[v][t]);
-      assign start_arrival_upto[v][t] = $countones(start_arrival[v][t]);
-    end
-  end
-
-  // Variant 0 leaves the crossing of the first cycle free, variant 1 spends it on the current read above.
   logic [1:0][SPACING:0][SPACING:0] pair_safe;
-  for (genvar variant = 0; variant < 2; variant++) begin : crossing_use
-    wire signed [6:0] upto [SPACING+1];
-    wire signed [6:0] start_by_crossing [SPACING];
-    for (genvar v = 0; v <= SPACING; v++) begin : reads_upto
-      assign upto[v] = current_upto[v] + (ARRIVALS && v >= LATER_DUE ? later_upto[v][0] : 0) +
-                       (ARRIVALS && variant == 1 && crossing_read && crossing_due <= v ? 1 : 0);
-    end
-    // start reads by the crossing up to cycle t: the cycles from the first free one to t, and for each later u the
-    // cycles from u to t with the gearboxes free before u, whichever is least
-    wire signed [6:0] free_left [SPACING];
-    for (genvar u = 0; u < SPACING; u++) begin : free_by_cycle
-      assign free_left[u] = start_free[u] - (BANK == 1 && variant == 1 && lowest_floor <= FLOOR_LOW + u ? 1 : 0);
-    end
-    for (genvar t = 0; t < SPACING; t++) begin : crossing_starts
-      wire signed [6:0] bound [t+2];
-      for (genvar u = variant; u <= t + 1; u++) begin : cut
-        if (u == variant)
-          assign bound[u] = t + 1 - u;
-        else
-          assign bound[u] = bound[u - 1] < t + 1 - u + free_left[u - 1] ? bound[u - 1] : t + 1 - u + free_left[u - 1];
-      end
-      assign start_by_crossing[t] = bound[t + 1];
-    end
-    for (genvar a = 0; a <= SPACING; a++) begin : held_early
-      for (genvar b = 0; b <= SPACING; b++) begin : held_late
-        wire signed [6:0] due_at_a = upto[a] - (a > 0 ? upto[a > 0 ? a - 1 : 0] : 0);
-        wire signed [6:0] due_at_b = upto[b] - (b > 0 ? upto[b > 0 ? b - 1 : 0] : 0);
-        wire [SPACING:0] gap;
-        for (genvar t = 0; t <= SPACING; t++) begin : cycle
-          localparam int TOP = a + t < b ? a + t : b;
-          wire signed [6:0] others = upto[TOP] - 1 - (b <= a + t ? 1 : 0) +
-              (TOP > 0 ? start_upto[TOP > 0 ? TOP - 1 : 0] : 0) +
-              (ARRIVALS && a > 0 && t < SPACING ? later_upto[TOP][t < SPACING ? t : 0] - later_upto[TOP][0] : 0) +
-              (ARRIVALS && a > 0 && t < SPACING && RELEASE == 13 && BANK == 0 ?
-               start_arrival_upto[TOP][t < SPACING ? t : 0] -
-               (variant == 1 && crossing_start_counted[TOP][t < SPACING ? t : 0] ? 1 : 0) : 0) +
-              (ARRIVALS && a > 0 && t < SPACING && RELEASE == 13 && BANK == 1 ?
-               start_by_crossing[t < SPACING ? t : 0] : 0);
-          assign gap[t] = t < b && others <= t;
-        end
-        assign pair_safe[variant][a][b] = b < a || (a < b ? due_at_a == 0 || due_at_b == 0 : due_at_a < 2) || |gap;
-      end
-    end
-  end
 
+  // the lemmas and what they count, built only with LEMMAS = 1
   if (LEMMAS) begin : lemmas
+    // Reads due within v cycles. link<N>_ready low can keep a current read from counting down while the bank grants
+    // other reads, so two current reads due at a and b (a <= b) can both be held until cycle b. In cycle t of those,
+    // a current read due within min(b, a + t) cycles or a start read due before that goes before both of them. If
+    // for every t at least t + 1 such reads are there, the two reads meet at their due cycle and one is late.
+    always_comb begin
+      for (int v = 0; v <= SPACING; v++) begin
+        current_upto[v] = 0;
+        start_upto[v] = 0;
+        for (int g = 0; g < GEARBOXES; g++) begin
+          if (state[g] == CURRENT && count[g] <= v)
+            current_upto[v]++;
+          if (RELEASE == 13 && state[g] == START && count[g] <= v)
+            start_upto[v]++;
+        end
+      end
+    end
+
+    // Reads that are not waiting yet but can be made in time to go before a held pair. A later read waiting c cycles
+    // for its header becomes a current read due LATER_DUE in cycle c. In bank 0 a gearbox whose floor falls to 0 in
+    // cycle c can make a start read due FIRST_DUE_LOW then. In bank 1 a gearbox whose floor has fallen to FLOOR_LOW
+    // can make a start read due 0, one gearbox a cycle, since each takes the crossing. With the crossing in the first
+    // cycle, the gearbox with the lowest floor that allows a current read makes one due at its floor, and at least 3.
+    always_comb begin
+      lowest_floor = 63;
+      for (int s = 0; s < SPACING; s++)
+        start_free[s] = 0;
+      for (int g = 0; g < GEARBOXES; g++) begin
+        for (int s = 0; s < SPACING; s++)
+          if (BANK == 1 && (state[g] == EMPTY ||
+                            ((state[g] == AFTER_CURRENT || state[g] == AFTER_FIRST) && count[g] <= FLOOR_LOW + s)))
+            start_free[s] = start_free[s] + 1;
+        if ((state[g] == AFTER_CURRENT || (BANK == 1 && state[g] == AFTER_FIRST)) && count[g] < lowest_floor)
+          lowest_floor = count[g];
+      end
+      crossing_read = lowest_floor <= SPACING;
+      crossing_due = lowest_floor < 3 ? 3 : lowest_floor[3:0];
+    end
+
+    for (genvar v = 0; v <= SPACING; v++) begin : arrivals_by_due
+      for (genvar t = 0; t < SPACING; t++) begin : arrivals_by_cycle
+        for (genvar g = 0; g < GEARBOXES; g++) begin : arrival
+          wire signed [6:0] floor = count[g] > 0 ? count[g] : 7'sd0;
+          assign later_arrival[v][t][g] = state[g] == LATER_OTHER && floor <= t && floor + LATER_DUE <= v;
+          assign start_arrival[v][t][g] = BANK == 0 && floor <= t && floor + FIRST_DUE_LOW < v &&
+              (state[g] == EMPTY || state[g] == AFTER_CURRENT || state[g] == AFTER_FIRST || state[g] == FIRST_OTHER);
+        end
+        wire signed [6:0] crossing_floor = lowest_floor > 0 ? lowest_floor : 7'sd0;
+        assign crossing_start_counted[v][t] = BANK == 0 && crossing_read && crossing_floor <= t &&
+            crossing_floor + FIRST_DUE_LOW < v;
+        assign later_upto[v][t] = $countones(later_arrival[v][t]);
+        assign start_arrival_upto[v][t] = $countones(start_arrival[v][t]);
+      end
+    end
+
+    // Variant 0 leaves the crossing of the first cycle free, variant 1 spends it on the current read above.
+    for (genvar variant = 0; variant < 2; variant++) begin : crossing_use
+      wire signed [6:0] upto [SPACING+1];
+      wire signed [6:0] start_by_crossing [SPACING];
+      for (genvar v = 0; v <= SPACING; v++) begin : reads_upto
+        assign upto[v] = current_upto[v] + (ARRIVALS && v >= LATER_DUE ? later_upto[v][0] : 0) +
+                         (ARRIVALS && variant == 1 && crossing_read && crossing_due <= v ? 1 : 0);
+      end
+      // start reads by the crossing up to cycle t: the cycles from the first free one to t, and for each later u the
+      // cycles from u to t with the gearboxes free before u, whichever is least
+      wire signed [6:0] free_left [SPACING];
+      for (genvar u = 0; u < SPACING; u++) begin : free_by_cycle
+        assign free_left[u] = start_free[u] - (BANK == 1 && variant == 1 && lowest_floor <= FLOOR_LOW + u ? 1 : 0);
+      end
+      for (genvar t = 0; t < SPACING; t++) begin : crossing_starts
+        wire signed [6:0] bound [t+2];
+        for (genvar u = variant; u <= t + 1; u++) begin : cut
+          if (u == variant)
+            assign bound[u] = t + 1 - u;
+          else
+            assign bound[u] = bound[u - 1] < t + 1 - u + free_left[u - 1] ? bound[u - 1] : t + 1 - u + free_left[u - 1];
+        end
+        assign start_by_crossing[t] = bound[t + 1];
+      end
+      for (genvar a = 0; a <= SPACING; a++) begin : held_early
+        for (genvar b = 0; b <= SPACING; b++) begin : held_late
+          wire signed [6:0] due_at_a = upto[a] - (a > 0 ? upto[a > 0 ? a - 1 : 0] : 0);
+          wire signed [6:0] due_at_b = upto[b] - (b > 0 ? upto[b > 0 ? b - 1 : 0] : 0);
+          wire [SPACING:0] gap;
+          for (genvar t = 0; t <= SPACING; t++) begin : cycle
+            localparam int TOP = a + t < b ? a + t : b;
+            wire signed [6:0] others = upto[TOP] - 1 - (b <= a + t ? 1 : 0) +
+                (TOP > 0 ? start_upto[TOP > 0 ? TOP - 1 : 0] : 0) +
+                (ARRIVALS && a > 0 && t < SPACING ? later_upto[TOP][t < SPACING ? t : 0] - later_upto[TOP][0] : 0) +
+                (ARRIVALS && a > 0 && t < SPACING && RELEASE == 13 && BANK == 0 ?
+                 start_arrival_upto[TOP][t < SPACING ? t : 0] -
+                 (variant == 1 && crossing_start_counted[TOP][t < SPACING ? t : 0] ? 1 : 0) : 0) +
+                (ARRIVALS && a > 0 && t < SPACING && RELEASE == 13 && BANK == 1 ?
+                 start_by_crossing[t < SPACING ? t : 0] : 0);
+            assign gap[t] = t < b && others <= t;
+          end
+          assign pair_safe[variant][a][b] = b < a || (a < b ? due_at_a == 0 || due_at_b == 0 : due_at_a < 2) || |gap;
+        end
+      end
+    end
+
     always_comb states_in_range: assert (&in_range);
     always_comb states_in_order: assert (&in_order);
     always_comb held_reads_schedulable: assert (&pair_safe);

@@ -33,7 +33,7 @@ proofs=(
   "read_bank0_12|read_bank.sv|pass|pdr|GEARBOXES=5 BANK=0 RELEASE=12"
   "read_bank1_12|read_bank.sv|pass|pdr|GEARBOXES=5 BANK=1 RELEASE=12"
   "read_bank0_13_margin3|read_bank.sv|no_late_current|pdr|GEARBOXES=4 BANK=0 RELEASE=13 MARGIN=3"
-  "read_bank0_13_induction_margin3|read_bank.sv|no_late_current|induction 14|GEARBOXES=4 BANK=0 RELEASE=13 MARGIN=3 LEMMAS=1"
+  "read_bank0_13_induction_margin3|read_bank.sv|no_late_current|induction 14|GEARBOXES=4 BANK=0 RELEASE=13 MARGIN=3 LEMMAS=1 ARRIVALS=0"
   "read_bank0_13_g8_burst|read_bank_burst.sv read_bank.sv|no_late_current|bmc 24|"
 )
 
