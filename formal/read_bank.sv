@@ -268,6 +268,8 @@ module read_bank #(
   int start_upto [SPACING+1];
   logic [4:0] start_free [SPACING];
   logic signed [6:0] lowest_floor;
+  logic signed [6:0] highest_low_floor;
+  logic signed [6:0] crossing_floor_used;
   logic crossing_read;
   logic [3:0] crossing_due;
   logic [GEARBOXES-1:0] later_arrival [SPACING+1][SPACING];
@@ -300,9 +302,11 @@ module read_bank #(
     // for its header becomes a current read due LATER_DUE in cycle c. In bank 0 a gearbox whose floor falls to 0 in
     // cycle c can make a start read due FIRST_DUE_LOW then. In bank 1 a gearbox whose floor has fallen to FLOOR_LOW
     // can make a start read due 0, one gearbox a cycle, since each takes the crossing. With the crossing in the first
-    // cycle, the gearbox with the lowest floor that allows a current read makes one due at its floor, and at least 3.
+    // cycle, a gearbox whose floor allows a current read makes one due at its floor, and at least 3: the one with the
+    // lowest floor, or in bank 1 of those due 3 the one with the highest floor, which leaves the others for start reads.
     always_comb begin
       lowest_floor = 63;
+    highest_low_floor = -64;
       for (int s = 0; s < SPACING; s++)
         start_free[s] = 0;
       for (int g = 0; g < GEARBOXES; g++) begin
@@ -312,9 +316,13 @@ module read_bank #(
             start_free[s] = start_free[s] + 1;
         if ((state[g] == AFTER_CURRENT || (BANK == 1 && state[g] == AFTER_FIRST)) && count[g] < lowest_floor)
           lowest_floor = count[g];
+        if ((state[g] == AFTER_CURRENT || (BANK == 1 && state[g] == AFTER_FIRST)) && count[g] <= 3 &&
+            count[g] > highest_low_floor)
+          highest_low_floor = count[g];
       end
       crossing_read = lowest_floor <= SPACING;
       crossing_due = lowest_floor < 3 ? 3 : lowest_floor[3:0];
+      crossing_floor_used = BANK == 1 && lowest_floor <= 3 ? highest_low_floor : lowest_floor;
     end
 
     for (genvar v = 0; v <= SPACING; v++) begin : arrivals_by_due
@@ -345,7 +353,7 @@ module read_bank #(
       // cycles from u to t with the gearboxes free before u, whichever is least
       wire signed [6:0] free_left [SPACING];
       for (genvar u = 0; u < SPACING; u++) begin : free_by_cycle
-        assign free_left[u] = start_free[u] - (BANK == 1 && variant == 1 && lowest_floor <= FLOOR_LOW + u ? 1 : 0);
+        assign free_left[u] = start_free[u] - (BANK == 1 && variant == 1 && crossing_floor_used <= FLOOR_LOW + u ? 1 : 0);
       end
       for (genvar t = 0; t < SPACING; t++) begin : crossing_starts
         wire signed [6:0] bound [t+2];
