@@ -334,7 +334,8 @@ The property is that no current read waits past its due cycle, which is the same
 than 4 words in hand. With MARGIN = m the check fails at fewer than 4 + m words.
 
 Up to five gearboxes the property is proved by the PDR engine of ABC. With six or eight gearboxes PDR did not end,
-and the property is proved by k-induction instead (Proof by induction).
+and six gearboxes are proved by k-induction instead (Proof by induction), under the 1.3 rank. At eight gearboxes
+bank 0 under the 1.3 rank has a counterexample (Counterexample at eight gearboxes).
 
 Abstraction
 -----------
@@ -426,7 +427,8 @@ rank) the induction step without lemmas needed k = 8 and 13 minutes, and with th
    * - held_reads_schedulable
      - For every pair of current reads, due a and b cycles ahead with a <= b, there is a cycle t before b in which at
        most t reads other than the pair are current reads due within min(b, a + t) cycles or start reads due before
-       that (start reads under the 1.3 rank only).
+       that (start reads under the 1.3 rank only). With ARRIVALS = 1 the count includes the reads that the inputs
+       can still request in time (table below), and a pair may include a current read that can be requested at once.
 
 The ranges follow from the assignments of the model. The third lemma holds in every state from which no late read
 can follow. link<N>_ready low keeps a current read from counting down, so the read due at a can be held until the
@@ -435,6 +437,78 @@ min(b, a + t) cycles, or a start read due before that, ranks ahead of both, or e
 them over. If the lemma fails, such reads are there for every cycle up to b, no new read is needed, and the bank grants
 one of them in each cycle. The pair then meets in cycle b and one of the two is late. A state in which the lemma fails
 is therefore unreachable whenever the property holds, and a proof of both together is a proof of the property.
+
+The induction steps that failed with k = 4, at eight gearboxes in both banks and in bank 1 at six, started from states
+in which the lemma held only because the reads that overtake the pair were not yet requested. In bank 1 a gearbox
+with no floor left requested a start read due 0 through the crossing, which ranks ahead of two current reads due 1,
+and in bank 0 a gearbox requested a current read due 3 through the crossing behind three start reads due 1. With ARRIVALS = 1 (the
+default) the lemma also counts these reads, each only from the cycle in which the inputs can request it, and each
+gearbox once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Read
+     - Counted in cycle t, for a pair with a > 0
+   * - a later read waiting c cycles for its header
+     - a current read due c + 4 / c + 8, from cycle c on; with c = 0 it can also be one of the pair
+   * - bank 0: a gearbox, empty or with a floor or a waiting read-ahead, whose floor falls to 0 in cycle c
+     - a start read due c + 5, from cycle c on
+   * - bank 1: a gearbox, empty or with a floor, whose floor falls to FLOOR_LOW in cycle c
+     - a start read due 0, from cycle c on, one gearbox a cycle, as many as the cycles up to t can take
+   * - a gearbox whose floor allows a current read (variant 1): the one with the lowest floor, and in bank 1, of
+       those due 3, the one with the highest floor
+     - a current read due at its floor, and at least 3, requested in the first cycle through the crossing, which
+       can also be one of the pair; in bank 1 its start read and the first cycle's crossing are then not counted
+
+Each of these reads is requested by inputs that the rules allow in that cycle, and from then on it ranks ahead of the
+pair or equal to it in cycle t. Other reads are granted only when no current or start read waits, and the pair waits
+in every cycle up to b, so a later read is still there at its header. The argument above therefore holds with the
+added reads, and a state in which the sharper lemma fails is one from which the inputs can still make a read late.
+The crossing allows one gearbox a cycle, so the lemma is checked twice, with the first cycle's crossing left for
+start reads (variant 0) and spent on the current read (variant 1). The crossing read was first taken from the lowest
+floor in both banks, and the step of bank 1 at eight gearboxes with k = 4 then failed from a state in which a
+gearbox with a higher floor made it and the lowest floor was left for a start read. A copy of the model that starts in the state of
+bank 1 at six gearboxes from which the failing step went on (a gearbox empty, floors 6 and 8, current reads due 1, 1
+and 7) passes every assertion in that state with ARRIVALS = 0 and fails held_reads_schedulable in it with
+ARRIVALS = 1 (bounded check of depth 1).
+
+Counterexample at eight gearboxes
+---------------------------------
+
+With the sharper lemma the induction step of bank 0 at eight gearboxes (1.3 rank) failed with k = 4 from a state that
+the model reaches: four gearboxes empty, three with floor 0 and one with floor 9. Six gearboxes then request start
+reads in one cycle and one a current read through the crossing. The same pattern from reset makes a current read
+late. ``formal/read_bank_burst.sv`` fixes the requests, with the gearboxes unsorted (SORTED = 0) and every link ready,
+and no_late_current fails at step 23 (test case model_bank_start_burst.txt, run read_bank0_13_g8_burst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Requests in bank 0
+   * - 0 to 7
+     - gearboxes 0 to 3 each make a start read and a later read, all granted, which leaves floors of 1 to 4 in
+       cycle 16
+   * - 16
+     - gearboxes 4 to 7 make start reads due in cycle 21, and gearbox 3 a current read due in cycle 22 through the
+       crossing
+   * - 17 to 19
+     - gearboxes 2, 1 and 0 make current reads due in cycle 22 through the crossing, one a cycle
+   * - 16 to 22
+     - the bank grants the four start reads first, since they are due earlier, then three of the four current
+       reads; the fourth is late in cycle 23
+
+The pattern takes eight reads due within seven cycles, one a gearbox, so it needs eight gearboxes. Seven gearboxes
+were not checked. The counterexample is one of the model and not yet one of the design. The model lets any number of
+gearboxes make a start read in bank 0 in one cycle, where the cycle rules allow two picks a cycle, so four start reads
+in one cycle need read-ahead of gearboxes that run dry in the same cycle. The four current reads through the crossing
+need the other bank to grant each of these gearboxes a read in the cycle before. Whether the cycle rules allow both
+is open and needs a replay in the cycle model (Read scheduler model), which has not been made. The induction proof of
+bank 0 at eight gearboxes under the 1.3 rank cannot succeed, so ``formal/run_models.sh`` runs the counterexample in its
+place.
 
 Results
 -------
@@ -538,7 +612,8 @@ Results
      - 1.3
      - 4
      - with MARGIN = 3 and the lemmas, the base case finds a current read waiting with fewer than 7 words in hand
-       (step 10), as expected
+       (step 10), as expected; the script now runs it with ARRIVALS = 0, as with ARRIVALS = 1 the base case took
+       254 s
      - 61
    * - read_bank0_13_g6
      - 0
@@ -564,13 +639,57 @@ Results
      - 8
      - base case of depth 6 passes, induction step fails up to k = 5, not ended at k = 6 (stopped)
      - 72 + 3,278
+   * - read_bank0_13_g6
+     - 0
+     - 1.3
+     - 6
+     - with ARRIVALS = 1, no late current read, k = 3
+     - 322
+   * - separate run
+     - 0
+     - 1.3
+     - 8
+     - with ARRIVALS = 1, induction step of depth 4 fails from a state that the model reaches
+     - 1,041
+   * - separate run
+     - 1
+     - 1.3
+     - 8
+     - with ARRIVALS = 1 and the crossing read of bank 1 from the lowest floor, induction step of depth 4 fails
+     - 1,266
+   * - read_bank1_13_g6
+     - 1
+     - 1.3
+     - 6
+     - with ARRIVALS = 1, base case of depth 6 passes, no late current read, k = 4
+     - 164 + 1,350
+   * - separate run
+     - 1
+     - 1.3
+     - 8
+     - with the crossing read of bank 1 from the highest floor due 3, induction step fails up to k = 3, not ended at k = 4 (stopped)
+     - 1,987
+   * - read_bank0_13_g8_burst
+     - 0
+     - 1.3
+     - 8
+     - current read late at step 23, as expected (model_bank_start_burst.txt)
+     - 42
+   * - separate run
+     - 0
+     - 1.2
+     - 8
+     - the requests of read_bank0_13_g8_burst under the 1.2 rank, no late current read to step 29
+     - 53
 
 The first five rows are the runs of ``formal/run_models.sh`` on this branch before the lemmas were added, the next
-six separate runs of the same model with sby and the PDR engine, and the last five runs of ``formal/run_models.sh``
-with the lemmas, three side by side on a machine shared with a layout run. An induction run's time is the base case
+six separate runs of the same model with sby and the PDR engine, and the five after them runs of
+``formal/run_models.sh`` with the lemmas, three side by side on a machine shared with a layout run. An induction run's time is the base case
 plus the induction step. The induction step of read_bank0_13_g8 was run from the script's own sby file alone, beside
-its base case, to save time. Times are wall-clock figures on a shared machine with up to five runs side by
-side. Bank 1 under the 1.3 rank at five gearboxes passed in 264 s alone and timed out at 300 s in ``make model``, so
+its base case, to save time. The last seven rows are runs with the sharper lemma of Proof by induction and of
+Counterexample at eight gearboxes, at most two side by side. A run with LEMMAS = 1 at eight gearboxes spends about
+100 s reading the model before the solver starts. Times are wall-clock figures on a shared machine with up to five
+runs side by side. Bank 1 under the 1.3 rank at five gearboxes passed in 264 s alone and timed out at 300 s in ``make model``, so
 ``make model`` runs it at four. Without the sorted order of the gearboxes the same proof at five gearboxes took
 199 s for bank 0 and did not end in 600 s for bank 1. An explicit-state Murphi version of the same abstraction
 passed at four gearboxes (1,557,632 states) and passed 21 million states at five, so it was not kept.
@@ -589,14 +708,20 @@ proved four gearboxes with k = 4 in 6 s and five with k = 5 in 123 s, and at six
 induction step and a base case of depth 16 that did not end in 900 s. The lemmas of Proof by induction bring bank 0 at
 six gearboxes to k = 3.
 
-With the lemmas, bank 0 under the 1.3 rank is proved at six gearboxes (k = 3). Bank 1 at six gearboxes needs k = 5 or
-more, and that step had not ended after 18 minutes. At eight gearboxes the base case of depth 6 passes in both banks,
-and the induction step fails for every k up to 5. The step with k = 6 had not ended after 10 minutes in bank 0 and 37
-minutes in bank 1 when the runs were stopped, so eight gearboxes are not decided under the 1.3 rank. A failed
-induction step is not a counterexample, because it may start from an unreachable state. The 1.2 rank at eight
-gearboxes was not run to the end. The underrun is therefore proved absent for the 1.3 rule up to five gearboxes in
-both banks and six in bank 0, and not yet for eight. ``make model MODEL_LONG=1`` repeats these runs, each with a limit
-of 7,200 s (MODEL_LONG_TIMEOUT).
+With the lemmas as first written (ARRIVALS = 0), bank 0 under the 1.3 rank is proved at six gearboxes (k = 3). Bank 1
+at six gearboxes failed up to k = 4, and the step with k = 5 had not ended after 18 minutes. At eight gearboxes the
+base case of depth 6 passes in both banks, and the induction step fails for every k up to 5. The step with k = 6 had
+not ended after 10 minutes in bank 0 and 37 minutes in bank 1 when the runs were stopped. A failed induction step is
+not a counterexample, because it may start from an unreachable state.
+
+With the sharper lemma (ARRIVALS = 1) bank 0 at six gearboxes is still proved with k = 3, and bank 1 at six is proved
+with k = 4. The step of bank 0 at eight gearboxes failed with k = 4 from a state that the model reaches, and
+Counterexample at eight gearboxes follows from it, so bank 0 under the 1.3 rank fails at eight gearboxes in the
+model. The step of bank 1 at eight gearboxes fails up to k = 3 and had not ended at k = 4 after 21 minutes, so
+bank 1 at eight gearboxes is not decided. The 1.2 rank at eight gearboxes was not run to the end. The underrun is
+therefore proved absent for the 1.3 rule up to six gearboxes in both banks. At eight gearboxes the model has a late
+current read in bank 0, which is not yet a fault of the design, and bank 1 is not decided.
+``make model MODEL_LONG=1`` repeats the long runs, each with a limit of 7,200 s (MODEL_LONG_TIMEOUT).
 
 Left out
 --------

@@ -46,7 +46,7 @@ Open items in [signoff/pending](signoff/pending):
 
 - One beat a cycle for any packet mix. Packets of 32 bytes or less in changing contexts run at 0.498 to 0.556 beats a cycle (0.512 for a random mix): each needs a state read and a write-back of the single-port context memories and leaves as a padded 72-byte cell. Three designs were tried (specification, section Throughput); none passed 0.503 for a new context with every 32-byte packet.
 - First-word latency with other links starting: missed by release 1.2, met by the 1.3 ECO (23 cycles), and closed once 1.3 is released.
-- No underrun proved at eight gearboxes. The read bank model proves that no current read is granted late with up to five gearboxes, in both banks and under any link_ready pattern, and with six in bank 0 under the 1.3 rank, and did not finish with eight, where DR-23's case of five or six headers in one cycle lies. The bench's no-pause check and the underrun search find none.
+- No underrun proved at eight gearboxes. The read bank model proves that no current read is granted late with up to five gearboxes, in both banks and under any link_ready pattern, and with six in both banks under the 1.3 rank. At eight gearboxes it finds a late current read in bank 0 after four start reads in one cycle, which the sprayer's two picks a cycle allow only through read-ahead, so the case awaits a replay in the cycle model; bank 1 is not decided. The bench's no-pause check and the underrun search find none.
 
 The sign-off command judges none of these, so they do not show in its verdicts. Weaknesses that stay listed: hold at FF has 1.9 ps of margin; the mutant draw of the ECO left two new survivors (the round-robin term of the read scheduler and the east data register's load), which have no test yet; in release 1.2's configuration the start-rank mutant still survives the sign-off command's mutant check, although the backpressure step written after the tag kills the same change made in the RTL (r29); mutants 12 and 24 rest on arguments (runs/r17); the latency bound excludes a cell outside the sprayer's four oldest queue entries, where the bench reaches 25 to 28 cycles (r28).
 
