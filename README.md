@@ -40,12 +40,12 @@ Release 1.3 is the latest release: the commit tagged `v1.3`. It changes one rule
 
 `make signoff` in a clean checkout of commit 76a6c59 (run r30) gave **SIGNOFF PASS** for release 1.2's configuration and for the ECO's, and every own check passed on both layouts; the ECO's configuration then passed the release bars on the same build (run r31), and make eco_check_handoff passed on its hand-off views. The ECO added 1,307 cells, removed 1,106, resized 1 and routed 3,128 nets again, with ports, pins, pin order, outline and clock tree frozen apart from its 24 new sinks. See [runs/r30_release_13.rst](runs/r30_release_13.rst). Releases 1.0, 1.1 and 1.2 stay at tags v1.0, v1.1 and v1.2.
 
-The design is **not signed off against every target**: one requirement target stays missed, and one proof is incomplete.
+The design is **not signed off against every target**: one requirement target stays missed, and no gearbox underrun is proved for all eight gearboxes, where the read bank model found, after the tag, a late read in a case that is not yet shown reachable in the design (below).
 
 Open items in [signoff/pending](signoff/pending):
 
 - One beat a cycle for any packet mix. Packets of 32 bytes or less in changing contexts run at 0.498 to 0.556 beats a cycle (0.512 for a random mix): each needs a state read and a write-back of the single-port context memories and leaves as a padded 72-byte cell. Three designs were tried (specification, section Throughput); none passed 0.503 for a new context with every 32-byte packet.
-- No underrun proved at eight gearboxes. The read bank model proves that no current read is granted late with up to five gearboxes, in both banks and under any link_ready pattern, and with six in bank 0 under the 1.3 rank, and did not finish with eight, where DR-23's case of five or six headers in one cycle lies. The bench's no-pause check and the underrun search find none.
+- No underrun proved at eight gearboxes. The read bank model proves that no current read is granted late with up to five gearboxes, in both banks and under any link_ready pattern, and with six in both banks under the 1.3 rank. At eight gearboxes it finds a late current read in bank 0 after four start reads in one cycle, which the sprayer's two picks a cycle allow only through read-ahead, so the case awaits a replay in the cycle model; bank 1 is not decided. The bench's no-pause check and the underrun search find none.
 
 The sign-off command judges neither, so they do not show in its verdicts. The first-word latency row of release 1.2 (other links starting cells just before the packet's) is closed by release 1.3.
 
