@@ -328,7 +328,8 @@ each gearbox the model keeps only what the bank sees: the read that waits in the
 none waits, a floor below which the due cycle of the gearbox's next read in the bank cannot lie. Due cycles, floors
 and waits count from the current cycle, so the state is finite. The inputs choose in each cycle what every gearbox
 requests, which read wins among reads of equal rank, and which links hold link<N>_ready low. BANK selects the bank,
-and RELEASE the start-read rank of release 1.2 or 1.3.
+and RELEASE the start-read rank of release 1.2 or 1.3. PICKS = 2 adds the sprayer's limit of two picks a cycle to
+bank 0 (Picks); with PICKS = 0 any number of gearboxes can start in a cycle, as in the runs before that rule.
 
 The property is that no current read waits past its due cycle, which is the same as a current read granted with fewer
 than 4 words in hand. With MARGIN = m the check fails at fewer than 4 + m words.
@@ -365,6 +366,12 @@ the figures, which the table gives as bank 0 / bank 1.
    * - read-ahead waits as an other read, and in bank 0 becomes a start read once its gearbox can hold no beat
      - Data flow, a first read is a start read in every cycle in which its gearbox holds no beat, and a second read
        only when its first read was granted as one
+   * - with PICKS = 2 (bank 0): at most two requests a cycle that follow a pick, which are a start read from empty or
+       from a floor and a read-ahead that may become a start read in the next cycle; any other read-ahead becomes a
+       start read only after it has waited 7 cycles
+     - Data flow, at most two picks a cycle into empty slots, the slot emptied by the header, read-ahead once the
+       current cell's reads are issued, requests while fewer than four beats are held, and a beat granted in cycle n
+       sent from n + 4 (Picks)
    * - a gearbox's next current read in the bank is due at least 8 cycles after the last one granted
      - Underrun, reads in one bank due at least 8 cycles apart within a cell
    * - a cell's first read in the bank is due at least 13 / 15 cycles after the previous cell's last current read in
@@ -398,6 +405,33 @@ The specification leaves these points open, and the model takes them as follows:
    lies 0 to 6 cycles ahead, and 0 when the first start read was granted late.
 3. A read-ahead second read stays an other read when its gearbox runs dry, because its first read was not granted as
    a start read.
+
+Picks
+-----
+
+With PICKS = 0 the model lets every gearbox that is empty, or whose floor has run out, make a start read in the same
+cycle. With PICKS = 2 it follows where a start read of bank 0 comes from in the cycle rules (PENISTONE-FTX
+specification, section Data flow):
+
+- A cell is picked into an empty slot, at most two cells a cycle, and requests from the next cycle. The slot empties
+  when the header of its cell is taken, so a gearbox holds at most one cell that has not started.
+- The cell's first read is a start read if the gearbox holds no beat when the cell first requests. This follows a pick,
+  so at most two such start reads are made in a cycle.
+- Otherwise the gearbox still sends an earlier cell, and the first read waits as read-ahead from the first cycle in
+  which both the earlier cell's reads are issued and the gearbox holds fewer than four beats. It becomes a start read
+  in the first cycle in which the gearbox holds no beat.
+- If that first cycle is the one after the pick, the read-ahead counts as one of the cycle's two requests after a
+  pick. If it is the cycle after the grant of the earlier cell's last read, in cycle n, the gearbox holds that beat
+  until n + 8, since a beat granted in cycle n is sent from n + 4, one word a cycle; the read-ahead then waits at
+  least 7 cycles before it can become a start read. If it is a later cycle in which the gearbox comes to hold three
+  beats, it holds beats for at least 12 more cycles.
+
+The model therefore allows at most PICKS requests a cycle of the first kind (START_READ, READ_AHEAD_PICKED), and keeps
+for each waiting read-ahead of the second kind (READ_AHEAD) the cycles it has waited, up to 7. Every figure is again a
+bound that the cycle rules keep, so a pass with PICKS = 2 is a proof for the cycle rules. The lemma of Proof by
+induction counts the start reads accordingly: in cycle t, a waiting read-ahead that has waited 7 - t cycles or more,
+and a gearbox with a floor from cycle 7 on, each without a pick, and the others that need a pick at most two for each
+of the cycles up to t.
 
 Proof by induction
 ------------------
@@ -452,11 +486,16 @@ gearbox once:
    * - Read
      - Counted in cycle t, for a pair with a > 0
    * - a later read waiting c cycles for its header
-     - a current read due c + 4 / c + 8, from cycle c on; with c = 0 it can also be one of the pair
+     - a current read due c + 4 / c + 8, from cycle c on; it can also be one of the pair, due c + 4 / c + 8, since
+       its header can wait as long as a current read can be held, and then counts only from cycle c on
    * - bank 0: a gearbox, empty or with a floor or a waiting read-ahead, whose floor falls to 0 in cycle c
-     - a start read due c + 5, from cycle c on
-   * - bank 1: a gearbox, empty or with a floor, whose floor falls to FLOOR_LOW in cycle c
-     - a start read due 0, from cycle c on, one gearbox a cycle, as many as the cycles up to t can take
+     - a start read due c + 5, from cycle c on; with PICKS = 2 as Picks allows it
+   * - bank 0: a gearbox with a floor f that is not counted for a start read
+     - a current read through the crossing in a cycle u from 1 to t, due max(f, u + 3), one gearbox a cycle, counted
+       when f is at most the pair's due cycle and u at most 3 cycles before it
+   * - bank 1: a gearbox, empty or with a floor f
+     - a start read in a cycle s of at least f + 1, due max(f + 7, s), counted when f + 7 is before the pair's due
+       cycle, one gearbox a cycle, as many as the cycles up to t can take
    * - a gearbox whose floor allows a current read (variant 1): the one with the lowest floor, and in bank 1, of
        those due 3, the one with the highest floor
      - a current read due at its floor, and at least 3, requested in the first cycle through the crossing, which
@@ -501,14 +540,133 @@ and no_late_current fails at step 23 (test case model_bank_start_burst.txt, run 
      - the bank grants the four start reads first, since they are due earlier, then three of the four current
        reads; the fourth is late in cycle 23
 
-The pattern takes eight reads due within seven cycles, one a gearbox, so it needs eight gearboxes. Seven gearboxes
-were not checked. The counterexample is one of the model and not yet one of the design. The model lets any number of
-gearboxes make a start read in bank 0 in one cycle, where the cycle rules allow two picks a cycle, so four start reads
-in one cycle need read-ahead of gearboxes that run dry in the same cycle. The four current reads through the crossing
-need the other bank to grant each of these gearboxes a read in the cycle before. Whether the cycle rules allow both
-is open and needs a replay in the cycle model (Read scheduler model), which has not been made. The induction proof of
-bank 0 at eight gearboxes under the 1.3 rank cannot succeed, so ``formal/run_models.sh`` runs the counterexample in its
-place.
+The pattern takes eight reads due within seven cycles, one a gearbox, so it needs eight gearboxes. It was found with
+PICKS = 0, which lets any number of gearboxes make a start read in bank 0 in one cycle. Its four start reads of cycle
+16 come from empty gearboxes, so the cycle rules need four picks in that cycle for them, where the sprayer makes two,
+and the same requests cannot come from read-ahead either: gearboxes 4 to 7 hold no cell before cycle 16. With
+PICKS = 2 (Picks) the model refuses two of those start reads, and the same inputs give no late read up to step 30
+(bounded check of read_bank_burst with PICKS = 2). The counterexample is therefore not one of the design. It stays in
+``formal/run_models.sh`` as read_bank0_13_g8_burst with PICKS = 0, a run that must fail, which shows that the model
+and its property can fail at eight gearboxes. Whether another pattern makes a read late within the pick limit is what
+the runs with PICKS = 2 in Results decide.
+
+Runs with the pick limit
+------------------------
+
+With PICKS = 2 the induction steps failed at first from states of four kinds, each of which the lemma did not yet
+count: current reads through the crossing in later cycles (bank 0), a start read of bank 1 due 1 made before its
+floor had run out, later reads that form the pair a cycle or more after the state, and a pair held while start reads
+counted down past it. The first three are now counted (Proof by induction). For the fourth, a pair that is held first
+for as many cycles as the lemma can check, the lemma grew so large that reading the model at six gearboxes had not
+ended after 40 minutes on the shared machine, so that version was stopped and is not in the model. The runs, each a
+separate run of sby on the model of this commit or of the round before it (Runs, r32), with at most twelve side by
+side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Bank
+     - Gearboxes
+     - Run
+     - Result
+     - Time (s)
+   * - PICKS = 2 in read_bank_burst
+     - 0
+     - 8
+     - bounded check of depth 30
+     - no late current read (two of the four start reads of cycle 16 refused)
+     - 6
+   * - pick limit, lemma as before
+     - 0
+     - 8
+     - induction step, k = 3, 4 and 5
+     - fails at each, from five headers taken together with current reads through the crossing
+     - 1,085, 2,174 and 6,080
+   * - pick limit, lemma as before
+     - 1
+     - 8
+     - induction step, k = 4
+     - fails, from a start read due 1 made before the floor ran out
+     - 2,041
+   * - pick limit, lemma as before
+     - 0 and 1
+     - 7
+     - induction step, k = 4
+     - fails in both
+     - 1,537 and 2,441
+   * - later crossing reads counted
+     - 0
+     - 7
+     - induction step, k = 4
+     - fails, from four later reads a cycle before their headers
+     - 2,519
+   * - this commit's model
+     - 0
+     - 6
+     - base case of depth 6 and induction step, k = 3
+     - no late current read, proved
+     - 698 + 658
+   * - this commit's bank 1 (run on the round before, whose bank 1 is the same)
+     - 1
+     - 6
+     - base case of depth 6 and induction step, k = 4
+     - no late current read, proved
+     - 494 + 1,578
+   * - this commit's model
+     - 0 and 1
+     - 7 and 8
+     - base case of depth 5
+     - passes in all four
+     - 565 to 753
+   * - this commit's model
+     - 0
+     - 7
+     - induction step, k = 3
+     - fails, from two current reads held while two start reads count down past them
+     - 1,211
+   * - this commit's bank 1 (run on the round before, whose bank 1 is the same)
+     - 1
+     - 8
+     - induction step, k = 4
+     - fails, from the same kind of state
+     - 8,081
+   * - this commit's model
+     - 0
+     - 7
+     - induction step, k = 4 and 5
+     - fails at both, from four or five later reads whose headers come in one cycle, after the bank granted
+       read-ahead while they waited, and current reads through the crossing from two gearboxes with low floors: six
+       reads due within five cycles, the case of DR-23
+     - 2,303 and 2,425
+   * - this commit's model
+     - 0
+     - 8
+     - induction step, k = 5 and 6
+     - not ended when recorded; k = 5 had reached the last of its steps
+     - over 8,000 and 3,500
+   * - this commit's bank 1 (run on the round before, whose bank 1 is the same)
+     - 1
+     - 8
+     - induction step, k = 5
+     - not ended when recorded
+     - over 10,500
+   * - this commit's model
+     - 1
+     - 7
+     - induction step, k = 4 and 5
+     - not ended when recorded
+     - over 8,000 and 3,500
+
+The failed steps at seven gearboxes start from states that the lemma allows but that were not shown reachable: five
+gearboxes whose first reads were all granted within a few cycles, with their later reads waiting as other reads while
+the bank grants read-ahead. Whether the cycle rules reach such a state, and whether the six reads due within five
+cycles then arise, is open. It is the case of five or six headers taken in one cycle that Underrun leaves open (DR-23),
+with current reads through the crossing in place of the sixth header. No run in this round found a late read that the
+cycle rules allow. With the larger lemma the base case of read_bank0_13_induction_margin3 takes about 8 minutes to
+read the model, so ``formal/run_models.sh`` now runs it among the long runs (MODEL_LONG=1); as a bounded check of
+depth 14 it still fails at step 10, as it must. The long runs at six gearboxes use the depths proved here, and those
+at seven and eight gearboxes stay listed as proofs to be reached.
 
 Results
 -------
@@ -719,8 +877,9 @@ with k = 4. The step of bank 0 at eight gearboxes failed with k = 4 from a state
 Counterexample at eight gearboxes follows from it, so bank 0 under the 1.3 rank fails at eight gearboxes in the
 model. The step of bank 1 at eight gearboxes fails up to k = 3 and had not ended at k = 4 after 21 minutes, so
 bank 1 at eight gearboxes is not decided. The 1.2 rank at eight gearboxes was not run to the end. The underrun is
-therefore proved absent for the 1.3 rule up to six gearboxes in both banks. At eight gearboxes the model has a late
-current read in bank 0, which is not yet a fault of the design, and bank 1 is not decided.
+therefore proved absent for the 1.3 rule up to six gearboxes in both banks. At eight gearboxes the model with
+PICKS = 0 has a late current read in bank 0, which needs four picks in a cycle and is not one of the design
+(Counterexample at eight gearboxes). With PICKS = 2 seven and eight gearboxes are not decided (Runs with the pick limit).
 ``make model MODEL_LONG=1`` repeats the long runs, each with a limit of 7,200 s (MODEL_LONG_TIMEOUT).
 
 Left out

@@ -1,7 +1,9 @@
 // Fixed requests for bank 0 of the read bank model at eight gearboxes, which end in a current read granted late.
 // The gearboxes keep their numbers (SORTED = 0) and every link stays ready.
 
-module read_bank_burst (
+module read_bank_burst #(
+  parameter int PICKS = 0
+) (
   input logic clk
 );
 
@@ -57,7 +59,8 @@ module read_bank_burst (
     .GEARBOXES(GEARBOXES),
     .BANK(0),
     .RELEASE(13),
-    .SORTED(0)
+    .SORTED(0),
+    .PICKS(PICKS)
   ) bank (
     .clk,
     .action,

@@ -33,14 +33,17 @@ proofs=(
   "read_bank0_12|read_bank.sv|pass|pdr|GEARBOXES=5 BANK=0 RELEASE=12"
   "read_bank1_12|read_bank.sv|pass|pdr|GEARBOXES=5 BANK=1 RELEASE=12"
   "read_bank0_13_margin3|read_bank.sv|no_late_current|pdr|GEARBOXES=4 BANK=0 RELEASE=13 MARGIN=3"
-  "read_bank0_13_induction_margin3|read_bank.sv|no_late_current|induction 14|GEARBOXES=4 BANK=0 RELEASE=13 MARGIN=3 LEMMAS=1 ARRIVALS=0"
   "read_bank0_13_g8_burst|read_bank_burst.sv read_bank.sv|no_late_current|bmc 24|"
 )
 
 # proofs that take longer than the default time limit, run with MODEL_LONG=1 or by name
 long_proofs=(
-  "read_bank0_13_g6|read_bank.sv|pass|induction 4|GEARBOXES=6 BANK=0 RELEASE=13 LEMMAS=1"
-  "read_bank1_13_g6|read_bank.sv|pass|induction 6|GEARBOXES=6 BANK=1 RELEASE=13 LEMMAS=1"
+  "read_bank0_13_induction_margin3|read_bank.sv|no_late_current|induction 14|GEARBOXES=4 BANK=0 RELEASE=13 MARGIN=3 LEMMAS=1 ARRIVALS=0"
+  "read_bank0_13_g6|read_bank.sv|pass|induction 3|GEARBOXES=6 BANK=0 RELEASE=13 LEMMAS=1 PICKS=2"
+  "read_bank1_13_g6|read_bank.sv|pass|induction 4|GEARBOXES=6 BANK=1 RELEASE=13 LEMMAS=1"
+  "read_bank0_13_g7|read_bank.sv|pass|induction 5|GEARBOXES=7 BANK=0 RELEASE=13 LEMMAS=1 PICKS=2"
+  "read_bank1_13_g7|read_bank.sv|pass|induction 5|GEARBOXES=7 BANK=1 RELEASE=13 LEMMAS=1"
+  "read_bank0_13_g8|read_bank.sv|pass|induction 6|GEARBOXES=8 BANK=0 RELEASE=13 LEMMAS=1 PICKS=2"
   "read_bank1_13_g8|read_bank.sv|pass|induction 6|GEARBOXES=8 BANK=1 RELEASE=13 LEMMAS=1"
   "read_bank0_12_g8|read_bank.sv|pass|induction 6|GEARBOXES=8 BANK=0 RELEASE=12 LEMMAS=1"
   "read_bank1_12_g8|read_bank.sv|pass|induction 6|GEARBOXES=8 BANK=1 RELEASE=12 LEMMAS=1"
