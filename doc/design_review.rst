@@ -441,8 +441,10 @@ header cycle.
      - make underrun_search, the gearbox's no_underrun_in_cell and the bench's no_pause_in_cell cover an underrun. The
        order itself is not yet covered. A scheduler check should drive a start read due in 2 cycles against a current
        read with 7 words in hand and expect the start read granted.
-     - text fixed. The read bank model proves no underrun with up to six gearboxes under the 1.3 rank. At eight it finds a late read in bank 0 after four start reads in one cycle, which awaits a replay in
-       the cycle model, and bank 1 is not decided, so the count stays open with DR-23.
+     - text fixed. The read bank model proves no underrun with up to six gearboxes under the 1.3 rank. Its late read
+       in bank 0 at eight gearboxes needs four picks in one cycle and is not one of the design (Runs, r32). With the
+       pick limit, seven and eight gearboxes are not decided (the steps fail from the case of this row and DR-23,
+       with current reads through the crossing, not shown reachable), so the count stays open with DR-23.
    * - DR-31
      - The latency bound still counts cells that start on other links in the same few cycles as contention (Latency
        bound, and the last paragraphs of Latency). The requirement excludes only contention for the packet's own links,

@@ -272,12 +272,16 @@ redone for these ranks, nor for the bank-0 spacing after a start read, where the
 after the first start read's grant + 4. The read bank model checks each bank with link<N>_ready of any gearbox low at
 any time, by the rules of this section (PENISTONE-FTX formal models, section Read bank model). It proves that no
 current read is granted with fewer than 4 words in hand with up to five gearboxes in both banks, under the 1.2 and the
-1.3 rank, and with six in both banks under the 1.3 rank. At eight gearboxes it finds a current read of bank 0 granted
-late under the 1.3 rank: four start reads in one cycle, then four current reads, each requested in the cycle after its
-gearbox's read in bank 1 was granted, all due in the same cycle. The model allows more start reads in a cycle than the
-sprayer's two picks, so four need read-ahead of links that run dry together, and whether the design allows the case
-is open until it is replayed in the cycle model. Bank 1 at eight gearboxes is not decided, so the case of five or six
-headers taken in one cycle, which needs at least six gearboxes, is covered only up to six. The underrun search (make eco_underrun_search, 400 seeds of the patched copy) took
+1.3 rank, and with six in both banks under the 1.3 rank. At eight gearboxes, with any number of start reads allowed in a
+cycle, it finds a current read of bank 0 granted late under the 1.3 rank: four start reads in one cycle, then four
+current reads, each requested in the cycle after its gearbox's read in bank 1 was granted, all due in the same cycle.
+Those four start reads come from gearboxes that hold no cell, so they need four picks in one cycle, and the sprayer
+makes two: the case is not one of the design. With the pick limit of these rules in the model (at most two start
+reads a cycle that follow a pick, and read-ahead that becomes a start read only after waiting 7 cycles unless it
+followed a pick) the same requests give no late read, six gearboxes are proved again in both banks, and seven and eight
+gearboxes are not decided: the induction steps fail from states in which four or five later reads get their headers
+in one cycle beside current reads through the crossing, not shown reachable,
+so the case of five or six headers taken in one cycle, which needs at least six gearboxes, is covered only up to six. The underrun search (make eco_underrun_search, 400 seeds of the patched copy) took
 at most five such headers in one cycle and granted no current read with fewer than 4 words in hand, and the bench
 checks no_pause_in_cell on every link in every run.
 

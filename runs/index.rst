@@ -349,3 +349,9 @@ Runs of the testbench, the own checks and the reviews, which do not build a layo
      - 24 cycles at most in the bench (22 and 24 with five and seven links starting, 20 over 200 random seeds); 23
        proved in the model within its window; no underrun proved up to five gearboxes, eight undecided
      - r28_start_read_due.rst
+   * - r32
+     - the read bank model with the sprayer's pick limit and a sharper lemma; make eco_underrun_search and make
+       eco_latency_seeds on the patched copy again
+     - the model's late read at eight gearboxes needs four picks in a cycle and is not one of the design; six
+       gearboxes proved in both banks with the pick limit; seven and eight not decided; underrun search and latency seeds as in r28
+     - r32_underrun_picks.rst

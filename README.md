@@ -27,7 +27,7 @@ Figures of release 1.3 (the functional ECO on the routed layout of release 1.2) 
 | static IR drop | 3% per rail, 1 mW per SRAM | 2.13% (VDD), 2.40% (VSS), TT | 2.13% / 2.39% | sign-off ir |
 | throughput, packets of 33 bytes or more | 1.0 beat a cycle | 1.0 | 1.0 | sign-off goals (workload run) |
 | throughput, any packet mix | 1.0 beat a cycle | **missed**: 0.498 to 0.556 for one-beat packets in changing contexts, 0.512 for a random mix | the same | small_packets run; open |
-| first-word latency | 24 cycles without contention for the packet's own links | 23 with seven other links starting in the 4 cycles before (21 with five); 19 in random traffic, 20 over seeds 1 to 200 (r28); 23 proved in the read scheduler model | **missed**: 26 and 34 in the same start waves | sign-off goals (latency run); make eco_latency_seeds; make model |
+| first-word latency | 24 cycles without contention for the packet's own links | 23 with seven other links starting in the 4 cycles before (21 with five); 19 in random traffic, 20 over seeds 1 to 200 (r28, again in r32); 23 proved in the read scheduler model | **missed**: 26 and 34 in the same start waves | sign-off goals (latency run); make eco_latency_seeds; make model |
 | die area | 27,320 um2 (frozen outline) | 27,317 um2, 209.034 x 130.68 um | the same | sign-off goals |
 | cells | about 50,000 placed (estimate); goal: at most 58,000 placed besides taps, fill and decap | 50,412 at synthesis; 57,618 in the final layout (queue depth 16) | 49,959; 57,417 | cell classes check |
 | the ECO's size | goals: at most 1,500 cells added and 3,700 nets routed again | 1,307 added, 1,106 removed, 1 resized, 3,128 nets | | sign-off frozen and goals |
@@ -40,12 +40,12 @@ Release 1.3 is the latest release: the commit tagged `v1.3`. It changes one rule
 
 `make signoff` in a clean checkout of commit 76a6c59 (run r30) gave **SIGNOFF PASS** for release 1.2's configuration and for the ECO's, and every own check passed on both layouts; the ECO's configuration then passed the release bars on the same build (run r31), and make eco_check_handoff passed on its hand-off views. The ECO added 1,307 cells, removed 1,106, resized 1 and routed 3,128 nets again, with ports, pins, pin order, outline and clock tree frozen apart from its 24 new sinks. See [runs/r30_release_13.rst](runs/r30_release_13.rst). Releases 1.0, 1.1 and 1.2 stay at tags v1.0, v1.1 and v1.2.
 
-The design is **not signed off against every target**: one requirement target stays missed, and no gearbox underrun is proved for all eight gearboxes, where the read bank model found, after the tag, a late read in a case that is not yet shown reachable in the design (below).
+The design is **not signed off against every target**: one requirement target stays missed, and no gearbox underrun is proved for all eight gearboxes (below).
 
 Open items in [signoff/pending](signoff/pending):
 
 - One beat a cycle for any packet mix. Packets of 32 bytes or less in changing contexts run at 0.498 to 0.556 beats a cycle (0.512 for a random mix): each needs a state read and a write-back of the single-port context memories and leaves as a padded 72-byte cell. Three designs were tried (specification, section Throughput); none passed 0.503 for a new context with every 32-byte packet.
-- No underrun proved at eight gearboxes. The read bank model proves that no current read is granted late with up to five gearboxes, in both banks and under any link_ready pattern, and with six in both banks under the 1.3 rank. At eight gearboxes it finds a late current read in bank 0 after four start reads in one cycle, which the sprayer's two picks a cycle allow only through read-ahead, so the case awaits a replay in the cycle model; bank 1 is not decided. The bench's no-pause check and the underrun search find none.
+- No underrun proved at eight gearboxes. The read bank model proves that no current read is granted late with up to five gearboxes in both banks under any link_ready pattern, and with six in both banks under the 1.3 rank with the sprayer's pick limit (runs/r32). Its late read at eight gearboxes (four start reads in one cycle) needs four picks in a cycle, where the sprayer makes two, so it is not one of the design. With the pick limit, seven and eight gearboxes are not decided: the induction steps fail from states in which the later reads of four or five new cells wait, their headers come in one cycle and other links make current reads through the crossing (the case that the specification's count leaves open), and such a state is not shown reachable. The bench's no-pause check and the underrun search (400 seeds, run again in r32) find none.
 
 The sign-off command judges neither, so they do not show in its verdicts. The first-word latency row of release 1.2 (other links starting cells just before the packet's) is closed by release 1.3.
 
@@ -56,9 +56,9 @@ Weaknesses that stay listed:
 - In release 1.2's configuration the start-rank mutant survived again in r30, because the start waves change the ranks of every link and the mutant changes link 0's alone. The start ties step of the backpressure run, written after the v1.3 tag and on main, catches it in the sign-off command's mutant check (27 of 30, runs/r17); it has not been through a whole sign-off run.
 - The backpressure run failed at a spray-queue depth of 32 in every release up to 1.3, on a case that the bench set for 16 entries; the bench on main sets it from the depth, and all twelve runs pass at 16 and 32 (runs/r17). The released depth is 16.
 - The latency bound excludes a cell outside the sprayer's four oldest queue entries, where the bench reaches 25 to 28 cycles (r28).
-- The latency seeds and the underrun search on the patched copy were run on the same patches in r28, not again in r30.
+- The latency seeds and the underrun search on the patched copy ran again in r32 on main, whose RTL and patches are those of v1.3, with r28's figures; they were not part of the r30 sign-off run.
 
-Main holds, after the tag v1.3, the bench steps above and the read bank proof's later runs; the RTL, constraints and flow are those of v1.3.
+Main holds, after the tag v1.3, the bench steps above and the read bank model's later rounds, the last with the sprayer's pick limit (runs/r32_underrun_picks.rst); the RTL, constraints and flow are those of v1.3.
 
 ## Building
 
