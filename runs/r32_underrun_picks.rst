@@ -154,3 +154,12 @@ the patched copy of this commit's parent, whose RTL and patches are those of tag
   waiting 5. The same figures as r28.
 - make eco_latency_seeds: 200 of 200 seeds passed; largest first-word latency in random traffic 20 cycles (bound 24),
   seed 53. The same figures as r28.
+
+Front sign-off on this commit
+=============================
+
+make signoff_front (the sign-off command with lock, design, bench, mutants and coverage on release 1.2's
+configuration) on commit 2865e7f: 5 of 5 parts passed in 1,540 s. Its mutant draw left survivors 12 and 24 (the
+clock-gate enables stuck open, as in r17), 110 (the write-back busy term, argued in r17) and 27, new in this draw:
+'!above_last[bank][link]' stuck at 1 in the read scheduler's bank grant, which changes the round-robin order among
+reads of equal rank. No test or argument for 27 was written in this run; it is listed in the README as a weakness.

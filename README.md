@@ -56,6 +56,7 @@ Weaknesses that stay listed:
 - In release 1.2's configuration the start-rank mutant survived again in r30, because the start waves change the ranks of every link and the mutant changes link 0's alone. The start ties step of the backpressure run, written after the v1.3 tag and on main, catches it in the sign-off command's mutant check (27 of 30, runs/r17); it has not been through a whole sign-off run.
 - The backpressure run failed at a spray-queue depth of 32 in every release up to 1.3, on a case that the bench set for 16 entries; the bench on main sets it from the depth, and all twelve runs pass at 16 and 32 (runs/r17). The released depth is 16.
 - The latency bound excludes a cell outside the sprayer's four oldest queue entries, where the bench reaches 25 to 28 cycles (r28).
+- A front sign-off run on main (r32) drew a mutant that survived and that no earlier draw held: 27, the read scheduler's round-robin term '!above_last[bank][link]' stuck at 1, which changes the order among reads of equal rank. No test or argument for it exists yet.
 - The latency seeds and the underrun search on the patched copy ran again in r32 on main, whose RTL and patches are those of v1.3, with r28's figures; they were not part of the r30 sign-off run.
 
 Main holds, after the tag v1.3, the bench steps above and the read bank model's later rounds, the last with the sprayer's pick limit (runs/r32_underrun_picks.rst); the RTL, constraints and flow are those of v1.3.
