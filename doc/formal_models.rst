@@ -643,8 +643,9 @@ side:
      - 0
      - 8
      - induction step, k = 5 and 6
-     - not ended when recorded; k = 5 had reached the last of its steps
-     - over 8,000 and 3,500
+     - k = 5 fails, from four later reads whose headers come in one or two cycles beside current reads through the
+       crossing, as at seven gearboxes; k = 6 not ended when recorded
+     - 8,958; over 5,000
    * - this commit's bank 1 (run on the round before, whose bank 1 is the same)
      - 1
      - 8

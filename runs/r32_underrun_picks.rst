@@ -116,8 +116,9 @@ twelve side by side on the 15 cores. Times are wall-clock seconds. PICKS = 2 in 
      - 0
      - 8
      - step, k = 5 and 6
-     - not ended when recorded; k = 5 had reached the last of its steps
-     - over 8,000 and 3,500
+     - k = 5 fails, from four later reads whose headers come in one or two cycles beside current reads through the
+       crossing, as at seven gearboxes; k = 6 not ended when recorded
+     - 8,958; over 5,000
    * - as committed
      - 1
      - 8
