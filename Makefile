@@ -1,5 +1,4 @@
 include flow/settings.mk
-include flow/functional_eco.mk
 include tools/tools.mk
 
 SHELL := /bin/bash
@@ -106,7 +105,7 @@ route: cts
 
 # Port buffers, and hold in both modes at FF and then at SS, patched on the routed layout. Functional setup at
 # SS and hold at FF are then extracted on the routed and the patched layout, one corner a session.
-eco: $(if $(ECO_ONLY),,route)
+eco: route
 	$(call stage,eco,$(FLOW)/route/$(DESIGN_NAME).odb $(COMMON_INPUTS) $(ECO_SCRIPTS),\
 	  rm -rf $(FLOW)/eco $(REPORTS)/eco && \
 	  for corner in FF SS; do \
@@ -201,55 +200,32 @@ check_handoff:
 	  --check doc/integration.rst
 
 # sign-off
-# Every stage of release 1.2 and of its ECO is built again from nothing, the sign-off command runs once for each
-# configuration, and the project's own checks follow on each final layout. Only SIGNOFF PASS of both and every own
-# check passing pass. The runs write their figures to runs/signoff.csv; SIGNOFF_FLAGS=--release applies the release
-# bars.
+# Every stage is built again from nothing, the sign-off command runs once, and the project's own checks follow on
+# the final layout beside it. Only SIGNOFF PASS and every own check passing pass. The run writes its figures to
+# runs/signoff.csv; SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := check_floorplan check_reset_x check_trunk check_idle_power check_slvt check_scan_shift check_utilization \
   check_cells
 CHECKS := $(FLOW)/checks
 .PHONY: $(OWN_CHECKS)
 
-# The release's sign-off runs while the ECO is built, and the release's own checks run beside the ECO's sign-off;
-# the two sign-off runs never overlap.
 signoff:
-	rm -rf $(FLOW) $(HANDOFF) $(ECO_DIR)
+	rm -rf $(FLOW) $(HANDOFF)
 	$(MAKE) --no-print-directory handoff
 	@failed=0; \
-	run() { flock build/signoff.lock signoff run signoff/$$1.toml $(SIGNOFF_FLAGS) > $(FLOW)/logs/signoff_$$1.log 2>&1; }; \
-	verdict() { \
-	  echo "=== signoff run of $$1, log in $(FLOW)/logs/signoff_$$1.log"; \
-	  grep -E '^(SIGNOFF|FAIL|ERROR)' $(FLOW)/logs/signoff_$$1.log | tail -40; \
-	  tail -1 $(FLOW)/logs/signoff_$$1.log | grep -q '^SIGNOFF PASS '; \
-	}; \
-	run $(DESIGN_NAME) & release=$$!; \
-	echo "=== the ECO, log in $(FLOW)/logs/eco_handoff.log"; \
-	$(MAKE) --no-print-directory eco_handoff > $(FLOW)/logs/eco_handoff.log 2>&1; eco=$$?; \
-	wait $$release; \
-	verdict $(DESIGN_NAME) || failed=$$((failed + 1)); \
-	if [ $$eco -eq 0 ]; then run $(DESIGN_NAME)_eco & patched=$$!; \
-	else tail -20 $(FLOW)/logs/eco_handoff.log; failed=$$((failed + 1)); echo "=== the ECO FAILED"; fi; \
+	signoff run signoff/$(DESIGN_NAME).toml $(SIGNOFF_FLAGS) > $(FLOW)/logs/signoff_$(DESIGN_NAME).log 2>&1 & release=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "=== $$check passed"; \
 	  else failed=$$((failed + 1)); echo "=== $$check FAILED"; fi; \
 	done; \
-	if [ $$eco -eq 0 ]; then \
-	  wait $$patched; \
-	  verdict $(DESIGN_NAME)_eco || failed=$$((failed + 1)); \
-	  for check in $(ECO_OWN_CHECKS); do \
-	    echo "=== $$check on the ECO layout"; \
-	    if $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) RESET_DESIGN=$(ECO_DIR)/design.json \
-	      $$check; then echo "=== $$check passed on the ECO layout"; \
-	    else failed=$$((failed + 1)); echo "=== $$check FAILED on the ECO layout"; fi; \
-	  done; \
-	fi; \
+	wait $$release; \
+	echo "=== signoff run, log in $(FLOW)/logs/signoff_$(DESIGN_NAME).log"; \
+	grep -E '^(SIGNOFF|FAIL|ERROR)' $(FLOW)/logs/signoff_$(DESIGN_NAME).log | tail -40; \
+	tail -1 $(FLOW)/logs/signoff_$(DESIGN_NAME).log | grep -q '^SIGNOFF PASS ' || failed=$$((failed + 1)); \
 	echo "sign-off: $$failed parts failed"; \
 	[ $$failed -eq 0 ]
 
-# the ECO's own checks: the floorplan check reads the placed layout of release 1.2, which the patch keeps
-ECO_OWN_CHECKS := $(filter-out check_floorplan,$(OWN_CHECKS))
 RESET_DESIGN ?= design.json
 
 check_reset_x:
@@ -296,9 +272,9 @@ check_floorplan: place
 	  --settings flow/settings.mk
 
 # continuous integration: each check counts once, and the last line gives the counts
-# The front-end sign-off checks and the patched copy's bench run beside the layout checks, which wait for placement
+# The front-end sign-off checks run beside the layout checks, which wait for placement
 # in turn, since the two share no file; each check's output is printed whole once it ends.
-CI_FRONT := signoff_front eco_bench
+CI_FRONT := signoff_front
 CI_LAYOUT := place equiv early check_floorplan
 CI_LOGS := build/ci
 
@@ -347,65 +323,3 @@ model:
 LATENCY_SEEDS ?= 200
 latency_seeds:
 	python3 scripts/latency_seeds.py --seeds $(LATENCY_SEEDS) --out build/latency_seeds
-
-# Release 1.3 is an ECO on the routed 1.2 layout. The sources of 1.2 stay as they are, and the patches in eco/
-# apply to a copy, in which the bench, the latency seeds and the underrun search run as they do here.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPY := Makefile design.json rtl tb tests model macros scripts flow tools constraints formal signoff doc
-
-.PHONY: eco_source eco_bench eco_latency_seeds eco_underrun_search
-
-eco_source:
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPY) $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_DIR)/design.json
-
-eco_bench: eco_source
-	$(MAKE) -C $(ECO_SRC) -f tools/sim.mk --no-print-directory bench
-
-eco_latency_seeds: eco_source
-	$(MAKE) -C $(ECO_SRC) --no-print-directory latency_seeds
-
-eco_underrun_search: eco_source
-	$(MAKE) -C $(ECO_SRC) --no-print-directory underrun_search
-
-# The functional patch: the patched RTL is synthesized as the frozen one was, the patch stage edits the final
-# 1.2 database, and the ECO's flow then runs the frozen flow's repair and finishing stages on the result.
-ECO_FLOW := build/eco/flow
-ECO_HANDOFF := build/eco/handoff
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz \
-  OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib,\
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
-FUNCTIONAL_ECO_SCRIPTS := scripts/eco_patch.py flow/functional_eco.tcl flow/functional_eco.mk flow/libraries.tcl
-
-.PHONY: functional_eco functional_eco_stage eco_handoff eco_check_handoff
-
-functional_eco: finish eco_source
-	$(MAKE) --no-print-directory FLOW=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)" synth
-	$(MAKE) --no-print-directory FLOW=$(ECO_FLOW) ECO_BASE_FLOW=$(FLOW) functional_eco_stage
-	$(MAKE) --no-print-directory FLOW=$(ECO_FLOW) ECO_ONLY=1 finish
-
-functional_eco_stage:
-	$(call stage,functional_eco,$(ECO_BASE_FLOW)/final/$(DESIGN_NAME).odb $(ECO_BASE_FLOW)/final/$(DESIGN_NAME).v \
-	  $(ECO_BASE_FLOW)/cts/chains.txt $(SYNTH_NETLIST) $(COMMON_INPUTS) $(FUNCTIONAL_ECO_SCRIPTS),\
-	  rm -rf $(FLOW)/functional_eco $(FLOW)/route $(FLOW)/cts && mkdir -p $(FLOW)/functional_eco && \
-	  $(STAGE_TIMEOUT) python3 scripts/eco_patch.py --new $(SYNTH_NETLIST) --layout $(ECO_BASE_FLOW)/final/$(DESIGN_NAME).v \
-	    $(addprefix --liberty ,$(ECO_LIBERTY)) $(addprefix --lef ,$(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)) \
-	    --inserted-port 'scan_out*' --tcl $(FLOW)/functional_eco/edits.tcl --summary $(FLOW)/functional_eco/summary.tsv && \
-	  ECO_BASE=$(ECO_BASE_FLOW)/final/$(DESIGN_NAME).odb ECO_EDITS=$(FLOW)/functional_eco/edits.tcl \
-	    ECO_CHAINS=$(ECO_BASE_FLOW)/cts/chains.txt $(ROUTE_TIMEOUT) $(PNR) flow/functional_eco.tcl,\
-	  $(call pnr_unmatched,$(FLOW)/logs/functional_eco.log))
-	@grep -h '^\(eco_patch\|functional eco\):' $(FLOW)/logs/functional_eco.log
-
-eco_handoff: functional_eco
-	$(MAKE) --no-print-directory FLOW=$(ECO_FLOW) ECO_ONLY=1 HANDOFF=$(ECO_HANDOFF) handoff
-
-eco_check_handoff:
-	$(MAKE) --no-print-directory FLOW=$(ECO_FLOW) HANDOFF=$(ECO_HANDOFF) check_handoff

@@ -261,6 +261,7 @@
   int       header_link_of[256];
   longint   header_cycle_of[256];
   longint   last_word_cycle_of[256];
+  longint   link_header_cycle[LINK_COUNT];
 
   bit               mon_in_cell[LINK_COUNT];
   bit               mon_hold[LINK_COUNT];
@@ -334,6 +335,7 @@
         mon_cell[n].header_cycle = cycle;
         header_link_of[mon_cell[n].context_id]  = n;
         header_cycle_of[mon_cell[n].context_id] = cycle;
+        link_header_cycle[n] = cycle;
         mon_cell[n].words = ftx_cell::payload_words(mon_cell[n].count);
         if (ftx_cell::header_check(data) != data[63:56]) begin
           fail($sformatf("link%0d header check byte %02x, expected %02x", n, data[63:56],
