@@ -164,15 +164,21 @@ module ftx_gearbox
     end
   end
 
+  // The cursor is reset, because words_held reads it while no cell is current.
+  always_ff @(posedge clk_gated) begin
+    if (rst || take) begin
+      cur_beat <= '0;
+      cur_word <= '0;
+    end else if (advance) begin
+      {cur_beat, cur_word} <= {cur_beat, cur_word} + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk_gated) begin
     if (take) begin
-      cur_beat       <= '0;
-      cur_word       <= '0;
       cur_final_beat <= (slot.beats == 4'd1) ? 3'd1 : 3'(slot.beats - 4'd1);
       cur_pad        <= slot.beats == 4'd1;
       cur_keep       <= (slot.bytes_m1[7:5] != 3'd0) ? 5'd31 : slot.bytes_m1[4:0];
-    end else if (advance) begin
-      {cur_beat, cur_word} <= {cur_beat, cur_word} + 5'd1;
     end
   end
 

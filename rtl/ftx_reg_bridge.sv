@@ -37,10 +37,22 @@ module ftx_reg_bridge (
   logic release_request;
 
   // A request withdrawn before its acknowledge (the port entering reset) is closed toward the core
-  // without raising reg_ack.
-  assign accept          = reg_req & ~bus_req & ~reg_ack & ~ack_sync;
+  // without raising reg_ack. An acknowledged request is released when reg_req falls, also when a core
+  // reset has cleared bus_ack meanwhile. The core may then be answering the request again, so a new
+  // request waits one more cycle, in which a late acknowledge reaches ack_sync and holds it back.
+  logic released;
+
+  assign accept          = reg_req & ~bus_req & ~reg_ack & ~ack_sync & ~released;
   assign respond         = reg_req & bus_req & ~reg_ack & ack_sync;
-  assign release_request = ~reg_req & bus_req & ack_sync;
+  assign release_request = ~reg_req & bus_req & (ack_sync | reg_ack);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      released <= 1'b0;
+    end else begin
+      released <= release_request;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -85,7 +97,13 @@ module ftx_reg_bridge (
     $rose(bus_req) |-> !$past(ack_sync) && $past(reg_req));
 
   request_held_until_answered: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    $fell(bus_req) |-> $past(ack_sync) && !$past(reg_req));
+    $fell(bus_req) |-> ($past(ack_sync) || $past(reg_ack)) && !$past(reg_req));
+
+  ack_low_with_request: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $past(reg_ack) && !$past(reg_req) |-> !reg_ack);
+
+  request_low_two_cycles: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $fell(bus_req) |=> !bus_req);
 
   ack_answers_request: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $rose(reg_ack) |-> $past(reg_req) && $past(bus_req) && $past(ack_sync));

@@ -35,7 +35,7 @@ module ftx_reg_file
   input  logic                  drop_event,
   input  logic                  flush_event,
   input  logic                  dest_error_event,
-  input  logic                  credit_error_event,
+  input  logic [3:0]            credit_errors,
   input  logic [5:0]            free_cells,
   input  logic [5:0]            queue_free
 );
@@ -268,12 +268,18 @@ module ftx_reg_file
   end
 
   // drops, flushes, destination errors and credit errors, saturating
-  assign event_seen = {credit_error_event, dest_error_event, flush_event, drop_event};
+  // Several links can return a credit at the maximum in one cycle, so the credit error counter adds their count.
+  logic [32:0] credit_errors_sum;
+
+  assign event_seen = {|credit_errors, dest_error_event, flush_event, drop_event};
+  assign credit_errors_sum = {1'b0, event_count[3]} + 33'(credit_errors);
 
   for (genvar index = 0; index < EVENTS; index++) begin : g_event
     always_comb begin
       if (rst) begin
         event_next[index] = 32'd0;
+      end else if (index == 3) begin
+        event_next[index] = credit_errors_sum[32] ? '1 : credit_errors_sum[31:0];
       end else if (event_count[index] != '1) begin
         event_next[index] = event_count[index] + 32'd1;
       end else begin

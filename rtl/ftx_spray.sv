@@ -27,7 +27,7 @@ module ftx_spray
   output logic                  drop_valid,
   output logic [4:0]            drop_cell,
   output logic                  drop_event,
-  output logic                  credit_error_event,
+  output logic [3:0]            credit_errors,
 
   input  logic                  mask_req,
   input  logic                  mask_write,
@@ -142,7 +142,7 @@ module ftx_spray
     .pick              (first_link | second_link),
     .credit_count      (credit_count),
     .credit_available  (credit_available),
-    .credit_error_event(credit_error_event)
+    .credit_errors     (credit_errors)
   );
 
   // pick registers

@@ -10,7 +10,7 @@ module ftx_spray_credit
   input  logic [LINKS-1:0]      pick,
   output logic [LINKS-1:0][7:0] credit_count,
   output logic [LINKS-1:0]      credit_available,
-  output logic                  credit_error_event
+  output logic [3:0]            credit_errors
 );
 
   // credit port register
@@ -83,12 +83,8 @@ module ftx_spray_credit
       credit_available[link] == (credit_count[link] != 8'd0));
   end
 
-  // error events
-  // Returns at the maximum on several links in one cycle are queued and reported one a cycle, because the event
-  // output carries one count a cycle.
+  // returns at the maximum, counted over the links
   logic [3:0] overflow_links;
-  logic [7:0] errors_pending;
-  logic [8:0] errors_total;
 
   always_comb begin
     overflow_links = '0;
@@ -97,21 +93,11 @@ module ftx_spray_credit
     end
   end
 
-  assign errors_total = 9'(errors_pending) + 9'(overflow_links);
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      errors_pending <= '0;
-      credit_error_event <= 1'b0;
+      credit_errors <= '0;
     end else begin
-      credit_error_event <= errors_total != '0;
-      if (errors_total == '0) begin
-        errors_pending <= '0;
-      end else if (errors_total > 9'd256) begin
-        errors_pending <= 8'hFF;
-      end else begin
-        errors_pending <= 8'(errors_total - 9'd1);
-      end
+      credit_errors <= overflow_links;
     end
   end
 

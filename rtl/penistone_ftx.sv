@@ -229,7 +229,7 @@ module penistone_ftx
   logic                  drop_event;
   logic                  flush_event;
   logic                  dest_error_event;
-  logic                  credit_error_event;
+  logic [3:0]            credit_errors;
   logic [5:0]            free_cells;
   logic [5:0]            queue_free;
 
@@ -262,7 +262,7 @@ module penistone_ftx
     .drop_event        (drop_event),
     .flush_event       (flush_event),
     .dest_error_event  (dest_error_event),
-    .credit_error_event(credit_error_event),
+    .credit_errors     (credit_errors),
     .free_cells        (free_cells),
     .queue_free        (queue_free)
   );
@@ -433,7 +433,7 @@ module penistone_ftx
     .drop_valid        (drop_valid),
     .drop_cell         (drop_cell),
     .drop_event        (drop_event),
-    .credit_error_event(credit_error_event),
+    .credit_errors     (credit_errors),
     .mask_req          (mask_req),
     .mask_write        (mask_write),
     .mask_dest         (mask_dest),
