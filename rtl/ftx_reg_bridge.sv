@@ -37,22 +37,14 @@ module ftx_reg_bridge (
   logic release_request;
 
   // A request withdrawn before its acknowledge (the port entering reset) is closed toward the core
-  // without raising reg_ack. An acknowledged request is released when reg_req falls, also when a core
-  // reset has cleared bus_ack meanwhile. The core may then be answering the request again, so a new
-  // request waits one more cycle, in which a late acknowledge reaches ack_sync and holds it back.
-  logic released;
+  // without raising reg_ack. A core reset clears bus_ack under an acknowledged request: the request is then
+  // released at once, so the core does not perform it again after its sweep, and reg_ack falls with reg_req.
+  logic ack_lost;
 
-  assign accept          = reg_req & ~bus_req & ~reg_ack & ~ack_sync & ~released;
+  assign ack_lost        = reg_ack & ~ack_sync;
+  assign accept          = reg_req & ~bus_req & ~reg_ack & ~ack_sync;
   assign respond         = reg_req & bus_req & ~reg_ack & ack_sync;
-  assign release_request = ~reg_req & bus_req & (ack_sync | reg_ack);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      released <= 1'b0;
-    end else begin
-      released <= release_request;
-    end
-  end
+  assign release_request = bus_req & ((~reg_req & ack_sync) | ack_lost);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -67,7 +59,7 @@ module ftx_reg_bridge (
 
       if (respond) begin
         reg_ack <= 1'b1;
-      end else if (release_request) begin
+      end else if (!reg_req) begin
         reg_ack <= 1'b0;
       end
     end
@@ -97,13 +89,10 @@ module ftx_reg_bridge (
     $rose(bus_req) |-> !$past(ack_sync) && $past(reg_req));
 
   request_held_until_answered: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    $fell(bus_req) |-> ($past(ack_sync) || $past(reg_ack)) && !$past(reg_req));
+    $fell(bus_req) |-> ($past(ack_sync) && !$past(reg_req)) || $past(ack_lost));
 
-  ack_low_with_request: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  ack_falls_with_request: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $past(reg_ack) && !$past(reg_req) |-> !reg_ack);
-
-  request_low_two_cycles: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    $fell(bus_req) |=> !bus_req);
 
   ack_answers_request: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $rose(reg_ack) |-> $past(reg_req) && $past(bus_req) && $past(ack_sync));
