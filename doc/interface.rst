@@ -205,7 +205,7 @@ Register port
 
 All register port signals are synchronous to clk_reg. reg_req rises with reg_addr, reg_write and reg_wdata stable, and they stay stable until reg_ack rises. reg_req then falls and the block drops reg_ack. A new request may rise once reg_ack is low. No request is acknowledged while the bridge or the core is in reset, or during the init sweep. reg_rdata changes only at the clk_reg edge at which reg_ack rises and holds that value until the next acknowledge, so while reg_ack is low it shows the last acknowledged value. When a write is acknowledged it repeats the data of the core's last read, which has no meaning for the write.
 
-Access time. The bridge takes a request at the clk_reg edge that samples reg_req high and the previous acknowledge low. The request crosses to clk_core through two flops, and the core raises its acknowledge at the fourth clk_core edge after the bridge's request, the eighth for a MASK_DATA read and the ninth for a MASK_DATA write, one edge later for each cycle in which a cell close holds the MASK port. The acknowledge crosses back through two flops, and reg_ack rises at the third clk_reg edge after the edge that took the request, or later when the core has not acknowledged within one clk_reg period. reg_ack falls at the edge that samples reg_req low, and the bridge takes the next request from the third clk_reg edge after it. During the init sweep the core takes no request.
+Access time. The bridge takes a request at the clk_reg edge that samples reg_req high and the previous acknowledge low. The request crosses to clk_core through two flops, and the core raises its acknowledge at the fourth clk_core edge after the bridge's request, the eighth for a MASK_DATA read and the ninth for a MASK_DATA write, one edge later for each cycle in which a cell close holds the MASK port. The acknowledge crosses back through two flops, and reg_ack rises at the third clk_reg edge after the edge that took the request, or later when the core has not acknowledged within one clk_reg period. reg_ack falls at the edge that samples reg_req low, also when a core reset came between the acknowledge and that edge. The bridge takes the next request from the third clk_reg edge after that edge, or from the first when a core reset came after the acknowledge. During the init sweep the core takes no request.
 
 Registers
 ---------
@@ -322,4 +322,4 @@ Requests that meet
    * - Drop against a second pick
      - A drop takes the place of a second pick, so an entry is dropped only in a cycle with at most one pick. At most one entry is dropped a cycle.
    * - Credit returns at 255 on several links at once
-     - Each raises the credit error counter by one, one count a cycle, so the counter can lag the returns by a few cycles.
+     - Each raises the credit error counter by one. The returns that one clk_core edge samples are added together, and a read taken from the third edge after it on counts them.

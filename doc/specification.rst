@@ -680,7 +680,8 @@ reset asserts at the second rising edge after the port falls, and flops are clea
 gate was closed takes its reset one edge later, because its enable flop is set at that edge and the gated clock runs
 from the next. It releases at the second rising edge after the port rises, which is where the reset ends. When the
 port's edge meets the first stage's setup window, either event comes one edge later. Datapath registers that a valid
-bit qualifies have no reset.
+bit qualifies have no reset. A counter or pointer that a decision reads also while its valid bit is clear has one, such
+as the word cursor of a gearbox, which the read order reads through the words in hand of an idle gearbox.
 
 No port accepts a transfer while the logic behind it is in reset or initializing. dq_ready is the registered ready
 gated with the synchronized reset, so it falls when the reset asserts at the second clk_core edge after rst_core_n
@@ -702,7 +703,8 @@ writes CTX[init_addr] = 0 and the sprayer writes MASK[init_addr] = 0. STATUS bit
        are lost, and a link valid falls even in the middle of a cell. The nine region enable flops reset to one and
        stay on through the reset and the sweep, so every gated flop sees the reset and the sweep reaches CTX. After
        the sweep sequence numbers restart at 0, no context holds a remainder and every mask is 0. The bridge is not
-       reset, and a request waiting in it is acknowledged after the sweep. The descriptor stages are not affected.
+       reset, and a request waiting in it is acknowledged after the sweep. A request that was acknowledged before the reset
+       is not performed again, and reg_ack falls with reg_req. The descriptor stages are not affected.
    * - rst_pp_n
      - The two descriptor valid bits clear, and a descriptor in the stages at that edge is lost. pp_out_data keeps its
        last value. The packet processor must hold pp_in_valid low until the fourth clk_pp edge after rst_pp_n rises,
@@ -717,14 +719,16 @@ Register port
 
 The register file runs on clk_core behind the bridge on clk_reg. The bridge registers reg_addr, reg_write and
 reg_wdata when it takes a request, raises bus_req and holds them until the core's bus_ack has crossed back and reg_req
-has fallen. The core takes the request after its synchronizer, outside the init sweep, and holds bus_ack and the read
+has fallen. A core reset clears bus_ack under an acknowledged request, and the bridge then drops bus_req as soon as
+the acknowledge is seen low, which is inside the init sweep, so the core does not perform the access again. reg_ack
+stays high until reg_req falls. The core takes the request after its synchronizer, outside the init sweep, and holds bus_ack and the read
 data until the request falls. A MASK_DATA access reads the MASK row in a cycle without a close, and a write then stores
 the row with the destination's lane replaced, again in a cycle without a close. The access times seen at the port are
 given in PENISTONE-FTX interface, section Register port.
 
 Each link has an 8-bit credit counter in the sprayer. A pick decrements it, a credit pulse increments it one cycle
-later, and both in one cycle cancel. A return at 255 leaves the count at 255 and is counted in CREDIT_ERRORS, one count
-a cycle. A CREDIT<N> write loads the counter and wins over a pick and a return in the same cycle, so software loads
+later, and both in one cycle cancel. A return at 255 leaves the count at 255 and is counted in CREDIT_ERRORS, which adds
+the returns of one cycle together. A CREDIT<N> write loads the counter and wins over a pick and a return in the same cycle, so software loads
 CREDIT<N> only while link N is disabled and has no cell or credit return in flight (PENISTONE-FTX interface, section
 Requests that meet). Credit pulses are ignored during the core reset and the init sweep.
 
