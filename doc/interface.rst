@@ -82,7 +82,9 @@ Dequeue port (west)
      - in
      - fabric destination, constant within a packet
 
-dq_ready is low during core reset, during the init sweep, while block enable is clear, one cycle after free cells fall to 4 or free queue entries to 5 (the counts that STATUS shows) or the context write-back queue fills (PENISTONE-FTX specification, section Back-pressure), and for flush bubbles. A bubble is two cycles in front of each timeout flush, or in front of a flush that a burst of the same context cancels (Requests that meet). A bubble can fall between two beats of a packet. Bytes of an EOP beat above dq_bytes are ignored.
+The block takes a beat only at an edge at which dq_valid and dq_ready are both high. dq_valid may fall, and the beat change, before the beat is taken. The beats of a packet are consecutive, with no beat of another packet between them. Bytes of an EOP beat above dq_bytes are ignored.
+
+dq_ready is low during core reset, during the init sweep, while block enable is clear, one cycle after free cells fall to 4 or free queue entries to 5 (the counts that STATUS shows) or the context write-back queue fills (PENISTONE-FTX specification, section Back-pressure), and for flush bubbles. A bubble holds dq_ready low for two cycles for each timeout flush. The flush cell is timed as a one-beat burst taken at the first edge at which its bubble holds dq_ready low. When a burst of the same context cancels a flush whose bubble has started, the bubble stays empty (Requests that meet). A bubble can fall between two beats of a packet.
 
 Link ports (east)
 =================
@@ -110,9 +112,9 @@ Link ports (east)
      - high on the final word of a cell
    * - link<N>_credit
      - in
-     - a one-cycle pulse returns one cell credit
+     - each cycle with link<N>_credit high returns one cell credit
 
-A cell is sent as one header word followed by the payload words, with no idle cycle inside the cell other than link<N>_ready low. A cell of B beats has 4B payload words, and a cell of one beat is padded with four zero words. Payload word w of a beat holds bytes 8w to 8w+7 of that beat, byte 0 in bits 7:0. Once link<N>_valid is high, the word is held until link<N>_ready is high. While link<N>_valid is low, link<N>_first and link<N>_last are low and link<N>_data holds the last word sent (unknown before the first word after power-up).
+A cell is sent as one header word followed by the payload words, with no idle cycle inside the cell other than link<N>_ready low. A cell of B beats has 4B payload words, and a cell of one beat is padded with four zero words. Payload word w of a beat holds bytes 8w to 8w+7 of that beat, byte 0 in bits 7:0. Once link<N>_valid is high, the word is held until link<N>_ready is high. While link<N>_valid is low, link<N>_first and link<N>_last are low and link<N>_data holds the last word offered (unknown before the first word offered after power-up).
 
 Header word
 -----------
@@ -148,7 +150,7 @@ The packer appends each burst's bytes to its context's remainder and writes ever
 
 A cell's destination is that of its first byte's packet, so bytes of a later packet in the same cell go to that destination. A context must keep one destination while it holds pending bytes, which are bytes not yet written into a cell: its remainder between bursts and the carried bytes inside a burst. Their destination is that of the first of them. A packet whose destination differs from it counts one in DEST_ERRORS, whether the packet starts a burst or follows inside one, and its bytes are packed under the pending bytes' destination until those bytes are sent. A packet that starts with no bytes pending in its context sets the destination.
 
-Flush. Every FLUSH_HALF cycles the block chooses each context that is both pending and aged, then loads aged from pending. A context is pending while it holds a remainder. Chosen contexts are flushed one at a time, lowest context first, each behind a two-cycle bubble on dq_ready, at most one flush every three cycles. When a burst reads its context's state, the context's pending, aged and chosen bits are cleared, so a flush already chosen for it is cancelled. The write-back at the burst's end sets pending again if a remainder is left.
+Flush. Every FLUSH_HALF cycles the block chooses each context that is both pending and aged, then loads aged from pending. A context is pending while it holds a remainder. Chosen contexts are flushed one at a time, lowest context first, each with its two-cycle bubble on dq_ready (Dequeue port), at most one flush every three cycles. The flush timer and its flushes also run while block enable is clear. When a burst reads its context's state, the context's pending, aged and chosen bits are cleared, so a flush already chosen for it is cancelled. The write-back at the burst's end sets pending again if a remainder is left.
 
 Spraying
 ========
@@ -205,7 +207,7 @@ Register port
 
 All register port signals are synchronous to clk_reg. reg_req rises with reg_addr, reg_write and reg_wdata stable, and they stay stable until reg_ack rises. reg_req then falls and the block drops reg_ack. A new request may rise once reg_ack is low. No request is acknowledged while the bridge or the core is in reset, or during the init sweep. reg_rdata changes only at the clk_reg edge at which reg_ack rises and holds that value until the next acknowledge, so while reg_ack is low it shows the last acknowledged value. When a write is acknowledged it repeats the data of the core's last read, which has no meaning for the write.
 
-Access time. The bridge takes a request at the clk_reg edge that samples reg_req high and the previous acknowledge low. The request crosses to clk_core through two flops, and the core raises its acknowledge at the fourth clk_core edge after the bridge's request, the eighth for a MASK_DATA read and the ninth for a MASK_DATA write, one edge later for each cycle in which a cell close holds the MASK port. The acknowledge crosses back through two flops, and reg_ack rises at the third clk_reg edge after the edge that took the request, or later when the core has not acknowledged within one clk_reg period. reg_ack falls at the edge that samples reg_req low, and the bridge takes the next request from the third clk_reg edge after it. During the init sweep the core takes no request.
+Access time. The bridge takes a request at the clk_reg edge that samples reg_req high and the previous acknowledge low. After a bridge reset the first request is taken at the third clk_reg edge after the reset ends at the earliest. The request crosses to clk_core through two flops, and the core raises its acknowledge at the fourth clk_core edge after the bridge's request, the eighth for a MASK_DATA read and the ninth for a MASK_DATA write, one edge later for each cycle in which a cell close holds the MASK port. The acknowledge crosses back through two flops, and reg_ack rises at the third clk_reg edge after the edge that took the request, or later when the core has not acknowledged within one clk_reg period. reg_ack falls at the edge that samples reg_req low, and the bridge takes the next request from the third clk_reg edge after it. During the init sweep the core takes no request.
 
 Registers
 ---------
@@ -289,7 +291,7 @@ Registers
      - 0
      - credit returns at a count of 255, which leave the count at 255
 
-Reads of other addresses return 0, and writes to them or to RO registers are acknowledged and ignored. Counters saturate at 0xFFFFFFFF except CELLS<N>, which wrap.
+Bits outside the fields read 0, and writes to them are ignored. Reads of other addresses return 0, and writes to them or to RO registers are acknowledged and ignored. Counters saturate at 0xFFFFFFFF except CELLS<N>, which wrap.
 
 Requests that meet
 ==================
@@ -302,7 +304,7 @@ Requests that meet
    * - MASK write against a lookup of the same row
      - A cell whose MASK lookup happens before the write uses the old mask, later ones the new. Every cell closed after reg_ack rises uses the new mask.
    * - Credit return in a pick cycle for the same link
-     - Both count: the counter moves by the return less the pick.
+     - Both count: the counter moves by the return less the pick. A return at 255 in a pick cycle also counts in CREDIT_ERRORS, and the count stays 255.
    * - Credit load in a pick cycle
      - The load wins, and the pick's decrement is lost.
    * - Credit load against a credit return on the same link
@@ -314,7 +316,7 @@ Requests that meet
    * - Register access during the init sweep
      - reg_ack waits for the sweep to end.
    * - Register access across a reset of one domain
-     - An access that is in progress when the bridge or the core is reset can be performed twice: once before the reset and again after it, if reg_req is still high. Every register write is idempotent, so only the order of side effects can differ.
+     - An access that is in progress when the bridge or the core is reset can be performed twice: once before the reset and again after it, if reg_req is still high. A MASK_DATA write performed after a core reset stores the mask of destination 0, because the reset returns MASK_ADDR to 0. Any other write gives the same result when it is performed again, so only the order of side effects can differ.
    * - UNIT write against cells in flight
      - A header formed after the write is accepted in the core carries the new unit number. A cell already picked when reg_ack rises can carry either value. Every cell picked after reg_ack rises carries the new one.
    * - Link disable against a pick

@@ -91,9 +91,9 @@ PENISTONE-FTX interface, section Spraying. Among the eligible links of an entry,
 come first, in round-robin order. The credit decrement, the round-robin pointer and the removal of up to two entries
 happen in the pick cycle. An entry whose mask, ANDed with the link enables, is empty is dropped and its cell freed.
 
-Each gearbox has a next-cell slot on the ungated clock and, in its gated region, the current cell, a FIFO of four
-beats and the output register. The current cell is the one whose header word has been sent. Once the current cell's
-reads are issued the scheduler reads ahead into the slot's cell, so the next header word follows the last payload word
+Each gearbox has a next-cell slot on the ungated clock and, in its gated region, the current cell, a FIFO of four beats
+and the output register. The current cell is the one whose header word has been sent. Once the current cell's reads are
+issued the scheduler reads ahead into the slot's cell, so that the next header word can follow the last payload word
 with no idle cycle. Headers and the padding of one-beat cells are made in the gearboxes.
 
 The read scheduler grants up to two buffer reads a cycle, at most one in each bank and at most one for each gearbox.
@@ -133,13 +133,15 @@ the packer sees the cell free from the next one, so the first write of the cell 
 three edges after the last read. A register added between the grant and the macro address takes one of these edges.
 
 The number of cells that send at once is not limited, because a limit would let stopped links hold a new cell's second
-read for as long as they stay stopped. Two reads a cycle serve eight links sending at full rate when cells have one
-beat or an even number of beats. Every cell starts in bank 0, so a cell of B beats makes ceil(B/2) of its reads there,
-and for odd B eight links at full rate would need 8 x ceil(B/2) / (4B + 1) reads of bank 0 a cycle (1.23, 1.14 and
-1.10 for 3, 5 and 7 beats). While every link has such cells waiting, bank 0 sets the rate. It grants a read in every
-cycle in which one waits, so each of eight links gets (4B + 1) / (8 x ceil(B/2)) of line rate at least (13/16, 7/8 and
-29/32). Reads of current cells keep their priority, so the loss falls on read-ahead, as idle cycles between cells, and
-never inside a cell.
+read for as long as they stay stopped. When cells have one beat or an even number of beats, two reads a cycle serve
+eight links sending at full rate, apart from the cells that follow a common start. When several links take their slot
+cells in the same cycle, as when stopped links restart together, the slots refill at two picks a cycle and the reads
+wait for their bank, so idle cycles can fall between cells (up to four with one- and two-beat cells on eight links).
+Every cell starts in bank 0, so a cell of B beats makes ceil(B/2) of its reads there, and for odd B eight links at full
+rate would need 8 x ceil(B/2) / (4B + 1) reads of bank 0 a cycle (1.23, 1.14 and 1.10 for 3, 5 and 7 beats). While
+every link has such cells waiting, bank 0 sets the rate. It grants a read in every cycle in which one waits, so each of
+eight links gets (4B + 1) / (8 x ceil(B/2)) of line rate at least (13/16, 7/8 and 29/32). Reads of current cells keep
+their priority, so the loss falls on read-ahead, as idle cycles between cells, and never inside a cell.
 
 The buffer holds too few cells for such a backlog to last. A stopped gearbox already holds four beats of its current
 and slot cells, and the reserves stop the input with 21 to 28 cells in use, so the links start again with three or
@@ -372,15 +374,17 @@ Flush
 =====
 
 The flush uses a 256-bit pending vector, a 256-bit aged vector, a 256-bit chosen vector and a timer that ticks every
-FLUSH_HALF cycles (FLUSH_HALF = 0 stops it, and a new value takes effect at the end of the running period). A context
-is pending while it holds a remainder. At each tick every context that is both pending and aged is chosen, and aged is
-then loaded from pending. Chosen contexts are flushed one at a time, lowest context first.
+FLUSH_HALF cycles. Writing 0 stops the timer at once. A non-zero value written while it runs takes effect at the end of
+the running period, and one written while it is stopped ticks at once. A context is pending while it holds a remainder.
+At each tick every context that is both pending and aged is chosen, and aged is then loaded from pending. Chosen
+contexts are flushed one at a time, lowest context first.
 
-A flush runs as a one-beat burst of its context behind a two-cycle input bubble (dq_ready low). The flush beat takes
-the first empty input slot after the bubble, and the slot behind it stays empty. It reads CTX and REM, sends the
-remainder as a padded one-beat cell (72 link bytes), writes back the next sequence number with no remainder and counts
-in FLUSHES. A flush starts only when the room rules of Back-pressure admit a beat. Its state is held apart from the
-running burst's, so a flush can take an input slot between two beats of a packet of another context.
+A flush runs as a one-beat burst of its context in a two-cycle input bubble (dq_ready low). The flush beat is timed as
+a beat taken at the first edge at which the bubble holds dq_ready low. The slot behind it, at the bubble's second edge,
+stays empty. It reads CTX and REM, sends the remainder as a padded one-beat cell (72 link bytes), writes back the next
+sequence number with no remainder and counts in FLUSHES. A flush starts only when the room rules of Back-pressure admit
+a beat. Its state is held apart from the running burst's, so a flush can take an input slot between two beats of a
+packet of another context.
 
 The controller registers its pick of the lowest chosen context, together with a flag that at least one more context
 is chosen. After a state read clears the picked context's chosen bit, the registered pick still shows that context for
@@ -407,10 +411,10 @@ Race rules. The RTL follows these rules:
 A flush therefore never meets a burst of its own context in the pipeline: whichever reads the state first owns it
 (PENISTONE-FTX interface, section Requests that meet).
 
-Timing. A remainder written back just after a tick becomes aged at the next tick and is chosen at the one after, so it
-is chosen between FLUSH_HALF and 2 x FLUSH_HALF cycles after its write-back. Its flush cell follows the flushes chosen
-ahead of it at three input cycles each, and then takes the latency of a one-beat cell. A context that returns within
-FLUSH_HALF cycles of its last write-back is never flushed.
+Timing. While FLUSH_HALF keeps one non-zero value, a remainder written back just after a tick becomes aged at the next
+tick and is chosen at the one after, so it is chosen between FLUSH_HALF and 2 x FLUSH_HALF cycles after its write-back.
+Its flush cell follows the flushes chosen ahead of it at three input cycles each, and then takes the latency of a
+one-beat cell. A context that returns within FLUSH_HALF cycles of its last write-back is then never flushed.
 
 Back-pressure
 =============
@@ -505,8 +509,9 @@ beats arrive in 8 cycles, so it adds at most one header and 32 bytes of padding 
 load above the table's. A flush costs 72 link bytes and two input cycles (Flush). The buffer reads up to two beats a
 cycle, one from each bank, against one written, and headers and padding are made in the gearboxes. A cell of B beats
 makes ceil(B/2) reads in bank 0 and floor(B/2) in bank 1, never more than the B beats written for it, so neither bank
-limits the sustained rate. Bank 0 limits only the drain of a backlog of cells of an odd number of beats to eight links
-(Data flow).
+limits the sustained rate. Bank 0 limits only the drain of a backlog of cells of an odd number of beats to eight links.
+After several links take their slot cells in the same cycle, idle cycles can also fall between their first cells (Data
+flow).
 
 Short packets. A packet of 32 bytes or less that is followed by a packet of another context is a burst of one beat.
 Every burst needs one state read when it starts and one write-back when it ends, and CTX and the REM pair are
@@ -722,11 +727,12 @@ data until the request falls. A MASK_DATA access reads the MASK row in a cycle w
 the row with the destination's lane replaced, again in a cycle without a close. The access times seen at the port are
 given in PENISTONE-FTX interface, section Register port.
 
-Each link has an 8-bit credit counter in the sprayer. A pick decrements it, a credit pulse increments it one cycle
-later, and both in one cycle cancel. A return at 255 leaves the count at 255 and is counted in CREDIT_ERRORS, one count
-a cycle. A CREDIT<N> write loads the counter and wins over a pick and a return in the same cycle, so software loads
-CREDIT<N> only while link N is disabled and has no cell or credit return in flight (PENISTONE-FTX interface, section
-Requests that meet). Credit pulses are ignored during the core reset and the init sweep.
+Each link has an 8-bit credit counter in the sprayer. A pick decrements it, each cycle with link<N>_credit high
+increments it one cycle later, and both in one cycle cancel. A return at 255 leaves the count at 255 and is counted in
+CREDIT_ERRORS, one count a cycle. A CREDIT<N> write loads the counter and wins over a pick and a return in the same
+cycle, so software loads CREDIT<N> only while link N is disabled and has no cell or credit return in flight
+(PENISTONE-FTX interface, section Requests that meet). Credit returns are ignored during the core reset and the init
+sweep.
 
 Clock gating
 ============
