@@ -45,7 +45,7 @@ Reset of one domain alone:
    * - Reset
      - Effect
    * - rst_core_n
-     - Clears the packer, the buffer, the spray queue, the credits, the link enables and block enable, and every counter. Cells in flight are lost and link valids fall. dq_ready is low at every clk_core edge from the third after rst_core_n falls, and link<N>_valid from the fifth at the latest, one edge later each when the fall meets the synchronizer's setup window. A beat taken at one of the first two edges is lost with the cells in flight. After release the block clears CTX and MASK in a 256-cycle sweep, with dq_ready low. Credit pulses are ignored during the reset and the sweep. A register request waiting in the bridge is acknowledged after the sweep.
+     - Clears the packer, the buffer, the spray queue, the credits, the link enables and block enable, and every counter. Cells in flight are lost and link valids fall. dq_ready is low at every clk_core edge from the third after rst_core_n falls, and link<N>_valid from the fifth at the latest, one edge later each when the fall meets the synchronizer's setup window. A beat taken at one of the first two edges is lost with the cells in flight. After release the block clears CTX and MASK in a 256-cycle sweep, with dq_ready low. Credit pulses are ignored during the reset and the sweep. A register request waiting in the bridge is acknowledged after the sweep, and one already acknowledged is not performed again.
    * - rst_pp_n
      - Clears the two descriptor valid bits at the third clk_pp edge after rst_pp_n falls (the fourth when the fall meets the synchronizer's setup window), and a descriptor in the stages at that edge is lost. pp_out_data keeps its last value. The packet processor must keep pp_in_valid low until the fourth clk_pp edge after rst_pp_n rises, because the synchronizer can release one edge late when the rise meets its setup window. A descriptor presented at the fourth edge or later passes.
    * - rst_reg_n
