@@ -283,7 +283,7 @@ reads a cycle that follow a pick, and read-ahead that becomes a start read only 
 followed a pick) the same requests give no late read, six gearboxes are proved again in both banks, and seven and eight
 gearboxes are not decided: the induction steps fail from states in which four or five later reads get their headers
 in one cycle beside current reads through the crossing, not shown reachable,
-so the case of five or six headers taken in one cycle, which needs at least six gearboxes, is covered only up to six. The underrun search (make eco_underrun_search, 400 seeds of the patched copy) took
+so the case of five or six headers taken in one cycle, which needs at least six gearboxes, is covered only up to six. The underrun search (make underrun_search, 400 seeds) took
 at most five such headers in one cycle and granted no current read with fewer than 4 words in hand, and the bench
 checks no_pause_in_cell on every link in every run.
 
@@ -340,7 +340,7 @@ design review, section Sixth review). The latency run measures 21 cycles with fi
 cycles before the measured cell's first request and 23 with seven. It also times packets of 33 bytes or more inside
 random traffic of 1 to 9,216 bytes in other contexts, whose destinations reach only the other links, with the measured
 packet's links idle, enabled, with credit and always ready, a beat taken in every cycle of the packet's window and the
-flush timer stopped. Over seeds 1 to 200 (make eco_latency_seeds) the largest latency was 20 cycles.
+flush timer stopped. Over seeds 1 to 200 (make latency_seeds) the largest latency was 20 cycles.
 
 A packet of 32 bytes or less waits in the remainder until a later beat of its burst completes the beat, which adds the
 cycles up to that beat (one when the next packet follows at once). Alone at the end of its burst it waits for the next
