@@ -160,6 +160,7 @@
     #(core_period * 0.25);
     rst_core_n = 1'b1;
     dq_closed  = 1'b1;
+    $asserton(0, dut);
   endtask
 
   task automatic read_status_idle(string what);
@@ -1049,7 +1050,19 @@
     int short_lengths[] = '{40, 33, 64, 20, 48, 100, 36};
     watchdog_ns = 80000.0;
     set_ready(READY_ON);
-    bring_up(8'hFF, 16, 64, 4'h1, 4, 8);
+    pp_rate_pct = 30;
+    power_on();
+    read_status_idle("after reset");
+
+    // link 7's first cell after power-up, from whatever state the simulator starts the gearbox in
+    wave_configure();
+    first_cell_wave("first cell of link7 after power-up");
+    write_enables(8'h00);
+    credit_auto = 1'b1;
+    model.flush_enabled = 1'b1;
+
+    make_dests(4, 8);
+    configure(8'hFF, 16, 64, 4'h1);
     make_contexts(16, 4);
 
     foreach (lengths[i]) begin
@@ -1185,11 +1198,222 @@
     links_quiet = 1'b1;
   endtask
 
+  // A read of ID is acknowledged, and reg_req stays high over a core reset, which leaves the bridge alone. reg_ack
+  // must fall at the edge that samples reg_req low, and a read raised in the next cycle must return its own value.
+  task automatic ack_across_core_reset();
+    bit [31:0] value;
+    int        high_edges;
+    int        waited;
+    while (reg_busy) begin
+      @(posedge reg_clock);
+    end
+    reg_busy = 1'b1;
+    @(posedge reg_clock);
+    #(reg_period * 0.25);
+    reg_addr  = REG_ID;
+    reg_write = 1'b0;
+    reg_wdata = $urandom;
+    reg_req   = 1'b1;
+    waited    = 0;
+    do begin
+      @(posedge reg_clock);
+      #(reg_period * 0.1);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < reg_timeout);
+    if (reg_ack !== 1'b1 || reg_rdata !== BLOCK_ID) begin
+      fail($sformatf("ack across core reset: read of ID gives reg_ack %b, reg_rdata 0x%08x", reg_ack, reg_rdata));
+    end
+
+    // the core reset falls inside the four cycles that reg_req stays high
+    fork
+      core_reset_pulse(6);
+    join_none
+    repeat (4) @(posedge reg_clock);
+    #(reg_period * 0.15);
+    reg_req = 1'b0;
+    @(posedge reg_clock);
+    #(reg_period * 0.1);
+    high_edges = 0;
+    while (reg_ack !== 1'b0 && high_edges < reg_timeout) begin
+      high_edges++;
+      @(posedge reg_clock);
+      #(reg_period * 0.1);
+    end
+    $display("ack across core reset: reg_ack high after %0d clk_reg edges from the one that sampled reg_req low, core released %0d cycles ago",
+             high_edges, cycle - core_release_cycle);
+    if (high_edges > 0) begin
+      fail($sformatf("ack across core reset: reg_ack still high after %0d clk_reg edges from the one that sampled reg_req low",
+                     high_edges));
+    end
+
+    // a read raised in the cycle after reg_ack fell, held in the bridge until the sweep ends
+    #(reg_period * 0.15);
+    reg_busy = 1'b0;
+    reg_access(1'b0, REG_FLUSH_HALF, '0, value, 1'b1);
+    if (value !== 32'd512) begin
+      fail($sformatf("ack across core reset: read raised after reg_ack fell gives FLUSH_HALF 0x%08x, expected 0x00000200",
+                     value));
+    end
+    if (cycle - core_release_cycle < 256) begin
+      fail($sformatf("ack across core reset: read acknowledged %0d cycles after the release, inside the sweep",
+                     cycle - core_release_cycle));
+    end
+    reg_write_value(REG_MASK_ADDR, 32'h2C6);
+    reg_expect(REG_MASK_ADDR, 32'h2C6, "ack across core reset: MASK_ADDR written after the sweep");
+    reg_expect(REG_ID, BLOCK_ID, "ack across core reset: ID read after the sweep");
+  endtask
+
+  // the set-up of the wave below: links 0 to 6 without credit, link 7 with 200
+  task automatic wave_configure();
+    write_unit(4'h5);
+    load_credit(7, 200);
+    for (int n = 0; n < 7; n++) begin
+      write_mask(11'd10 + 11'(n), 8'(1 << n));
+    end
+    write_mask(11'd17, 8'h80);
+    write_enables(8'hFF);
+    enable_block();
+    write_flush_half(0);
+    model.flush_enabled = 1'b0;
+    credit_auto = 1'b0;
+  endtask
+
+  // Links 0 to 6 each send a cell, and seven more cells then wait for their credit, which comes back in two groups
+  // two cycles apart. A packet for link 7 arrives with the second group at one beat a cycle. Every cell of the wave
+  // is picked before the packet's cell can be, so its first read meets only start reads of other links.
+  task automatic first_cell_wave(string what);
+    int     wave_links[] = '{4, 5, 2, 0, 3, 6, 1};
+    int     wave_beats[] = '{5, 5, 8, 6, 8, 7, 7};
+    int     second_group[] = '{4, 2, 0, 3, 1};
+    int     sent_before[LINK_COUNT];
+    longint pulse;
+    int     packet;
+    int     latency;
+    for (int n = 0; n < 7; n++) begin
+      queue_packet(10 + n, 11'd10 + 11'(n), 128);
+      model.latency_exempt[packet_count] = 1'b1;
+    end
+    pair_settle();
+    for (int n = 0; n < 7; n++) begin
+      credit_owed[n] += 1;
+    end
+    wait_quiet(16);
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      sent_before[n] = cells_done[n];
+    end
+    foreach (wave_links[i]) begin
+      queue_packet(20 + i, 11'd10 + 11'(wave_links[i]), 32 * wave_beats[i]);
+      model.latency_exempt[packet_count] = 1'b1;
+    end
+    pair_settle();
+
+    // credit at cycle pulse, then at pulse + 2 with the packet's first beat
+    @(posedge core_clock);
+    #(core_period * 0.1);
+    pulse = cycle + 1;
+    credit_owed[5] += 1;
+    credit_owed[6] += 1;
+    core_cycles(2);
+    #(core_period * 0.1);
+    foreach (second_group[i]) begin
+      credit_owed[second_group[i]] += 1;
+    end
+    sop_cycle_of[200] = -1;
+    queue_packet(200, 11'd17, 223);
+    packet = packet_count;
+    model.latency_exempt[packet] = 1'b1;
+    wait_quiet(32);
+    model.service_all(cycle);
+
+    if (sop_cycle_of[200] != pulse + 2 || last_taken_cycle != pulse + 8) begin
+      fail($sformatf("%s: packet taken in cycles %0d to %0d, expected %0d to %0d", what, sop_cycle_of[200],
+                     last_taken_cycle, pulse + 2, pulse + 8));
+    end
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      if (cells_done[n] != sent_before[n] + 1) begin
+        fail($sformatf("%s: link%0d sent %0d cells in the wave, expected 1", what, n, cells_done[n] - sent_before[n]));
+      end
+    end
+    if (!model.packet_latency.exists(packet) || model.packet_link[packet] != 7) begin
+      fail($sformatf("%s: packet's cell not seen on link7", what));
+    end else begin
+      latency = model.packet_latency[packet];
+      $display("%s: first-word latency %0d cycles", what, latency);
+      if (latency > 24) begin
+        fail($sformatf("%s: first-word latency %0d cycles, above 24", what, latency));
+      end
+    end
+
+    // the remainder of 31 bytes goes out in a cell of its own
+    queue_packet(200, 11'd17, 64 - rem_shadow[200]);
+    wait_quiet(16);
+  endtask
+
+  // Link 7 sends a whole cell, then stops inside the next one after the given number of words, and the core is
+  // reset there.
+  task automatic cut_cell_reset(int words);
+    longint words_before;
+    int     waited;
+    queue_packet(30, 11'd17, 128);
+    model.latency_exempt[packet_count] = 1'b1;
+    wait_quiet(16);
+    ready_mode[7] = READY_OFF;
+    queue_packet(31, 11'd17, 128);
+    waited = 0;
+    do begin
+      @(posedge core_clock);
+      #(core_period * 0.1);
+      waited++;
+    end while (!(link_valid[7] === 1'b1 && link_first[7] === 1'b1) && waited < 100);
+    if (waited >= 100) begin
+      fail("cut cell: no header offered on link7");
+    end
+    words_before = link_words[7];
+    ready_mode[7] = READY_ON;
+    core_cycles(words);
+    ready_mode[7] = READY_OFF;
+    core_cycles(2);
+    if (link_words[7] - words_before != words || link_valid[7] !== 1'b1) begin
+      fail($sformatf("cut cell: link7 took %0d words, expected %0d with the cell still offered",
+                     link_words[7] - words_before, words));
+    end
+    core_reset_pulse(6);
+    ready_mode[7] = READY_ON;
+    core_cycles(300);
+  endtask
+
+  // first cells of link 7 after core resets that cut a cell inside a beat, then two that must pass as well: a
+  // whole cell sent after the reset, and a reset with no cell cut
+  task automatic first_cells_after_reset();
+    int cuts[] = '{1, 2, 3, 5, 6, 7};
+    set_ready(READY_ON);
+    wave_configure();
+    foreach (cuts[i]) begin
+      cut_cell_reset(cuts[i]);
+      wave_configure();
+      first_cell_wave($sformatf("first cell of link7 after a core reset that cut a cell after %0d words", cuts[i]));
+    end
+
+    cut_cell_reset(3);
+    wave_configure();
+    queue_packet(30, 11'd17, 128);
+    model.latency_exempt[packet_count] = 1'b1;
+    wait_quiet(16);
+    first_cell_wave("second cell of link7 after a core reset that cut a cell after 3 words");
+
+    core_reset_pulse(6);
+    core_cycles(300);
+    wave_configure();
+    first_cell_wave("first cell of link7 after a core reset with no cell cut");
+    credit_auto = 1'b1;
+    drain_and_check("first cells after core reset");
+  endtask
+
   task automatic test_reset_core();
     bit [10:0] lost_dest;
     bit [10:0] first_dest;
     int        id;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 70000.0;
     set_ready(READY_RANDOM, 80);
     model.flush_enabled = 1'b0;
     bring_up(8'hFF, 8, 0, 4'h3, 6, 3);
@@ -1309,6 +1533,9 @@
     generator_stop = 1'b1;
     wait (generator_done);
     drain_and_check("after the gated reset");
+
+    ack_across_core_reset();
+    first_cells_after_reset();
   endtask
 
   // the descriptor stages' reset, released just after and just before an edge
@@ -2600,6 +2827,7 @@
     reg_expect(REG_CREDIT_ERRORS, 32'h1, "credit return at 255");
     reg_expect(REG_CREDIT + 16'(4 * 7), 32'd255, "credit count after a return at 255");
     credit_returns_at_max();
+    credit_return_stream();
 
     test_mode_segment();
   endtask
@@ -2630,6 +2858,33 @@
       reg_expect(REG_CREDIT + 16'(4 * n), 32'd255, "credit count after returns at 255");
       load_credit(n, 0);
     end
+  endtask
+
+  // Links 1 and 2 return credit at 255 in each of 400 cycles, two returns a cycle, and every one must be counted
+  // once the counter has caught up.
+  task automatic credit_return_stream();
+    bit [31:0] errors_before;
+    bit [31:0] errors_after;
+    load_credit(1, 255);
+    load_credit(2, 255);
+    reg_read_value(REG_CREDIT_ERRORS, errors_before);
+    @(posedge core_clock);
+    credit_owed[1] = 400;
+    credit_owed[2] = 400;
+    core_cycles(400 + 1100);
+    reg_read_value(REG_CREDIT_ERRORS, errors_after);
+    $display("credit return stream: 800 returns at 255 on links 1 and 2 raised CREDIT_ERRORS by %0d",
+             errors_after - errors_before);
+    if (errors_after - errors_before != 32'd800) begin
+      fail($sformatf("credit return stream: 800 returns at 255 on links 1 and 2 in 400 cycles raised CREDIT_ERRORS by %0d",
+                     errors_after - errors_before));
+    end
+    for (int n = 0; n < LINK_COUNT; n++) begin
+      reg_expect(REG_CREDIT + 16'(4 * n), n == 1 || n == 2 ? 32'd255 : 32'd0, "credit count after a stream of returns at 255");
+      reg_expect(REG_CELLS + 16'(4 * n), 32'(cells_done[n]), "CELLS after a stream of returns at 255");
+    end
+    load_credit(1, 0);
+    load_credit(2, 0);
   endtask
 
   // The test clock multiplexers must pass scan_clk to every domain when scan_mode is set. With scan_en low the
