@@ -23,7 +23,7 @@ POPPY_FLAGS := --top $(SIM_TOP) --timescale 1ns/1ps --threads 1 --build-threads 
 # run_check LOG: passes when the bench's last line is BENCH PASS
 run_check = ! grep -q 'BENCH FAIL' $(1) && [ "$$(grep -v '^- ' $(1) | grep -v '^\s*$$' | tail -1)" = "BENCH PASS" ]
 
-.PHONY: bench bench_build bench_poppy queue_depth
+.PHONY: bench bench_build bench_poppy bench_powerup queue_depth
 
 $(SIM_DIR)/vl/V$(SIM_TOP): $(SIM_SOURCES)
 	@mkdir -p $(SIM_DIR)/vl
@@ -53,6 +53,20 @@ bench_poppy:
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if $(call run_check,$(SIM_DIR)/poppy/$$test.log); then echo "pass $$test $${seconds}s"; \
 	  else echo "FAIL $$test $${seconds}s"; grep -m 5 'BENCH FAIL' $(SIM_DIR)/poppy/$$test.log; failed=$$((failed + 1)); fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The latency run starts with link 7's first cell after power-up, which only a randomized start state tests.
+POWERUP_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+
+bench_powerup: $(SIM_DIR)/vl/V$(SIM_TOP)
+	@failed=0; \
+	for seed in $(POWERUP_SEEDS); do \
+	  timeout 120 $< +test=latency +period_ns=1.0 +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    > $(SIM_DIR)/vl/latency_powerup$$seed.log 2>&1; \
+	  if $(call run_check,$(SIM_DIR)/vl/latency_powerup$$seed.log); then echo "pass latency from power-up state $$seed"; \
+	  else echo "FAIL latency from power-up state $$seed"; grep -m 5 'BENCH FAIL' $(SIM_DIR)/vl/latency_powerup$$seed.log; \
+	    failed=$$((failed + 1)); fi; \
 	done; \
 	[ $$failed -eq 0 ]
 
