@@ -71,17 +71,16 @@ The project needs the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, O
 | `make finish` | Synthesis, floorplan, placement, clock tree, routing and the final layout with its GDS, in `build/flow/` |
 | `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty and SPEF for each corner, netlist, constraints for each mode at each corner with the port delays as numbers, a note on the shift mode, and the trunk reports of both modes at SS and FF |
 | `make check_handoff` | Each view against the block: the abstract against the GDS, each corner's timing model against the flat netlist, each hand-off constraint file against the block's own constraints, and the integration notes' pin tables against the abstract; each comparison also runs on copies with known faults, which must fail |
-| `make signoff` | Every result again from nothing for release 1.2 and its ECO, the sign-off run of each configuration, which writes its figures to runs/signoff.csv, and the project's own checks on each layout |
-| `make functional_eco` | The ECO of release 1.3: the patches of eco/ on a copy of the sources, its synthesis, the patch of the final 1.2 database and the patching and finishing stages, in `build/eco/flow/` |
-| `make eco_handoff`, `make eco_check_handoff` | The ECO's hand-off views in `build/eco/handoff/`, and their comparisons |
-| `make eco_bench`, `make eco_latency_seeds`, `make eco_underrun_search` | The testbench, the latency seeds and the underrun search on the patched copy |
+| `make signoff` | Every result again from nothing, the sign-off run, which writes its figures to runs/signoff.csv, and the project's own checks on the final layout |
 | `make model` | The formal models of the packer and of the read scheduler (outside CI) |
 | `make latency_seeds` | The latency run over seeds 1 to 200, with the largest first-word latency and its case (outside CI) |
 | `make underrun_search` | A search for a gearbox underrun on the egress alone, 400 seeds (outside CI) |
 | `make buffer_owner_check` | The twelve testbench runs with a bound check that no cell-buffer read meets the next owner's write (outside CI) |
-| `make -f tools/sim.mk bench` | The twelve testbench runs in Verilator; the other targets of tools/sim.mk run them in the four-state simulator and at queue depths 16 and 32 |
+| `make -f tools/sim.mk bench` | The twelve testbench runs in Verilator; the other targets of tools/sim.mk run them in the four-state simulator, at queue depths 16 and 32, and the latency run from random power-up states |
 
 `build/` may be a link to a folder outside the checkout. A stage is redone when the content of its inputs changes.
+
+The functional ECO of release 1.3 (the patches in eco/, flow/functional_eco.mk and flow/functional_eco.tcl, scripts/eco_patch.py and scripts/eco_design.py, and its sign-off configuration signoff/penistone_ftx_eco.toml) runs at the tag v1.3 (commit 29af174), where `make functional_eco`, `make eco_handoff` and `make eco_bench` build it on the layout of release 1.2. The sources on main hold its change, so none of these files is part of the build or of CI.
 
 ## Documents
 
