@@ -339,6 +339,22 @@ def reaches(net, end, buffer_of_net, output_net, hops):
                for buffer in buffer_of_net.get(net, []))
 
 
+def scan_branches(net, si_of_net, buffer_of_net, output_net, hops):
+    """Nets behind the buffers of a net, up to hops buffers deep, that reach a scan input."""
+    found = []
+    if hops == 0:
+        return found
+    for buffer in buffer_of_net.get(net, []):
+        output = output_net.get((buffer, "Y"))
+        if output is None:
+            continue
+        if si_of_net.get(output):
+            found.append(output)
+        else:
+            found.extend(scan_branches(output, si_of_net, buffer_of_net, output_net, hops - 1))
+    return found
+
+
 def check_chains(design, cells, settings, misses):
     domains, _ = clock_domains(design, cells)
     si_of_net = defaultdict(list)
@@ -379,6 +395,11 @@ def check_chains(design, cells, settings, misses):
                 buffers = buffer_of_net.get(net, [])
                 if not followers and len(buffers) == 1:
                     net = output_net.get((buffers[0], "Y"))
+                    continue
+                # repair can hang a functional buffer and the chain's buffer on one output
+                branches = scan_branches(net, si_of_net, buffer_of_net, output_net, 4) if not followers else []
+                if len(branches) == 1:
+                    net = branches[0]
                     continue
                 # the last flop of a chain can also drive functional loads; its buffers lead to scan_out
                 if not followers and reaches(net, end, buffer_of_net, output_net, 4):
