@@ -298,6 +298,20 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 0
      - 17,273 (10,812 cells, 6,461 SRAM)
      - r30_release_13.rst
+   * - r33
+     - release 1.4, make signoff in a clean checkout of commit 24448ee: a new layout of the sources with release 1.3's
+       start-read rule and three RTL mends; SIGNOFF PASS, seven of eight own checks (the floorplan check's chain trace
+       failed and was mended after the run), two of three timing models off the flat block by up to 3.79 ps at
+       link2_ready hold
+     - 16
+     - +54.8 (sign-off); +46.8 (flow)
+     - 0
+     - met
+     - +2.2 at FF (sign-off, both modes)
+     - 0
+     - 0
+     - 17,234 (10,773 cells, 6,461 SRAM)
+     - r33_release_14.rst
    * - r31
      - sign-off of the ECO configuration with the release bars on the r30 build
      - 16

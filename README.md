@@ -6,60 +6,62 @@ PENISTONE-FTX is the fabric cell packer and link sprayer of a VOQ line card. It 
 
 ## Targets
 
-Figures of release 1.3 (the functional ECO on the routed layout of release 1.2) and of release 1.2, both from run r30, `make signoff` in a clean checkout of commit 76a6c59, which repeated runs r29 and r25 figure for figure, at SS 0.63 V 100 C with 5% OCV unless a corner is named. SRAM timing and power rest on the typical-only SRAM views and are estimates.
+Figures of release 1.4 from run r33, `make signoff` in a clean checkout of commit 24448ee, and of release 1.3 from run r30, at SS 0.63 V 100 C with 5% OCV unless a corner is named. SRAM timing and power rest on the typical-only SRAM views and are estimates.
 
-| Target | Limit | Release 1.3 (r30) | Release 1.2 (r30) | Source |
+| Target | Limit | Release 1.4 (r33) | Release 1.3 (r30) | Source |
 |---|---|---|---|---|
-| clk_core, functional setup | 1.0 GHz, 30 ps uncertainty; goal +50 ps at SS | +61.5 ps (TT +172.7, FF +223.1) | +61.3 ps (TT +184.6, FF +233.5) | sign-off slack and goals |
+| clk_core, functional setup | 1.0 GHz, 30 ps uncertainty; goal +50 ps at SS | +54.8 ps (TT +164.2, FF +220.2) | +61.5 ps (TT +172.7, FF +223.1) | sign-off slack and goals |
 | clk_pp, functional setup | 1.1 GHz, 27.27 ps uncertainty | met | met | sign-off slack |
-| hold, functional mode, SS/TT/FF | 10 ps uncertainty | +22.2 / +14.1 / +1.9 ps | +22.2 / +12.2 / +2.0 ps | sign-off slack |
-| setup and hold, shift mode, SS/TT/FF | 10 ns, 300 ps and 10 ps uncertainty | setup 5.21 ns; hold +16.4 / +14.1 / +1.9 ps | setup over 5.21 ns; hold +16.4 / +10.5 / +2.0 ps | sign-off slack |
+| hold, functional mode, SS/TT/FF | 10 ps uncertainty | +15.6 / +8.4 / +2.2 ps | +22.2 / +14.1 / +1.9 ps | sign-off slack |
+| setup and hold, shift mode, SS/TT/FF | 10 ns, 300 ps and 10 ps uncertainty | setup 5.00 ns; hold +15.6 / +8.4 / +2.2 ps | setup 5.21 ns; hold +16.4 / +14.1 / +1.9 ps | sign-off slack |
 | port buffers, slew, capacitance | a buffer at every switching port; Liberty limits | met | met | sign-off electrical |
-| clock-pin slew at TT | 60 ps | 45.7 ps | 45.1 ps | sign-off clocks |
-| port registers near the mean arrival | 5% of the period | clk_core 20.9 ps, clk_pp 22.4 ps (SS) | the same | sign-off clocks |
-| clk_core insertion, all flops and SRAM pins | 350 ps | 319.5 ps (SS), 212.5 ps (FF); shift 320.3 / 212.8 ps | 319.5 / 212.4 ps; shift 320.3 / 212.7 ps | trunk report |
-| clk_core skew, all flops and SRAM pins | 80 ps | 39.4 ps (SS), 33.2 ps (FF) | 39.4 / 33.1 ps | trunk report |
-| clk_pp insertion | 350 ps | 310.7 ps (SS), 311.4 ps in shift mode | the same | trunk report |
-| idle standard-cell power | 18% of full load, at SS | 16.6% (3.690 of 22.176 mW); 12.7% at TT | 16.4%; 12.5% at TT | idle power check |
-| full-load power | goal: below release 1.0 (75.07 mW at TT) | 74.02 mW at TT | 73.97 mW | sign-off power and goals |
-| standard-cell area | goal: below release 1.0 (11,358.6 um2) | 10,812.2 um2 | 10,789.9 um2 | sign-off placement and goals |
-| SLVT share | 35% of cells | 7.28% | 6.49% | SLVT check |
-| static IR drop | 3% per rail, 1 mW per SRAM | 2.13% (VDD), 2.40% (VSS), TT | 2.13% / 2.39% | sign-off ir |
+| clock-pin slew at TT | 60 ps | 38.6 ps | 45.7 ps | sign-off clocks |
+| port registers near the mean arrival | 5% of the period | clk_core 17.7 ps, clk_pp 21.3 ps (SS) | clk_core 20.9 ps, clk_pp 22.4 ps | sign-off clocks |
+| clk_core insertion, all flops and SRAM pins | 350 ps | 329.8 ps (SS), 215.0 ps (FF); shift 330.4 / 215.3 ps | 319.5 / 212.5 ps; shift 320.3 / 212.8 ps | trunk report |
+| clk_core skew, all flops and SRAM pins | 80 ps | 46.3 ps (SS), 34.4 ps (FF) | 39.4 / 33.2 ps | trunk report |
+| clk_pp insertion | 350 ps | 295.1 ps (SS), 296.1 ps in shift mode | 310.7 / 311.4 ps | trunk report |
+| idle standard-cell power | 18% of full load, at SS | 16.2% (3.604 of 22.269 mW); 12.4% at TT | 16.6%; 12.7% at TT | idle power check |
+| full-load power | goal: below release 1.0 (75.07 mW at TT) | 73.97 mW at TT | 74.02 mW | sign-off power and goals |
+| standard-cell area | goal: below release 1.0 (11,358.6 um2) | 10,772.6 um2 | 10,812.2 um2 | sign-off placement and goals |
+| SLVT share | 35% of cells | 6.52% | 7.28% | SLVT check |
+| static IR drop | 3% per rail, 1 mW per SRAM | 2.12% (VDD), 2.39% (VSS), TT | 2.13% / 2.40% | sign-off ir |
 | throughput, packets of 33 bytes or more | 1.0 beat a cycle | 1.0 | 1.0 | sign-off goals (workload run) |
 | throughput, any packet mix | 1.0 beat a cycle | **missed**: 0.498 to 0.556 for one-beat packets in changing contexts, 0.512 for a random mix | the same | small_packets run; open |
-| first-word latency | 24 cycles without contention for the packet's own links | 23 with seven other links starting in the 4 cycles before (21 with five); 19 in random traffic, 20 over seeds 1 to 200 (r28, again in r32); 23 proved in the read scheduler model | **missed**: 26 and 34 in the same start waves | sign-off goals (latency run); make eco_latency_seeds; make model |
+| first-word latency | 24 cycles without contention for the packet's own links | 23 with seven other links starting in the 4 cycles before (21 with five); 22 for a link's first cell after power-up or a core reset that cut a cell; 19 in random traffic, 20 over seeds 1 to 200; 23 proved in the read scheduler model | **missed**: 32 for a link's first cell after power-up or such a core reset; otherwise the same | sign-off goals (latency run); reset_core run; make latency_seeds; make model |
 | die area | 27,320 um2 (frozen outline) | 27,317 um2, 209.034 x 130.68 um | the same | sign-off goals |
-| cells | about 50,000 placed (estimate); goal: at most 58,000 placed besides taps, fill and decap | 50,412 at synthesis; 57,618 in the final layout (queue depth 16) | 49,959; 57,417 | cell classes check |
-| the ECO's size | goals: at most 1,500 cells added and 3,700 nets routed again | 1,307 added, 1,106 removed, 1 resized, 3,128 nets | | sign-off frozen and goals |
+| cells | about 50,000 placed (estimate); goal: at most 58,000 placed besides taps, fill and decap | 49,875 at synthesis; 57,019 in the final layout (queue depth 16) | 50,412; 57,618 | cell classes check |
 | scan | 24 chains of at most 1,000 | 24 chains, all shift | the same | scan shift check |
 | DRC and LVS | clean | clean | clean | sign-off drc and lvs |
 
 ## Status
 
-Release 1.3 is the latest release: the commit tagged `v1.3`. It changes one rule of the read scheduler, as a functional ECO on release 1.2's routed database: a new cell's start reads rank by a due cycle of their own, 5 and 7 cycles after the cell's first request, against the due cycles of current reads. Release 1.2 misses the first-word latency bound when cells of other links start in the few cycles before the packet's cell (26 and 34 cycles, design review DR-26), and the requirement counts that traffic inside the bound; release 1.3 gives 21 and 23 cycles there, and the read scheduler model proves 23. The 1.2 RTL and scripts are unchanged, so make still builds release 1.2. The RTL and testbench changes are patches in [eco/](eco), and `make functional_eco` synthesizes the patched copy, patches the routed 1.2 database and routes the changed nets ([runs/r27_functional_eco.rst](runs/r27_functional_eco.rst)). The rule was reviewed and model-checked before its RTL was built ([runs/r28_start_read_due.rst](runs/r28_start_read_due.rst)). The ECO's own sign-off configuration, [signoff/penistone_ftx_eco.toml](signoff/penistone_ftx_eco.toml), holds the same limits, a frozen table against the 1.2 database and the patch's own goals.
+Release 1.4 is the latest release: the commit tagged `v1.4`, whose layout is that of commit 24448ee. It is a new layout of the sources, which hold release 1.3's start-read rule (a new cell's start reads rank by due cycles of their own, 5 and 7 cycles after its first request) and mend three faults of release 1.3:
 
-`make signoff` in a clean checkout of commit 76a6c59 (run r30) gave **SIGNOFF PASS** for release 1.2's configuration and for the ECO's, and every own check passed on both layouts; the ECO's configuration then passed the release bars on the same build (run r31), and make eco_check_handoff passed on its hand-off views. The ECO added 1,307 cells, removed 1,106, resized 1 and routed 3,128 nets again, with ports, pins, pin order, outline and clock tree frozen apart from its 24 new sinks. See [runs/r30_release_13.rst](runs/r30_release_13.rst). Releases 1.0, 1.1 and 1.2 stay at tags v1.0, v1.1 and v1.2.
+- A gearbox's word cursor had no reset, so after power-up or a core reset that cut a cell inside a beat an idle gearbox could report 29 to 31 words in hand, and its next cell's first read ranked behind every start read of the other links: 32 cycles of first-word latency for a link's first cell, against 24. The cursor is reset; 22 cycles now.
+- A core reset between reg_ack and the fall of reg_req left reg_ack high until the core had performed the access again after its init sweep. The bridge now releases an acknowledged request as soon as the core's acknowledge is lost, so reg_ack falls at the edge that samples reg_req low and the access is not performed again.
+- CREDIT_ERRORS lost counts once more than 255 returns at a count of 255 waited in its backlog (655 of 800). The counter now adds the returns of each cycle.
+
+Each fault has a testbench step that failed on the 1.3 RTL, and the other registers without reset were gone through for the same kind of fault ([runs/r33_release_14.rst](runs/r33_release_14.rst)).
+
+`make signoff` in a clean checkout of commit 24448ee (run r33) gave **SIGNOFF PASS** (28 passed), and seven of the eight own checks passed. The floorplan check failed on its own trace of the scan chains, which stopped where repair had hung a functional buffer and the chain's buffer on one flop output; the check now follows the buffer that leads to a scan input, and on the same placed layout it passes (24 chains, 17,884 scan flops), while a copy with that scan input cut still fails. Releases 1.0 to 1.3 stay at tags v1.0 to v1.3.
 
 The design is **not signed off against every target**: one requirement target stays missed, and no gearbox underrun is proved for all eight gearboxes (below).
 
 Open items in [signoff/pending](signoff/pending):
 
 - One beat a cycle for any packet mix. Packets of 32 bytes or less in changing contexts run at 0.498 to 0.556 beats a cycle (0.512 for a random mix): each needs a state read and a write-back of the single-port context memories and leaves as a padded 72-byte cell. Three designs were tried (specification, section Throughput); none passed 0.503 for a new context with every 32-byte packet.
-- No underrun proved at eight gearboxes. The read bank model proves that no current read is granted late with up to five gearboxes in both banks under any link_ready pattern, and with six in both banks under the 1.3 rank with the sprayer's pick limit (runs/r32). Its late read at eight gearboxes (four start reads in one cycle) needs four picks in a cycle, where the sprayer makes two, so it is not one of the design. With the pick limit, seven and eight gearboxes are not decided: the induction steps fail from states in which the later reads of four or five new cells wait, their headers come in one cycle and other links make current reads through the crossing (the case that the specification's count leaves open), and such a state is not shown reachable. The bench's no-pause check and the underrun search (400 seeds, run again in r32) find none.
+- No underrun proved at eight gearboxes. The read bank model proves that no current read is granted late with up to five gearboxes in both banks under any link_ready pattern, and with six in both banks under the start-read rank with the sprayer's pick limit (runs/r32). Its late read at eight gearboxes (four start reads in one cycle) needs four picks in a cycle, where the sprayer makes two, so it is not one of the design. With the pick limit, seven and eight gearboxes are not decided: the induction steps fail from states in which the later reads of four or five new cells wait, their headers come in one cycle and other links make current reads through the crossing (the case that the specification's count leaves open), and such a state is not shown reachable. The bench's no-pause check and the underrun search on release 1.4 (400 seeds, r33) find none.
+- The hand-off timing models at SS and TT fail the project's comparison with the flat block at one port: link2_ready's hold time is 3.48 and 3.79 ps (SS) and 3.08 ps (TT) above the flat block's, against 2 ps allowed, so `make check_handoff` fails. The models are pessimistic there (they ask the top for more hold time than the block needs); the cause was not found. Every other comparison passes (r33).
 
-The sign-off command judges neither, so they do not show in its verdicts. The first-word latency row of release 1.2 (other links starting cells just before the packet's) is closed by release 1.3.
+The sign-off command judges none of these, so they do not show in its verdicts.
 
 Weaknesses that stay listed:
 
-- Hold at FF has 1.9 ps of margin in release 1.3 (2.0 in 1.2).
-- The ECO's mutant draw (r30) leaves four survivors: 12 and 24 (clock-gate enables stuck open), 26 (the bank-1 round-robin term of link 0 against link 1) and 106 (bank 1's east data register loading in every cycle). Each rests on a written argument that no port can differ, backed by counts over the twelve runs, not by a proof (runs/r17).
-- In release 1.2's configuration the start-rank mutant survived again in r30, because the start waves change the ranks of every link and the mutant changes link 0's alone. The start ties step of the backpressure run, written after the v1.3 tag and on main, catches it in the sign-off command's mutant check (27 of 30, runs/r17); it has not been through a whole sign-off run.
-- The backpressure run failed at a spray-queue depth of 32 in every release up to 1.3, on a case that the bench set for 16 entries; the bench on main sets it from the depth, and all twelve runs pass at 16 and 32 (runs/r17). The released depth is 16.
+- Hold at FF has 2.2 ps of margin (1.9 in release 1.3), and functional setup at SS 54.8 ps against the goal of 50.
+- The mutant draw of r33 leaves three survivors: 12 and 24 (clock-gate enables stuck open), each resting on a written argument that no port can differ (runs/r17), and 26, the read scheduler's round-robin term '!above_last[bank][link]' stuck at 1, which no test or argument covers yet.
 - The latency bound excludes a cell outside the sprayer's four oldest queue entries, where the bench reaches 25 to 28 cycles (r28).
-- A front sign-off run on main (r32) drew a mutant that survived and that no earlier draw held: 27, the read scheduler's round-robin term '!above_last[bank][link]' stuck at 1, which changes the order among reads of equal rank. No test or argument for it exists yet.
-- The latency seeds and the underrun search on the patched copy ran again in r32 on main, whose RTL and patches are those of v1.3, with r28's figures; they were not part of the r30 sign-off run.
-
-Main holds, after the tag v1.3, the bench steps above and the read bank model's later rounds, the last with the sprayer's pick limit (runs/r32_underrun_picks.rst); the RTL, constraints and flow are those of v1.3.
+- The released spray-queue depth is 16; the twelve runs also pass at 32 (make -f tools/sim.mk queue_depth, r17).
+- Pins keep their edges and layers but moved along the edges against release 1.3, so a top built on 1.3's abstract needs its routes to the block redone (integration notes, Pins).
 
 ## Building
 
