@@ -301,7 +301,7 @@ Counterexamples
        after. The measured cell's first read loses every tie in round robin and then waits behind third reads with
        7 words in hand. Its header misses the bound (13 cycles).
      - Data flow, start reads
-     - model_start_rank_ties.txt; the latency run's start waves of release 1.3 (eco/bench_start_waves.patch) make the
+     - model_start_rank_ties.txt; the latency run's start waves make the
        same pattern at the ports, with five and seven other links and eleven link orders
    * - bound of 22 cycles under 1.3
      - A case at 23 cycles, which shows that the figure for 1.3 is exact for these runs.
