@@ -1166,28 +1166,29 @@
     core_cycles(2);
   endtask
 
-  // Two cells wait for links 0 and 1, which get credit in one cycle, as the first traffic after a core reset.
-  // Both are picked in that cycle, so both first reads meet in bank 0 before any read has been granted.
-  task automatic paired_start_after_reset();
+  // Two cells wait for link 0 and link other, which get credit in one cycle, as the first traffic after a core
+  // reset. Both are picked in that cycle, so both first reads meet in bank 0 before any read has been granted, while
+  // the reset leaves every link above the bank's round-robin pointer, and link 0 must be granted first.
+  task automatic paired_start_after_reset(int other);
     bit [10:0] dest;
     int        waited;
     dest = 11'h6A3;
-    write_mask(dest, 8'h03);
-    write_enables(8'h03);
+    write_mask(dest, 8'(1 | (1 << other)));
+    write_enables(8'(1 | (1 << other)));
     enable_block();
     queue_packet(0, dest, 32);
     queue_packet(1, dest, 32);
     pair_settle();
     credit_owed[0] += 1;
-    credit_owed[1] += 1;
+    credit_owed[other] += 1;
     waited = 0;
-    while ((cells_done[0] == 0 || cells_done[1] == 0) && waited < 100) begin
+    while ((cells_done[0] == 0 || cells_done[other] == 0) && waited < 100) begin
       @(posedge core_clock);
       waited++;
     end
-    if (cells_done[0] != 1 || cells_done[1] != 1) begin
-      fail($sformatf("cells picked for links 0 and 1 in one cycle after a core reset: %0d and %0d sent in %0d cycles",
-                     cells_done[0], cells_done[1], waited));
+    if (cells_done[0] != 1 || cells_done[other] != 1) begin
+      fail($sformatf("cells picked for links 0 and %0d in one cycle after a core reset: %0d and %0d sent in %0d cycles",
+                     other, cells_done[0], cells_done[other], waited));
     end
     wait_quiet(32);
     for (int n = 0; n < LINK_COUNT; n++) begin
@@ -1519,7 +1520,12 @@
     core_reset_pulse(128);
     core_cycles(300);
     wait (!reg_busy);
-    paired_start_after_reset();
+    paired_start_after_reset(1);
+    for (int other = 2; other < LINK_COUNT; other++) begin
+      core_reset_pulse(6);
+      core_cycles(300);
+      paired_start_after_reset(other);
+    end
     make_dests(6, 3);
     configure(8'hFF, 8, 64, 4'h3);
     model.flush_enabled = 1'b1;
