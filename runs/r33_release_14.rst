@@ -76,7 +76,13 @@ ran the sign-off command with --record, and ran the project's own checks beside 
 The layout equals that of a working build of the same sources made an hour before, whose sign-off timing check gave
 the same setup and hold figures. The sign-off command's mutant draw left three survivors: 12 and 24 (clock-gate
 enables stuck open, argued in r17) and 26, the read scheduler's round-robin term '!above_last[bank][link]' stuck at 1,
-the same change as survivor 27 of the r32 draw.
+the same change as survivor 27 of the r32 draw, and 106 in control logic. In the command's mutated netlist, 26 is
+bank 1's term for link 0 against link 1 (the mutant's select bit feeds the term of the bank-request vector that is
+ANDed with next_bank), so argument A of r17 covers it: before bank 1's first grant after a reset no two bank 1
+requests meet, since bank 0 grants one read a cycle, and after it link 0 is never above bank 1's pointer. 12, 24 and
+106 rest on arguments B and C of r17. After the run a reset_core step that pairs link 0 with each other link after a
+core reset was added (commit 197ca9e); it kills the same term in bank 0 for links 2 to 7 in a copy of the RTL with one
+term stuck, and make signoff_front on it drew the same survivors.
 
 Floorplan check. It failed on the placed layout with "chain 22: net _004287_ leads to 0 scan inputs" and "140 scan
 flops in no chain". The net is the output of the first descriptor stage's valid flop, which placement repair had given
