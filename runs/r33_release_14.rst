@@ -178,6 +178,7 @@ at +46.8 ps against its margin of 45.
 Other runs on the release 1.4 sources: make latency_seeds passed on seeds 1 to 200 with 20 cycles at most (seed 53),
 and make underrun_search passed on 400 seeds of 100,000 cycles with no underrun, 4 words in hand at the closest grant
 and at most five headers taken in one cycle with the third read waiting, as in r28 and r32. The four-state simulator
-ran the reset_core, registers and latency runs, which pass.
+ran the reset_core, registers and latency runs, which pass. After the release, make -f tools/sim.mk queue_depth on
+commit f4f8dd6 passed all twelve runs at queue depths 16 and 32.
 
 The release bars (signoff run --release, comparing with the record above) have not run to an end on this build.

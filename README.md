@@ -60,7 +60,7 @@ Weaknesses that stay listed:
 - Hold at FF has 2.2 ps of margin (1.9 in release 1.3), and functional setup at SS 54.8 ps against the goal of 50.
 - The mutant draw of r33 leaves survivors 12 and 24 (clock-gate enables stuck open) and 26 over all modules, and 106 in control logic (111 in the draw of the release bars); each rests on a written argument that no port can differ (runs/r17), not on a proof. Survivor 26, the read scheduler's round-robin term '!above_last[bank][link]' stuck at 1, is bank 1's term for link 0 against link 1 in the command's mutated netlist, which argument A covers: before bank 1's first grant after a reset no two bank 1 requests meet, and after it link 0 is never above the pointer. A bench step after the release (reset_core, link 0 paired with each other link after a core reset) kills the same term in bank 0 for links 2 to 7, which the draw did not hold; make signoff_front on it gave the same survivors.
 - The latency bound excludes a cell outside the sprayer's four oldest queue entries, where the bench reaches 25 to 28 cycles (r28).
-- The released spray-queue depth is 16; the twelve runs also pass at 32 (make -f tools/sim.mk queue_depth, r17).
+- The released spray-queue depth is 16; the twelve runs also pass at 32 (make -f tools/sim.mk queue_depth on main after the release, r33).
 - Pins keep their edges and layers but moved along the edges against release 1.3, so a top built on 1.3's abstract needs its routes to the block redone (integration notes, Pins).
 
 ## Building
