@@ -179,6 +179,6 @@ Other runs on the release 1.4 sources: make latency_seeds passed on seeds 1 to 2
 and make underrun_search passed on 400 seeds of 100,000 cycles with no underrun, 4 words in hand at the closest grant
 and at most five headers taken in one cycle with the third read waiting, as in r28 and r32. The four-state simulator
 ran the reset_core, registers and latency runs, which pass. After the release, make -f tools/sim.mk queue_depth on
-commit f4f8dd6 passed all twelve runs at queue depths 16 and 32.
+commit 47696b1 passed all twelve runs at queue depths 16 and 32.
 
 The release bars (signoff run --release, comparing with the record above) have not run to an end on this build.
