@@ -302,7 +302,7 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - release 1.4, make signoff in a clean checkout of commit 24448ee: a new layout of the sources with release 1.3's
        start-read rule and three RTL mends; SIGNOFF PASS, seven of eight own checks (the floorplan check's chain trace
        failed and was mended after the run), two of three timing models off the flat block by up to 3.79 ps at
-       link2_ready hold
+       link2_ready hold; then the release bars on the same build, SIGNOFF PASS with record 33 of 33
      - 16
      - +54.8 (sign-off); +46.8 (flow)
      - 0

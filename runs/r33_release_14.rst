@@ -181,4 +181,14 @@ and at most five headers taken in one cycle with the third read waiting, as in r
 ran the reset_core, registers and latency runs, which pass. After the release, make -f tools/sim.mk queue_depth on
 commit 47696b1 passed all twelve runs at queue depths 16 and 32.
 
-The release bars (signoff run --release, comparing with the record above) have not run to an end on this build.
+Release bars
+============
+
+The sign-off command then ran with --release on the same build, comparing its figures with the runs/signoff.csv rows
+that the record run wrote. It took 96 min (21:45 to 23:21 UTC), beside the bench and mutant work of this record::
+
+   PASS  goals        6 of 6 items passed
+   PASS  record       33 of 33 items passed
+   SIGNOFF PASS penistone_ftx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its mutant draw held survivor 111 in control logic in place of 106, which it set aside by rule (argument B of r17).

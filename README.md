@@ -43,7 +43,7 @@ Release 1.4 is the latest release: the commit tagged `v1.4`, whose layout is tha
 
 Each fault has a testbench step that failed on the 1.3 RTL, and the other registers without reset were gone through for the same kind of fault ([runs/r33_release_14.rst](runs/r33_release_14.rst)).
 
-`make signoff` in a clean checkout of commit 24448ee (run r33) gave **SIGNOFF PASS** (28 passed), and seven of the eight own checks passed. The floorplan check failed on its own trace of the scan chains, which stopped where repair had hung a functional buffer and the chain's buffer on one flop output; the check now follows the buffer that leads to a scan input, and on the same placed layout it passes (24 chains, 17,884 scan flops), while a copy with that scan input cut still fails. Releases 1.0 to 1.3 stay at tags v1.0 to v1.3.
+`make signoff` in a clean checkout of commit 24448ee (run r33) gave **SIGNOFF PASS** (28 passed), and seven of the eight own checks passed. The floorplan check failed on its own trace of the scan chains, which stopped where repair had hung a functional buffer and the chain's buffer on one flop output; the check now follows the buffer that leads to a scan input, and on the same placed layout it passes (24 chains, 17,884 scan flops), while a copy with that scan input cut still fails. The sign-off command then passed the release bars on the same build (**SIGNOFF PASS**, 29 passed, record 33 of 33 against the figures that r33 wrote). The tag v1.4 also holds, after that run, the mended floorplan check, the records and one bench step (below). Releases 1.0 to 1.3 stay at tags v1.0 to v1.3.
 
 The design is **not signed off against every target**: one requirement target stays missed, and no gearbox underrun is proved for all eight gearboxes (below).
 
