@@ -114,7 +114,7 @@ Link ports (east)
      - in
      - each cycle with link<N>_credit high returns one cell credit
 
-A cell is sent as one header word followed by the payload words, with no idle cycle inside the cell other than link<N>_ready low. A cell of B beats has 4B payload words, and a cell of one beat is padded with four zero words. Payload word w of a beat holds bytes 8w to 8w+7 of that beat, byte 0 in bits 7:0. Once link<N>_valid is high, the word is held until link<N>_ready is high. While link<N>_valid is low, link<N>_first and link<N>_last are low and link<N>_data holds the last word offered (unknown before the first word offered after power-up).
+A cell is sent as one header word followed by the payload words, with no idle cycle inside the cell other than link<N>_ready low. A cell of B beats has 4B payload words, and a cell of one beat is padded with four zero words. Payload word w of a beat holds bytes 8w to 8w+7 of that beat, byte 0 in bits 7:0. Once link<N>_valid is high, the word is held until link<N>_ready is high. While link<N>_valid is low, link<N>_first and link<N>_last are low and link<N>_data holds the last word offered (unknown before the first word offered after power-up or a core reset).
 
 Header word
 -----------

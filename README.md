@@ -35,15 +35,9 @@ Figures of release 1.4 from run r33, `make signoff` in a clean checkout of commi
 
 ## Status
 
-Release 1.4 is the latest release: the commit tagged `v1.4`, whose layout is that of commit 24448ee. It is a new layout of the sources, which hold release 1.3's start-read rule (a new cell's start reads rank by due cycles of their own, 5 and 7 cycles after its first request) and mend three faults of release 1.3:
+Release 1.4 is the latest release: the commit tagged `v1.4`, whose layout is that of commit 24448ee. Releases 1.0 to 1.3 stay at tags v1.0 to v1.3. Against release 1.3 it changes three behaviours at the ports, which the integration notes list for a top built on 1.3: the first-word bound also holds for a link's first cell after power-up or a core reset that cut a cell (22 cycles there), reg_ack falls with reg_req across a core reset without the access being performed again, and CREDIT_ERRORS counts every return at a count of 255. Pins moved along their edges.
 
-- A gearbox's word cursor had no reset, so after power-up or a core reset that cut a cell inside a beat an idle gearbox could report 29 to 31 words in hand, and its next cell's first read ranked behind every start read of the other links: 32 cycles of first-word latency for a link's first cell, against 24. The cursor is reset; 22 cycles now.
-- A core reset between reg_ack and the fall of reg_req left reg_ack high until the core had performed the access again after its init sweep. The bridge now releases an acknowledged request as soon as the core's acknowledge is lost, so reg_ack falls at the edge that samples reg_req low and the access is not performed again.
-- CREDIT_ERRORS lost counts once more than 255 returns at a count of 255 waited in its backlog (655 of 800). The counter now adds the returns of each cycle.
-
-Each fault has a testbench step that failed on the 1.3 RTL, and the other registers without reset were gone through for the same kind of fault ([runs/r33_release_14.rst](runs/r33_release_14.rst)).
-
-`make signoff` in a clean checkout of commit 24448ee (run r33) gave **SIGNOFF PASS** (28 passed), and seven of the eight own checks passed. The floorplan check failed on its own trace of the scan chains, which stopped where repair had hung a functional buffer and the chain's buffer on one flop output; the check now follows the buffer that leads to a scan input, and on the same placed layout it passes (24 chains, 17,884 scan flops), while a copy with that scan input cut still fails. The sign-off command then passed the release bars on the same build (**SIGNOFF PASS**, 29 passed, record 33 of 33 against the figures that r33 wrote). The tag v1.4 also holds, after that run, the mended floorplan check, the records and one bench step (below). Releases 1.0 to 1.3 stay at tags v1.0 to v1.3.
+`make signoff` in a clean checkout of commit 24448ee (run r33) gave **SIGNOFF PASS** (28 passed) and seven of the eight own checks; the floorplan check failed on its own trace of the scan chains at a flop output that drives a functional buffer and the chain's buffer. The mended check passes on the same placed layout (24 chains, 17,884 scan flops) and fails on a copy with that scan input cut; `make signoff` was not run again as a whole after the mend. The sign-off command then passed the release bars on the same build (**SIGNOFF PASS**, 29 passed, record 33 of 33). Record: [runs/r33_release_14.rst](runs/r33_release_14.rst).
 
 The design is **not signed off against every target**: one requirement target stays missed, and no gearbox underrun is proved for all eight gearboxes (below).
 
@@ -61,7 +55,6 @@ Weaknesses that stay listed:
 - The mutant draw of r33 leaves survivors 12 and 24 (clock-gate enables stuck open) and 26 over all modules, and 106 in control logic (111 in the draw of the release bars); each rests on a written argument that no port can differ (runs/r17), not on a proof. Survivor 26, the read scheduler's round-robin term '!above_last[bank][link]' stuck at 1, is bank 1's term for link 0 against link 1 in the command's mutated netlist, which argument A covers: before bank 1's first grant after a reset no two bank 1 requests meet, and after it link 0 is never above the pointer. A bench step after the release (reset_core, link 0 paired with each other link after a core reset) kills the same term in bank 0 for links 2 to 7, which the draw did not hold; make signoff_front on it gave the same survivors.
 - The latency bound excludes a cell outside the sprayer's four oldest queue entries, where the bench reaches 25 to 28 cycles (r28).
 - The released spray-queue depth is 16; the twelve runs also pass at 32 (make -f tools/sim.mk queue_depth on main after the release, r33).
-- Pins keep their edges and layers but moved along the edges against release 1.3, so a top built on 1.3's abstract needs its routes to the block redone (integration notes, Pins).
 
 ## Building
 
