@@ -22,7 +22,7 @@ PLACED_NETLIST := $(FLOW)/detailed_place/$(DESIGN_NAME).v
 CTS_DB := $(FLOW)/cts/$(DESIGN_NAME).odb
 
 .PHONY: synth floorplan place cts route eco finish handoff check_handoff signoff equiv early check_floorplan ci model \
-  underrun_search latency_seeds buffer_owner_check
+  underrun_search latency_seeds buffer_owner_check model_probe
 
 # stage NAME, INPUTS, COMMAND, CHECK
 # A stage runs again only when the content of one of its inputs changed since its last good run, whatever
@@ -198,6 +198,17 @@ check_handoff:
 	done
 	python3 scripts/pin_table.py --lef $(HANDOFF)/$(DESIGN_NAME).lef --source $(HANDOFF)/$(DESIGN_NAME).lef \
 	  --check doc/integration.rst
+
+# A probe, not a check: the corner's model written again from a copy of its SPEF in which the nets matching NETS
+# (a regular expression over whole net names) have their resistances scaled by PROBE_SCALE, and compared with the flat block
+# on that copy, to find where the model writer and the timer part (runs/r34).
+PROBE_CORNER ?= SS
+PROBE_SCALE ?= 1e-6
+model_probe:
+	@[ -n "$(NETS)" ] || { echo "model_probe: give NETS"; exit 2; }
+	PNR="$(PNR)" python3 scripts/model_probe.py --corner $(PROBE_CORNER) --netlist $(HANDOFF)/$(DESIGN_NAME).v \
+	  --spef $(HANDOFF)/$(DESIGN_NAME)_$(PROBE_CORNER).spef --sdc $(MODEL_SDC) --nets '$(NETS)' --scale $(PROBE_SCALE) \
+	  --out $(FLOW)/probe/$(PROBE_CORNER)
 
 # sign-off
 # Every stage is built again from nothing, the sign-off command runs once, and the project's own checks follow on

@@ -369,3 +369,9 @@ Runs of the testbench, the own checks and the reviews, which do not build a layo
      - the model's late read at eight gearboxes needs four picks in a cycle and is not one of the design; six
        gearboxes proved in both banks with the pick limit; seven and eight not decided; underrun search and latency seeds as in r28
      - r32_underrun_picks.rst
+   * - r34
+     - the hand-off timing models at link2_ready on the r33 views, with a probe that scales chosen nets' resistances
+       in a copy of the parasitics (make model_probe)
+     - the model writer and the timer part on the clock tree behind link 2's region gate: without that tree's
+       resistance the SS and TT models pass (largest differences 1.62 and 1.18 ps), with it they fail as in r33
+     - r34_handoff_model.rst

@@ -45,7 +45,7 @@ Open items in [signoff/pending](signoff/pending):
 
 - One beat a cycle for any packet mix. Packets of 32 bytes or less in changing contexts run at 0.498 to 0.556 beats a cycle (0.512 for a random mix): each needs a state read and a write-back of the single-port context memories and leaves as a padded 72-byte cell. Three designs were tried (specification, section Throughput); none passed 0.503 for a new context with every 32-byte packet.
 - No underrun proved at eight gearboxes. The read bank model proves that no current read is granted late with up to five gearboxes in both banks under any link_ready pattern, and with six in both banks under the start-read rank with the sprayer's pick limit (runs/r32). Its late read at eight gearboxes (four start reads in one cycle) needs four picks in a cycle, where the sprayer makes two, so it is not one of the design. With the pick limit, seven and eight gearboxes are not decided: the induction steps fail from states in which the later reads of four or five new cells wait, their headers come in one cycle and other links make current reads through the crossing (the case that the specification's count leaves open), and such a state is not shown reachable. The bench's no-pause check and the underrun search on release 1.4 (400 seeds, r33) find none.
-- The hand-off timing models at SS and TT fail the project's comparison with the flat block at one port: link2_ready's hold time is 3.48 and 3.79 ps (SS) and 3.08 ps (TT) above the flat block's, against 2 ps allowed, so `make check_handoff` fails. The models are pessimistic there (they ask the top for more hold time than the block needs); the cause was not found. Every other comparison passes (r33).
+- The hand-off timing models at SS and TT fail the project's comparison with the flat block at one port: link2_ready's hold time is 3.48 and 3.79 ps (SS) and 3.08 ps (TT) above the flat block's, against 2 ps allowed, so `make check_handoff` fails. The cause lies in the place-and-route tool: its model writer and its own timer disagree on the clock tree behind link 2's region gate, and with that tree's wire resistance taken out of a copy of the parasitics both models pass (`make model_probe`, runs/r34). The open timer's model writer, tried as a stand-in, fails the comparison at 6,052 figures, so the hand-off keeps the tool's models, which are pessimistic at that port (they ask the top for more hold time than the block needs). Every other comparison passes (r33).
 
 The sign-off command judges none of these, so they do not show in its verdicts.
 
@@ -66,6 +66,7 @@ The project needs the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, O
 | `make finish` | Synthesis, floorplan, placement, clock tree, routing and the final layout with its GDS, in `build/flow/` |
 | `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, Liberty and SPEF for each corner, netlist, constraints for each mode at each corner with the port delays as numbers, a note on the shift mode, and the trunk reports of both modes at SS and FF |
 | `make check_handoff` | Each view against the block: the abstract against the GDS, each corner's timing model against the flat netlist, each hand-off constraint file against the block's own constraints, and the integration notes' pin tables against the abstract; each comparison also runs on copies with known faults, which must fail |
+| `make model_probe NETS=...` | A probe of the timing models on the hand-off views: the model written again with the matching nets' resistances scaled in a copy of the parasitics, and compared with the flat block on that copy (outside CI) |
 | `make signoff` | Every result again from nothing, the sign-off run, which writes its figures to runs/signoff.csv, and the project's own checks on the final layout |
 | `make model` | The formal models of the packer and of the read scheduler (outside CI) |
 | `make latency_seeds` | The latency run over seeds 1 to 200, with the largest first-word latency and its case (outside CI) |
