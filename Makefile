@@ -103,15 +103,19 @@ route: cts
 	  $(call pnr_unmatched,$(FLOW)/logs/route.log))
 	@grep -h '^route:' $(FLOW)/logs/route.log
 
-# Port buffers, and hold in both modes at FF and then at SS, patched on the routed layout. Functional setup at
-# SS and hold at FF are then extracted on the routed and the patched layout, one corner a session.
+# Port buffers, and hold in both modes at FF, then at SS, then at FF again, patched on the routed layout. The SS
+# sessions' setup repair speeds up flops whose outputs also feed a scan input, and the last FF sessions mend the
+# scan hops that this leaves under the threshold. Functional setup at SS and hold at FF are then extracted on the
+# routed and the patched layout, one corner a session.
 eco: route
 	$(call stage,eco,$(FLOW)/route/$(DESIGN_NAME).odb $(COMMON_INPUTS) $(ECO_SCRIPTS),\
 	  rm -rf $(FLOW)/eco $(REPORTS)/eco && \
-	  for corner in FF SS; do \
+	  round=1; \
+	  for corner in FF SS FF; do \
 	    for mode in shift func; do \
-	      ECO_MODE=$$mode CORNER=$$corner $(ROUTE_TIMEOUT) $(PNR) flow/eco.tcl || exit 1; \
+	      ECO_ROUND=$$round ECO_MODE=$$mode CORNER=$$corner $(ROUTE_TIMEOUT) $(PNR) flow/eco.tcl || exit 1; \
 	    done; \
+	    round=$$((round + 1)); \
 	  done && \
 	  for corner in SS FF; do \
 	    for layout in route eco; do \

@@ -37,9 +37,11 @@ if {[info exists ::env(ECO_CHECK)]} {
 }
 
 # routed layout, one mode and corner a session, each on the result of the one before
-# The first session, shift mode at FF, reads the routed layout.
+# Three rounds: FF, SS, then FF again (ECO_ROUND 1 to 3). The first session, shift mode at FF in round 1, reads
+# the routed layout.
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "shift"}]
-set first [expr {$mode eq "shift" && $corner eq "FF"}]
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set first [expr {$round == 1 && $mode eq "shift"}]
 read_db $::env(RESULTS)/[expr {$first ? "route" : "eco"}]/$::env(DESIGN_NAME).odb
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "shift" ? "constraints/shift.sdc" : $::env(SDC_FILE)}]
@@ -106,7 +108,19 @@ if {$mode eq "func" && $corner eq "SS"} {
     if {[regexp {^hold\d+$} [$inst getName]]} { $inst setDoNotTouch 1 }
   }
 }
+# The last round only adds cells: a cell that the SS round placed to mend a slew and that became a delay cell here
+# drove a scan input at 504 ps at SS, against the limit of 320.
+set held {}
+if {$round == 3} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+}
 repair_hold_on_routes $::env(ECO_HOLD_THRESHOLD) $::env(ECO_HOLD_MARGIN) $platform/rcx_patterns.rules $setup_margin
+foreach inst $held { $inst setDoNotTouch 0 }
 set_dont_use $::env(HOLD_DELAY_CELLS)
 
 # slew at SS

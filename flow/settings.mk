@@ -69,8 +69,10 @@ export HOLD_SLACK_MARGIN = 3
 export ROUTE_HOLD_MARGIN = -1
 # The patching stage repairs, on its own extraction and in each mode at FF and SS, the ends under the
 # threshold, and aims them the margin past it. Sign-off's extraction read hold up to 3 ps below the flow's on
-# the SRAM write data.
-export ECO_HOLD_THRESHOLD = 3
+# the SRAM write data, and a top's flat timing can read hold inside a block worse than the block alone (by 4
+# to 6 ps on other ASAP7 blocks), so the threshold leaves that margin at FF: at 3 ps sign-off read 2.2 ps at FF
+# (release 1.4), at 9 ps 5.7 ps.
+export ECO_HOLD_THRESHOLD = 10
 export ECO_HOLD_MARGIN = 2
 # The SS sessions mend slew and capacitance this many percent inside each limit. Sign-off's extraction read
 # two scan-enable pins at 321.0 ps against 320 where the flow's read them below the limit.
