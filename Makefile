@@ -22,7 +22,7 @@ PLACED_NETLIST := $(FLOW)/detailed_place/$(DESIGN_NAME).v
 CTS_DB := $(FLOW)/cts/$(DESIGN_NAME).odb
 
 .PHONY: synth floorplan place cts route eco finish handoff check_handoff signoff equiv early check_floorplan ci model \
-  underrun_search latency_seeds buffer_owner_check model_probe
+  underrun_search latency_seeds buffer_owner_check model_probe model_session
 
 # stage NAME, INPUTS, COMMAND, CHECK
 # A stage runs again only when the content of one of its inputs changed since its last good run, whatever
@@ -213,6 +213,16 @@ model_probe:
 	PNR="$(PNR)" python3 scripts/model_probe.py --corner $(PROBE_CORNER) --netlist $(HANDOFF)/$(DESIGN_NAME).v \
 	  --spef $(HANDOFF)/$(DESIGN_NAME)_$(PROBE_CORNER).spef --sdc $(MODEL_SDC) --nets '$(NETS)' --scale $(PROBE_SCALE) \
 	  --out $(FLOW)/probe/$(PROBE_CORNER)
+
+# A probe, not a check: one session on the flat block with the Tcl of CHANGE applied (none if empty), which reports the
+# hold figure of each input of PORTS with the endpoint that sets it and writes the timing model in the same session,
+# to find what the model writer and the timer read differently (runs/r35).
+PORTS ?= link2_ready
+CHANGE ?=
+model_session:
+	PNR="$(PNR)" python3 scripts/model_session.py --design $(DESIGN_NAME) --corner $(PROBE_CORNER) \
+	  --netlist $(HANDOFF)/$(DESIGN_NAME).v --spef $(HANDOFF)/$(DESIGN_NAME)_$(PROBE_CORNER).spef --sdc $(MODEL_SDC) \
+	  --ports $(PORTS) --change '$(CHANGE)' --out $(FLOW)/probe/session_$(PROBE_CORNER)
 
 # sign-off
 # Every stage is built again from nothing, the sign-off command runs once, and the project's own checks follow on
