@@ -323,6 +323,19 @@ Each row is one run of the flow that decided something. Slack figures are at the
      - 0
      - 17,273
      - r30_release_13.rst
+   * - r35
+     - release 1.5, make signoff SIGNOFF_FLAGS=--release in a clean checkout of commit 179eddc: the patching stage
+       repairs hold at FF to 10 ps and runs a third round at FF; SIGNOFF PASS with the release bars (29 passed, record 33 of 33), every own check passed; the three
+       timing models off the flat block at link2_ready hold by up to 5.70 ps (link3_ready 5.15 ps)
+     - 16
+     - +59.8 (sign-off); +52.1 (flow)
+     - 0
+     - met
+     - +6.4 at FF (sign-off, both modes)
+     - 0
+     - 0
+     - 17,256 (10,795 cells, 6,461 SRAM)
+     - r35_release_15.rst
 
 Runs of the testbench, the own checks and the reviews, which do not build a layout:
 
@@ -373,5 +386,13 @@ Runs of the testbench, the own checks and the reviews, which do not build a layo
      - the hand-off timing models at link2_ready on the r33 views, with a probe that scales chosen nets' resistances
        in a copy of the parasitics (make model_probe)
      - the model writer and the timer part on the clock tree behind link 2's region gate: without that tree's
-       resistance the SS and TT models pass (largest differences 1.62 and 1.18 ps), with it they fail as in r33
+       resistance the SS and TT models pass (largest differences 1.62 and 1.18 ps), with it they fail as in r33; on
+       the r35 layout this does not hold
      - r34_handoff_model.rst
+   * - r35
+     - the hand-off models of release 1.5 against the flat block; make model_probe with no wire resistance, and make
+       model_session, which writes the model in the timer's own session, with ideal clocks, without derates, case
+       analysis or reference pin, and with cells of the path resized
+     - the writer and the timer differ in one session by 4 to 6.5 ps at the hold ends of gearboxes 2 and 3's
+       word-cursor flops, in every case tried but without parasitics; cause not found
+     - r35_release_15.rst

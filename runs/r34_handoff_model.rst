@@ -2,6 +2,10 @@
 r34: the hand-off timing models at link2_ready localized
 =========================================================
 
+On the layout of release 1.5 the finding of this record does not hold: there the difference stays with no wire
+resistance on any net, and a model written in the timer's own session differs alike (run r35). What follows is the
+record of release 1.4's views as it was run.
+
 Run on the hand-off views of release 1.4 (run r33, the build of commit 24448ee): the final layout, the netlist, the
 extracted SPEF of each corner and the model SDC (the functional constraints without set_driving_cell), with the
 project's model comparison, scripts/compare_models.py, and a probe written for this run, scripts/model_probe.py. The
