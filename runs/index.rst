@@ -326,7 +326,8 @@ Each row is one run of the flow that decided something. Slack figures are at the
    * - r35
      - release 1.5, make signoff SIGNOFF_FLAGS=--release in a clean checkout of commit 179eddc: the patching stage
        repairs hold at FF to 10 ps and runs a third round at FF; SIGNOFF PASS with the release bars (29 passed, record 33 of 33), every own check passed; the three
-       timing models off the flat block at link2_ready hold by up to 5.70 ps (link3_ready 5.15 ps)
+       timing models off the flat block at link2_ready hold by up to 5.70 ps (link3_ready 5.15 ps); then a record
+       run on the same build, SIGNOFF PASS (28 passed)
      - 16
      - +59.8 (sign-off); +52.1 (flow)
      - 0

@@ -39,6 +39,13 @@ on the arguments of r17 as given in r33. Against release 1.4's record, setup at 
 FF from 2.2 to 6.4 ps, the standard-cell area from 10,772.6 to 10,795.2 um2 and the power at TT from 73.97 to
 74.00 mW, each within the bound that the record allows.
 
+The sign-off command then ran once more on the same build with --record (03:59 to 05:10 UTC, beside the writing of
+this record), which wrote release 1.5's figures into runs/signoff.csv in place of release 1.4's::
+
+   SIGNOFF PASS penistone_ftx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of the release run, and its mutant draw held the same four survivors.
+
 Own checks on the final layout::
 
    RESET XCHECK PASS: control outputs known after reset

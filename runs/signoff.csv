@@ -17,19 +17,19 @@ penistone_ftx,bench_starting_links_5_first_word_latency_cycles,21
 penistone_ftx,bench_starting_links_7_first_word_latency_cycles,23
 penistone_ftx,bench_throughput_64_65_beats_per_cycle,1
 penistone_ftx,bench_throughput_beats_per_cycle,1
-penistone_ftx,cell_area_um2,10772.6
+penistone_ftx,cell_area_um2,10795.2
 penistone_ftx,core_area_um2,26587.4
 penistone_ftx,die_area_um2,27316.6
 penistone_ftx,excepted_endpoints,238
 penistone_ftx,exceptions,24
-penistone_ftx,hold_slack_ns,0.002165
+penistone_ftx,hold_slack_ns,0.006352
 penistone_ftx,max_delays_ns,11.9091
 penistone_ftx,period_ns,1
-penistone_ftx,power_mw,73.9696
-penistone_ftx,setup_slack_ns,0.054844
+penistone_ftx,power_mw,74.0039
+penistone_ftx,setup_slack_ns,0.059767
 penistone_ftx,synth_cells,49875
 penistone_ftx,timed_endpoints,78612
-penistone_ftx,wire_length_um,670116
+penistone_ftx,wire_length_um,670677
 penistone_ftx_eco,bench_alternating_16_byte_6_links_beats_per_cycle,0.5563
 penistone_ftx_eco,bench_alternating_16_byte_8_links_beats_per_cycle,0.555
 penistone_ftx_eco,bench_alternating_32_byte_6_links_beats_per_cycle,0.5525

@@ -37,7 +37,7 @@ Figures of release 1.5 from run r35, `make signoff SIGNOFF_FLAGS=--release` in a
 
 Release 1.5 is the latest release: the commit tagged `v1.5`, whose layout is that of commit 179eddc. Releases 1.0 to 1.4 stay at tags v1.0 to v1.4. Release 1.5 has the RTL, pins and outline of release 1.4; its layout is new from routing on, since the patching stage now repairs hold at FF to 10 ps, and sign-off's hold slack at FF is 6.4 ps (2.2 in release 1.4). A top built on release 1.4 takes in no change at the ports and reads the new hand-off views. A top built on release 1.3 takes in release 1.4's three changes, which the integration notes list: the first-word bound also holds for a link's first cell after power-up or a core reset that cut a cell (22 cycles there), reg_ack falls with reg_req across a core reset without the access being performed again, and CREDIT_ERRORS counts every return at a count of 255; pins moved along their edges in release 1.4.
 
-`make signoff SIGNOFF_FLAGS=--release` in a clean checkout of commit 179eddc (run r35) built the layout from nothing and gave **SIGNOFF PASS** with the release bars (29 passed, record 33 of 33 against release 1.4's figures), and all eight own checks passed. Record: [runs/r35_release_15.rst](runs/r35_release_15.rst).
+`make signoff SIGNOFF_FLAGS=--release` in a clean checkout of commit 179eddc (run r35) built the layout from nothing and gave **SIGNOFF PASS** with the release bars (29 passed, record 33 of 33 against release 1.4's figures), and all eight own checks passed. `make ci` through .ci/run with an empty HOME in a fresh clone of the same commit gave 5 passed, 0 failed. A record run of the sign-off command on the same build (**SIGNOFF PASS**, 28 passed) then wrote release 1.5's figures to runs/signoff.csv. Record: [runs/r35_release_15.rst](runs/r35_release_15.rst).
 
 The design is **not signed off against every target**: one requirement target stays missed, and no gearbox underrun is proved for all eight gearboxes (below).
 
