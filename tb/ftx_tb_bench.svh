@@ -608,6 +608,18 @@
     end
   endtask
 
+  // STATUS has three fields (bit 0 init done, bits 13:8 free cells, bits 21:16 free queue entries), and the
+  // register map says that bits outside the fields read 0, so every STATUS read checks the other 24 bits.
+  localparam bit [31:0] STATUS_FIELDS = 32'h003F_3F01;
+
+  task automatic read_status(string what, output bit [31:0] status);
+    reg_access(1'b0, REG_STATUS, '0, status);
+    if ((status & ~STATUS_FIELDS) != 32'h0) begin
+      fail($sformatf("%s: STATUS reads 0x%08x, bits 0x%08x set outside its fields", what, status,
+                     status & ~STATUS_FIELDS));
+    end
+  endtask
+
   // descriptor bus
 
   int           pp_rate_pct;

@@ -165,7 +165,7 @@
 
   task automatic read_status_idle(string what);
     bit [31:0] status;
-    reg_read_value(REG_STATUS, status);
+    read_status(what, status);
     if (status[0] !== 1'b1) begin
       fail($sformatf("%s: init done clear in STATUS 0x%08x", what, status));
     end
@@ -1735,7 +1735,7 @@
       if (model.beats_accepted != taken) begin
         fail($sformatf("phase %0d: beats still taken with no credit on any link", phase));
       end
-      reg_read_value(REG_STATUS, status);
+      read_status($sformatf("phase %0d stalled", phase), status);
       $display("phase %0d stalled: %0d free cells, %0d free queue entries, %0d beats taken",
                phase, status[13:8], status[21:16], taken);
       reg_expect(REG_DROPS, 32'h0, "no drop while credit is withheld");
@@ -1990,7 +1990,7 @@
     end
     core_cycles(300);
     taken = model.beats_accepted;
-    reg_read_value(REG_STATUS, status);
+    read_status("fill buffer", status);
     core_cycles(100);
     $display("buffer full: %0d cells in use, %0d free queue entries", 32 - status[13:8], status[21:16]);
     if (model.beats_accepted != taken) begin
@@ -2041,7 +2041,7 @@
       queue_packet(i % 2, dest, 256);
     end
     pair_settle();
-    reg_read_value(REG_STATUS, status);
+    read_status("fill every cell", status);
     $display("26 cells held: %0d queued at depth %0d, %0d free cells, %0d free queue entries", queued, queue_depth,
              status[13:8], status[21:16]);
     if (status[13:8] != 6'd6 || status[21:16] != 6'd6) begin
@@ -2055,7 +2055,7 @@
       queue_packet(1 - i % 2, dest, 32);
     end
     core_cycles(60);
-    reg_read_value(REG_STATUS, status);
+    read_status("fill every cell", status);
     $display("last cell: %0d beats taken, %0d free cells, %0d free queue entries", model.beats_accepted - taken,
              status[13:8], status[21:16]);
     if (model.beats_accepted - taken != 13 || status[13:8] != 6'd0 || status[21:16] != 6'd0) begin
@@ -2108,7 +2108,7 @@
       queue_packet(context_pool[i % 8], context_dest[context_pool[i % 8]], 32 * beats);
     end
     core_cycles(300);
-    reg_read_value(REG_STATUS, status);
+    read_status("drain backlog", status);
 
     // restart every link in one cycle
     @(posedge core_clock);
