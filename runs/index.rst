@@ -397,3 +397,9 @@ Runs of the testbench, the own checks and the reviews, which do not build a layo
      - the writer and the timer differ in one session by 4 to 6.5 ps at the hold ends of gearboxes 2 and 3's
        word-cursor flops, in every case tried but without parasitics; cause not found
      - r35_release_15.rst
+   * - r36
+     - the bench's STATUS reads with a check of the 24 bits outside its fields, on the sources and on scratch copies
+       with STATUS bit 14, 1 or 31 at 1; make signoff_front
+     - the twelve runs pass on the sources; bit 14 fails all twelve, bits 1 and 31 fail the two runs tried;
+       the front sign-off parts pass (bench 18 of 18, mutants 2 of 2 with survivors 12, 24, 26 and 111)
+     - r36_status_bits.rst

@@ -39,6 +39,8 @@ Release 1.5 is the latest release: the commit tagged `v1.5`, whose layout is tha
 
 `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of commit 179eddc (run r35) built the layout from nothing and gave **SIGNOFF PASS** with the release bars (29 passed, record 33 of 33 against release 1.4's figures), and all eight own checks passed. `make ci` through .ci/run with an empty HOME in a fresh clone of the same commit gave 5 passed, 0 failed. A record run of the sign-off command on the same build (**SIGNOFF PASS**, 28 passed) then wrote release 1.5's figures to runs/signoff.csv. Record: [runs/r35_release_15.rst](runs/r35_release_15.rst).
 
+After the tag, main adds one testbench check and no RTL change: every STATUS read fails when a bit outside the register's three fields is set, which the register map says read 0 (runs/r36_status_bits.rst).
+
 The design is **not signed off against every target**: one requirement target stays missed, and no gearbox underrun is proved for all eight gearboxes (below).
 
 Open items in [signoff/pending](signoff/pending):
