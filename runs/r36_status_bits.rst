@@ -37,3 +37,6 @@ The check covers every bit outside the fields (bits 7:1, 15:14 and 31:22). Two m
 were run on scratch copies in the registers and workload runs only: bit 1 at 1 ("STATUS reads 0x00102003, bits
 0x00000002 set outside its fields") and bit 31 at 1 (0x80102001, bits 0x80000000); both runs fail on each. The other
 bits were not run.
+
+make ci through .ci/run with an empty HOME, in a fresh clone of commit b5fee90 (this bench and record): 5 passed, 0
+failed.
